@@ -1,0 +1,531 @@
+callanish-rv specification
+==========================
+
+callanish-rv is the response validator of one 400GbE port of a storage and
+application traffic test appliance. Requests from the load generator pass
+through it on a 512-bit AXI4-Stream. On the way the block writes a stream
+number, a 24-bit sequence and a 32-bit send time into each request header and
+records them in an outstanding-request table. Responses come back on a second
+512-bit AXI4-Stream. Each response header finds its table entry, the payload
+is regenerated from the stream's key and compared beat by beat, the latency
+goes into a per-stream histogram, and every response yields a 64-bit verdict
+record. A sweeper retires entries that time out as losses. Software loads keys
+and timeouts and reads the counters over AXI4-Lite.
+
+The block is one flat level, ``callanish_rv``, in ASAP7. It runs at 1.125 GHz
+(888.9 ps) and accepts one beat per cycle on each stream, which is 576 Gb/s
+against the port's 400 Gb/s. Ports, their timing and the register map are in
+the interface document (Callanish-rv interface). This document gives the
+function, the pipelines, the memories, the floorplan and the clocking.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 6 to 8 (8 planned)
+     - payload generator lanes, 64 bits a cycle each
+   * - streams
+     - 64
+     - ``req_in_tid`` and the header's stream field are 6 bits
+   * - slots per stream
+     - 16
+     - requests in flight per stream, indexed by ``seq[3:0]``
+   * - time tick
+     - 6.4 ns
+     - one ``ts_clk`` cycle, the unit of send time, latency and timeout
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+     - Logic
+   * - ``core_clk``
+     - 1.125 GHz
+     - main clock
+     - request and response paths, table, lanes, counters, all ten SRAMs
+   * - ``cfg_clk``
+     - 562.5 MHz
+     - same source, 2:1, rising edges aligned, timed with ``core_clk``
+     - AXI4-Lite slave and register file
+   * - ``ts_clk``
+     - 156.25 MHz
+     - asynchronous
+     - time capture and Gray encoder
+   * - ``scan_clk``
+     - 100 MHz
+     - shift mode only
+     - every scan flop, through a test clock mux at each clock root
+
+There are two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In
+``shift`` mode both are 1 and ``scan_clk`` clocks every flop through the clock
+mux at the root of each tree. Each functional clock domain has its own
+active-low reset pin. Each pin is sampled by a two-flop synchronizer in its own
+domain, and every other flop of the domain has a synchronous reset from that
+synchronizer, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizers assert and release the internal reset two edges after the pin.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Survives
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - request and response pipelines, sequence counters, valid bits, write
+       buffers, pending-loss counts, overrun flags, verdict FIFO, time-valid
+       flag and ``now``; starts the clearing walk
+     - keys, timeouts, configured bits (cfg domain), SRAM contents of the
+       table and context
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - AXI4-Lite slave, configured bits, key and timeout staging registers
+     - everything in the core and time domains
+   * - ``ts_rst_n``
+     - 4 ``ts_clk`` cycles
+     - time capture and Gray registers; the core's time-valid flag
+     - ``now`` holds its last good value
+
+The minimum lengths cover the two synchronizer edges and one clearing edge of
+the slowest clock that each reset must clear, with margin. A reset of one
+domain alone has these effects on the others:
+
+* ``core_rst_n`` alone. The AXI4-Lite port stays up. Any access that needs the
+  core (counters, context write) gets SLVERR while the core is in reset or
+  walking, and has no effect. After the walk, both stream sources must restart
+  with the first beat of a packet, and the sink of ``req_out_`` discards a
+  packet that it received without ``tlast``; the block takes the first beat
+  that it accepts on ``req_in_`` and on ``rsp_in_`` after a core reset as a
+  header. Responses to requests sent before the reset are given UNKNOWN (see
+  Table, Epoch guard).
+* ``cfg_rst_n`` alone. Every stream becomes unconfigured, so responses get
+  UNCONFIGURED until software configures the streams again. A context write
+  or counter access that had already reached the core completes there; its
+  AXI4-Lite response is dropped.
+* ``ts_rst_n`` alone. The core clears time-valid within three ``core_clk``
+  cycles of the pin falling, before the Gray register resets, and ``now``
+  holds its last good value. While time-valid is low both ``req_in_tready``
+  and ``rsp_in_tready`` are low, the sweeper pauses, and an insert made at a
+  ``req_out_`` handshake takes the held ``now``. Time-valid rises again once
+  the synchronized ``ts_rst_n`` has been high for 64 ``core_clk`` cycles,
+  which is over eight ``ts_clk`` cycles, so the Gray value seen in the core is
+  settled and single-bit-changing again.
+
+No port accepts a transfer while the logic behind it is in reset or still
+initializing: ``req_in_tready`` is high only with the core out of reset, the
+walk done and time valid; ``rsp_in_tready`` likewise; ``vrd_valid`` and
+``req_out_tvalid`` are low in reset.
+
+Time
+----
+
+``ts_time[47:0]`` is a count of ``ts_clk`` cycles from the timing unit, which
+advances by at most one per ``ts_clk`` cycle. It is registered on ``ts_clk``,
+Gray-encoded into a ``ts_clk`` register, synchronized into ``core_clk`` by two
+flops a bit, decoded and registered as ``now``. Only ``now[31:0]`` is used;
+all time arithmetic is modulo 2^32 ticks (27.5 s). The core sets time-valid
+once the decoded value has been taken after the settling time above (after a
+core reset too, which clears the synchronizer).
+
+Request path
+------------
+
+The request path takes three cycles: the ``req_in_`` input register with its
+skid buffer, the stamp stage, and the ``req_out_`` output register with its
+skid buffer. Beats pass in order and unchanged but for the header word.
+``req_out_tid``, ``tkeep`` and ``tlast`` are the input's.
+
+The first beat of a packet (the first accepted after reset, and each beat
+after one with ``tlast``) is its header. For a configured stream
+``s = req_in_tid``, the stamp stage writes the header word::
+
+    tdata[63:0] = {2'b00, s[5:0], seq[23:0], now[31:0]}
+
+where ``seq`` is the stream's sequence counter, which then advances by one
+(modulo 2^24). Sequence counters start at 0 after a core reset. Requests of an
+unconfigured stream pass through unchanged, take no sequence and make no table
+entry.
+
+The insert of a stamped request enters the table at its ``req_out_``
+handshake, with that cycle's ``now`` as the table's send time, so a request
+held back by the transport is neither timed out inside the block nor charged
+for the wait. Before a stamped header may leave the stamp stage, it reserves an
+entry in its bank's write buffer and room for one loss in its stream's
+pending-loss count; it waits in the stamp stage until both are free, and the
+skid buffers then lower ``req_in_tready``. A reservation is released at the
+insert, so an insert never finds a full write buffer or count.
+
+Table
+-----
+
+The table has 64 x 16 slots. Slot ``(s, q[3:0])`` holds the newest insert of
+stream ``s`` whose sequence ends in ``q[3:0]``. Its valid bit is a flop, and
+its data sits in one of four single-port 256x64 SRAM banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - bank
+     - ``(q[1:0] + s[1:0]) mod 4``
+   * - row
+     - ``{s[5:0], q[3:2]}``
+   * - word
+     - ``[63:56]`` zero, ``[55:32]`` sequence, ``[31:0]`` send time
+
+The bank rotates with the stream, so a run of streams with aligned sequence
+counters spreads over all four banks.
+
+Commit stage
+~~~~~~~~~~~~
+
+The valid flops are the truth for a slot. Lookups (from response headers),
+retires (from the sweeper) and inserts (from ``req_out_`` handshakes) read and
+write them only in the commit stage, so they are ordered by the cycle in which
+they reach it. Within one cycle the order is lookup, then retire, then insert.
+The data that an operation judges is the newest of, in order of priority:
+
+1. an insert committed in either of the two previous cycles to the same slot
+   (the two-deep forwarding register of slot, sequence and send time);
+2. the slot's entry in its bank's write buffer, searched when the operation
+   issued;
+3. the SRAM word read when the operation issued.
+
+At commit:
+
+* A lookup of ``(s, q)`` matches when the slot is valid and holds sequence
+  ``q`` (and the epoch guard passes). A match clears the valid bit and gives
+  the latency ``now - send time``. Otherwise the response is UNKNOWN and the
+  table is unchanged.
+* A retire clears the valid bit only if the slot is still valid and still
+  holds the sequence that the sweeper judged; it then counts one loss.
+* An insert sets the valid bit and writes its slot's entry in the write
+  buffer. If the slot was valid, the older entry is evicted: it counts as one
+  loss on that stream and sets the stream's sticky overrun flag.
+
+Write buffers
+~~~~~~~~~~~~~
+
+Each bank has a four-entry write buffer. An insert is committed when it enters
+the buffer; draining only writes the SRAM word. A buffer holds at most one
+entry a slot, so a second insert into a buffered slot replaces that entry. An
+entry drains in a cycle when the bank's port is idle. Lookups and sweeper
+probes search the buffer of their bank.
+
+Epoch guard
+~~~~~~~~~~~
+
+After a core reset, sequence counters restart, so a response to a request
+sent before the reset could match a new request of the same stream and
+sequence. When the request path opens after a core reset, the block saves
+``now`` as the epoch start. For the next 2^30 ticks (6.9 s) a response whose
+header send time lies before the epoch start (``hdr_time - epoch`` negative as
+a 32-bit signed number) does not match and is UNKNOWN. A response to a request
+of the current epoch always carries a send time at or after the epoch start,
+because every request after the reset is stamped with a valid ``now``.
+
+Sweeper
+~~~~~~~
+
+The sweeper walks the streams in order. For each configured stream it reads
+the timeout from the context SRAM. A timeout of 0 means never, and the stream
+is skipped. It then probes each slot of the stream whose valid bit is set: the
+probe reads the slot like a lookup and judges it expired when
+``(now - send time) mod 2^32 > timeout``. At commit, an expired probe becomes a
+retire. The sweeper pauses while time is invalid and while the stream's
+pending-loss count has no room.
+
+Background users and port priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response path has priority on every SRAM port it uses: the table banks and
+the context SRAM for a header at issue, a histogram bank three cycles later,
+and the statistics SRAM at the verdict. Background users (write buffer
+drains, sweeper reads, context writes from AXI4-Lite, counter accesses from
+AXI4-Lite and pending-loss flushes) take a port cycle that the response path
+leaves idle. A background user refused 16 cycles in a row asks for a gap: the
+response path then issues nothing for one cycle at its issue stage, after the
+``rsp_in_`` skid buffer, and the user takes the port when that empty slot
+reaches it. ``rsp_in_tready`` may fall for a cycle as a result. No response's
+access is ever displaced, so every update counts.
+
+Response path and payload
+-------------------------
+
+The first beat of each response packet is its header. Its word
+``tdata[63:0]`` is::
+
+    {2'b00, stream[5:0], seq[23:0], send_time[31:0]}
+
+as stamped into the request. Word ``k`` of beat ``b`` is
+``tdata[64k+63:64k]``, and its word index is ``w = (8b + k) mod 2^16``. Every
+word but the header word is compared with its expected value, byte ``j`` of
+the beat only where ``tkeep[j]`` is set.
+
+Payload function
+~~~~~~~~~~~~~~~~
+
+The expected words come from the stream's 128-bit key ``{k1, k0}``
+(``k0 = key[63:0]``), the stream, the sequence and ``w``. ``rotl`` is a 64-bit
+left rotation and ``+`` is addition modulo 2^64.
+
+Seed round, once a packet::
+
+    m      = {34'b0, stream[5:0], seq[23:0]}
+    t      = (k0 ^ m) + k1
+    seed_a = t ^ 64'hA076_1D64_78BD_642F
+    seed_b = rotl(k1, 23) ^ t
+
+Lane rounds, for word ``w``::
+
+    a0 = seed_a ^ {48'b0, w[15:0]}
+    b0 = seed_b
+    for i in 0..3:
+        t      = a_i + b_i
+        a_(i+1) = t ^ C_i
+        b_(i+1) = rotl(b_i, R_i) ^ t
+    expected = b4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round i
+     - C_i
+     - R_i
+   * - 0
+     - ``64'h9E37_79B9_7F4A_7C15``
+     - 13
+   * - 1
+     - ``64'hBF58_476D_1CE4_E5B9``
+     - 29
+   * - 2
+     - ``64'h94D0_49BB_1331_11EB``
+     - 41
+   * - 3
+     - ``64'hD6E8_FEB8_6659_FD93``
+     - 53
+
+Mismatched bits are counted over the whole packet:
+``popcount((word ^ expected) & byte_mask(tkeep))``.
+
+Verdict
+~~~~~~~
+
+Every response packet yields one 64-bit record on ``vrd_``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:62]``
+     - status: 0 PASS, 1 CORRUPT, 2 UNKNOWN, 3 UNCONFIGURED
+   * - ``[61:56]``
+     - stream, from the header
+   * - ``[55:32]``
+     - sequence, from the header
+   * - ``[31:16]``
+     - mismatched bits of the packet, saturating at 65,535
+   * - ``[15:0]``
+     - latency in ticks, saturating at 65,535; 0 unless the lookup matched
+
+A response whose stream is not configured (sampled as its header issues) is
+UNCONFIGURED: its beats are consumed, nothing is compared or counted, the
+table is not touched and the mismatch field is 0. Otherwise the payload is
+compared, and the status is PASS for a match with no mismatched bit, CORRUPT
+for a match with some, and UNKNOWN where the lookup did not match (no valid
+entry with that sequence: after a loss, a duplicate, an eviction or a core
+reset). An UNKNOWN record still carries its mismatch count.
+
+Records leave in the order of the responses. ``vrd_valid`` rises for a
+one-beat response within 13 cycles of its header's handshake on ``rsp_in_``,
+and for an N-beat response within 13 + (N - 1) cycles, with ``vrd_ready`` held
+high. The verdict FIFO holds 16 records, and ``rsp_in_tready`` falls when the
+records of the packets already in the pipeline could fill it.
+
+Histogram
+~~~~~~~~~
+
+A matched response (PASS or CORRUPT) adds one to bin ``b`` of its stream,
+where for a latency of ``L`` ticks::
+
+    b = min(15, max(0, floor(log2 L) - 4)),   b = 0 for L = 0
+
+so bin 0 is under 32 ticks (204.8 ns) and bin 15 is 2^19 ticks (3.36 ms) and
+above. Counters are 32 bits and saturate. The 64 x 16 counters sit in four
+128x64 1R1W banks: bank ``s[1:0]``, row ``{s[5:2], b[3:1]}``, half ``b[0]``
+(half 0 in bits ``[31:0]``). Each bank takes one read and one write a cycle:
+the read issues in the cycle after commit, the word is incremented the next
+cycle and written at its end, and the last two writes are forwarded, so
+back-to-back updates of one counter both count.
+
+Statistics
+~~~~~~~~~~
+
+The 64x64 1R1W statistics SRAM holds, a row a stream, the mismatched bits of
+matched responses in ``[31:0]`` and the losses in ``[63:32]``, both 32-bit and
+saturating. A matched response adds its packet's mismatch count when its
+verdict is assembled. Losses (retires and evictions) first go into a 4-bit
+pending-loss count per stream, in flops. Every read-modify-write of a stream's
+row folds that stream's pending count into the loss counter; losses that
+arrive in the same cycle stay pending. A stream with a pending count and no
+response gets a flush read-modify-write as a background user. The count never
+overflows: inserts reserve room (Request path) and the sweeper waits for it.
+
+Configuration and counters
+--------------------------
+
+Keys, timeouts and the per-stream configured bits belong to the cfg domain.
+Key and timeout of a stream sit in row ``s`` of the 64x256 context SRAM,
+``[127:0]`` key, ``[159:128]`` timeout in ticks (0 is never), the rest zero.
+Software stages a key and a timeout in registers and writes them to a stream's
+row with one register write, which becomes one SRAM write, so a response
+never sees half a key. Every beat of a packet uses the context read for its
+header. Counter reads and clears travel from the cfg domain to the core as
+requests to the counter pipelines and are ordered there like updates: a read
+returns every update committed before it, including pending losses (the read
+folds them), and a clear sets the counter to zero after every earlier update.
+
+Pipelines
+---------
+
+With ``LANES = 8``, a header beat moves as follows (cycle 0 is its handshake
+at the ``rsp_in_`` pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Header beat
+   * - 0
+     - at the pins
+   * - 1
+     - input register. Issue: context and table addresses, write buffer
+       search
+   * - 2
+     - SRAMs read (218 ps). Seed round. Sequence check and
+       ``now - send time``
+   * - 3
+     - commit. Seed broadcast and lane round 1. Latency bin and histogram
+       read address
+   * - 4
+     - lane round 2. Histogram word incremented with forwarding and written
+   * - 5, 6
+     - lane rounds 3 and 4
+   * - 7
+     - XOR with the buffered data, per-word popcount
+   * - 8
+     - popcount sum, packet accumulation
+   * - 9
+     - verdict assembled into the FIFO; statistics read-modify-write
+   * - 10
+     - verdict register at the ``vrd_`` pins
+
+Further beats follow one a cycle, and each waits six cycles in the data buffer
+(6 x 576 bits) for its expected words, so a packet of N beats finishes at
+9 + N, three cycles inside the bound. Those three cycles are the fallback for a
+stage that does not close.
+
+With ``LANES`` below 8, each lane keeps its own seed register, so words of two
+packets can share a cycle. A gearbox assembles expected beats from
+``LANES`` words a cycle, ``rsp_in_tready`` follows the gearbox's state, and
+the data buffer becomes a FIFO matched to the keystream. Six lanes give
+6/8 of a beat a cycle, 432 Gb/s, still above the port's 400. The floorplan does
+not change with ``LANES``.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - beat rate
+     - 512 bits x 1.125 GHz
+     - 576 Gb/s
+   * - lane rate
+     - 64 bits x 1.125 GHz
+     - 72 Gb/s
+   * - table
+     - 64 streams x 16 slots, 4 banks of 256 words
+     - 1,024 slots
+   * - histogram
+     - 64 x 16 counters of 32 bits, 4 banks of 128 x 64
+     - 1,024 counters
+   * - SRAM read budget
+     - 888.9 ps - 218 ps access - 25 ps uncertainty - 5% derate
+     - about 600 ps of logic after a table or context read
+   * - lane stage
+     - one 64-bit add, rotate and two XORs, about 480 ps at SS in RVT
+     - one round a stage
+   * - verdict bound
+     - header to ``vrd_valid``: 10 cycles planned
+     - 13 allowed
+   * - core outline
+     - 12,000 um2 of cells and 5,722 um2 of macros at 54%
+     - about 160 x 208 um (estimate, fixed at RTL freeze)
+
+Floorplan
+---------
+
+The west and east edges are the long sides. ``req_in_`` pins take the upper
+west edge and ``req_out_`` pins the upper east edge, so the 512-bit request
+pass-through runs straight across under the macro row. ``rsp_in_`` pins fill
+the lower east edge. The verdict, AXI4-Lite, time, clock, reset and scan pins
+take the lower west edge. No pins are on north or south.
+
+Nine macros stand in a row flush with the north edge: the statistics SRAM,
+the four histogram banks and the four table banks, in R0 and MY pairs whose
+pin edges face shared 7 um channels. Each channel holds that macro's address,
+data and capture registers and its hold buffers. The context SRAM sits in the
+south-west corner, mirrored so that its pins face east into the seed mix. The
+lane strips fill the lower band, one a lane, with their rounds running west to
+east; at the east edge the data buffer and compare are sliced by word
+position, so word k's compare sits where the ``rsp_in_`` pins of bits
+``[64k+63:64k]`` enter. Only popcounts and status travel west to the verdict.
+
+Macros are placed on the placement grid with a 1 um halo, and the channels
+between them carry soft blockages against stray logic.
+
+Clock trees
+-----------
+
+The ``core_clk`` and ``cfg_clk`` pins sit together at the middle of the west
+edge. Each passes its test clock mux and drives a trunk to the core's center,
+from which a tree on M5 to M7 with double width and spacing feeds the leaf
+clusters. The target mean insertion is about 260 ps at SS with the 5% late
+derate, against the 350 ps cap. The ``cfg_clk`` tree is padded to the
+``core_clk`` insertion at the registers where the two domains meet, because
+those paths are timed as synchronous. Skew among ordinary sinks is held to
+80 ps. The offset window is taken mostly as early clock at the table and
+context SRAM pins, up to 120 ps before the mean, to give the read paths time;
+late offsets at capture registers stay within about 50 ps. The histogram banks
+and their increment registers stay together so that their one-cycle loop sees
+no offset.
+
+Clock gates (ICG cells with SE from ``scan_en``) gate the data buffer rows,
+lane stages, the request pipeline, the sequence counters and the AXI4-Lite
+registers.
+
+Scan
+----
+
+Every flop becomes an SDFH scan flop after synthesis. Sixteen chains are
+stitched by placement after global placement: 14 in ``core_clk``, one in
+``cfg_clk`` and one in ``ts_clk``, so no chain crosses a domain and no lockup
+latch is needed. No chain ends on a synchronizer's first stage.
