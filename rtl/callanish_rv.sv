@@ -115,21 +115,23 @@ module callanish_rv #(
     logic walk_done;
     logic core_ready;
     logic path_open;
-    logic path_open_q;
+    logic epoch_armed;
     logic epoch_start;
 
     assign core_ready = walk_done;
     assign path_open = core_ready && time_valid;
 
+    // The epoch starts at the first opening after a core reset only; a ts
+    // reset alone closes and reopens the path without a new epoch.
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
-            path_open_q <= 1'b0;
-        end else begin
-            path_open_q <= path_open;
+            epoch_armed <= 1'b1;
+        end else if (path_open) begin
+            epoch_armed <= 1'b0;
         end
     end
 
-    assign epoch_start = path_open && !path_open_q;
+    assign epoch_start = path_open && epoch_armed;
 
     // AXI4-Lite and register file (cfg_clk)
     logic [63:0]  configured;

@@ -1,0 +1,58 @@
+# Floorplan settings
+
+# outline: 54% utilization of the core, west and east the long sides
+set utilization 0.54
+set aspect 1.3
+# Clock tree, repair and hold buffers add to the synthesised area before
+# sign-off; this factor sizes the core for the final cell area.
+set cell_growth 1.12
+# a fixed core outline in um (0 = from the synthesised area)
+set core_width 0
+set core_height 0
+set core_margin 2.16
+
+set site asap7sc7p5t
+set site_width 0.054
+# Macro origins on the M4 track pitch keep the fakeram pins on track.
+set macro_y_grid 0.048
+
+# macro row
+set row_inset 0.0
+set channel_width 7.0
+set macro_halo 1.0
+set row_min_width 2.0
+
+# taps: the kit wants one within 30 um; the platform's distance is 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins: layer, track offset, pitch, width
+set pin_layers {{M4 0.012 0.048 0.024} {M6 0.016 0.064 0.032}}
+set pin_depth 0.192
+set clock_pin_window 2.0
+
+set pins_west_upper {req_in_tdata* req_in_tkeep* req_in_tlast req_in_tid* req_in_tvalid req_in_tready}
+set pins_west_clock {core_clk cfg_clk}
+set pins_west_lower {vrd_data* vrd_valid vrd_ready axil_* ts_clk ts_time* core_rst_n cfg_rst_n ts_rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+set pins_east_upper {req_out_tdata* req_out_tkeep* req_out_tlast req_out_tid* req_out_tvalid req_out_tready}
+
+# Response words enter in slices, word k with its data and keep bits together,
+# so each word's compare sits where its pins are.
+set pins_east_lower {}
+for {set word 0} {$word < 8} {incr word} {
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend pins_east_lower "rsp_in_tdata\[[expr {64 * $word + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend pins_east_lower "rsp_in_tkeep\[[expr {8 * $word + $bit}]\]"
+    }
+}
+lappend pins_east_lower rsp_in_tlast rsp_in_tvalid rsp_in_tready
+
+# power straps on M8 and M9 (1.6 um straps passed the deck; spacing at least
+# 1.0 um for wide parallel runs), and the cut pitch of the stacked vias
+set strap_width 1.6
+set strap_spacing 3.4
+set strap_pitch 10.0
+set strap_offset 2.0
+set stack_cut_pitch 0.34

@@ -1,0 +1,48 @@
+# Floorplan and placement
+
+OPENROAD := openroad -exit -no_init
+PNR_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/reports.tcl
+FLOORPLAN_INPUTS := $(BLOCK_SETUP) flow/$(TOP)/floorplan.tcl flow/$(TOP)/floorplan_settings.tcl \
+	flow/$(TOP)/pdn.tcl $(PNR_LIB)
+PLACE_INPUTS := constraints/func.sdc flow/$(TOP)/place.tcl flow/$(TOP)/place_settings.tcl $(PNR_LIB)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(foreach m,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+
+.PHONY: floorplan place picture
+
+floorplan: $(BLOCK_BUILD)/2_floorplan.odb
+place: $(BLOCK_BUILD)/3_place.odb
+
+# Each stage reruns when the content of its inputs (scripts and the previous
+# stage's result) changes, not their dates.
+$(BLOCK_BUILD)/floorplan.stamp: $(BLOCK_BUILD)/1_synth.v FORCE
+	@sha256sum $(FLOORPLAN_INPUTS) $(BLOCK_BUILD)/1_synth.v > $@.new
+	@openroad -version >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/2_floorplan.odb: $(BLOCK_BUILD)/floorplan.stamp
+	@mkdir -p $(BLOCK_BUILD)/logs $(BLOCK_BUILD)/reports
+	NETLIST=$(BLOCK_BUILD)/1_synth.v OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		$(OPENROAD) flow/$(TOP)/floorplan.tcl > $(BLOCK_BUILD)/logs/2_floorplan.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/2_floorplan.log; exit 1)
+	@cat $(BLOCK_BUILD)/reports/floorplan.txt
+
+$(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/2_floorplan.odb FORCE
+	@sha256sum $(PLACE_INPUTS) $(BLOCK_BUILD)/2_floorplan.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/3_place.odb: $(BLOCK_BUILD)/place.stamp
+	@mkdir -p $(BLOCK_BUILD)/logs $(BLOCK_BUILD)/reports
+	INPUT=$(BLOCK_BUILD)/2_floorplan.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		$(OPENROAD) flow/$(TOP)/place.tcl > $(BLOCK_BUILD)/logs/3_place.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/3_place.log; exit 1)
+	@cat $(BLOCK_BUILD)/reports/place.utilization.txt
+	@head -1 $(BLOCK_BUILD)/reports/place.timing.txt
+	@grep -A12 'GRT-0096' $(BLOCK_BUILD)/logs/3_place.log | tail -11
+
+# layout picture of the placed block
+picture: $(BLOCK_BUILD)/3_place.odb
+	echo 'read_db $(BLOCK_BUILD)/3_place.odb; write_def $(BLOCK_BUILD)/3_place.def' > $(BLOCK_BUILD)/write_def.tcl
+	$(OPENROAD) $(BLOCK_BUILD)/write_def.tcl > /dev/null
+	$(PYTHON_EXE) flow/lib/picture.py $(BLOCK_BUILD)/3_place.def $(BLOCK_BUILD)/reports/place.png 480 $(KIT_LEFS)
