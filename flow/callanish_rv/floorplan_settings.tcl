@@ -49,10 +49,14 @@ for {set word 0} {$word < 8} {incr word} {
 }
 lappend pins_east_lower rsp_in_tlast rsp_in_tvalid rsp_in_tready
 
-# power straps on M8 and M9 (1.6 um straps passed the deck; spacing at least
-# 1.0 um for wide parallel runs), and the cut pitch of the stacked vias
-set strap_width 1.6
-set strap_spacing 3.4
-set strap_pitch 10.0
-set strap_offset 2.0
+# Power straps. M9 straps of each net are 8 um apart and 1.2 um wide, so
+# every macro of the row (8.36 um and wider) lies under at least 0.5 um of a
+# strap of each net. M8 rails are 0.2 um wide over the 0.27 um rail pitch,
+# which leaves the 0.04 um spacing the deck asks of them.
+set m9_width 1.2
+set m9_spacing 2.8
+set m9_pitch 8.0
+set m9_offset 1.0
+set m8_width 0.2
 set stack_cut_pitch 0.34
+set stack_columns 2

@@ -1,4 +1,4 @@
-# Placement: port buffers, global placement, repair, detailed placement
+# Placement repair: electrical repair, setup repair, detailed placement
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir floorplan_settings.tcl]
@@ -17,26 +17,22 @@ read_sdc [file join $root constraints func.sdc]
 set_kit_rc
 set_layers
 set_dont_use $dont_use
-
-# port buffers
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
-report_stage_timing $reports global_place
 
-# electrical repair, then setup at the slow corner
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
     -repair_tns $repair_tns
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 estimate_parasitics -placement
 report_stage_timing $reports place
 report_utilization $reports place
 save_stage $output
 
-# congestion estimate on a copy in memory; the saved database has no guides
+# congestion estimate in memory; the saved database has no guides
 report_congestion $reports place

@@ -23,9 +23,9 @@ def main():
     view.load_layout(def_file, options, True)
     view.max_hier()
 
-    # cell outlines, pins and the power straps; everything else hidden
-    shown = {"OUTLINE": (0x606060, 1), "M4.PIN": (0x2050d0, 0), "M6.PIN": (0x2050d0, 0),
-             "M8": (0xd09030, 2), "M9": (0xd03030, 2)}
+    # cell outlines, the macros (their M4 obstruction) and the pins
+    shown = {"OUTLINE": (0xc8c8c8, 0), "M4": (0x3060c0, 0), "M4.PIN": (0xd03030, 0),
+             "M6.PIN": (0xd03030, 0)}
     layout = view.cellview(0).layout()
     view.clear_layers()
     for index in layout.layer_indexes():
@@ -37,6 +37,7 @@ def main():
         node.source = f"{info.layer}/{info.datatype}@1"
         node.fill_color = color
         node.frame_color = color
+        node.transparent = False
         node.dither_pattern = pattern
         node.width = 1
         view.insert_layer(view.end_layers(), node)

@@ -62,3 +62,15 @@ proc report_congestion {dir tag} {
     puts $out "$tag: global route overflow, see the GRT-0096 table in the log"
     close $out
 }
+
+# Fails on any unconstrained endpoint, after writing them out
+proc check_unconstrained {dir} {
+    set file [file join $dir unconstrained.txt]
+    check_setup -verbose -unconstrained_endpoints -no_clock > $file
+    set text [string trim [read [set in [open $file]]]]
+    close $in
+    if {$text ne ""} {
+        puts $text
+        error "constraints leave endpoints unconstrained or unclocked (see $file)"
+    }
+}

@@ -1,0 +1,5 @@
+# The project's test command
+
+.PHONY: test
+test:
+	bash scripts/test.sh
