@@ -1,0 +1,306 @@
+// Unit bench for rsp_path, verdict_track and verdict_out together, with stand-ins for the table
+// and the lane array: verdict bound, full rate and record order under random vrd_ready
+module tb_response_chain;
+
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+
+    always #1 clk = ~clk;
+
+    initial begin
+        #400000;
+        $fatal(1, "tb_response_chain timed out");
+    end
+
+    logic [63:0]  configured;
+    logic [511:0] rsp_in_tdata;
+    logic [63:0]  rsp_in_tkeep;
+    logic         rsp_in_tlast;
+    logic         rsp_in_tvalid;
+    logic         rsp_in_tready;
+    logic         verdict_credit;
+    logic         iss_valid;
+    logic         iss_first;
+    logic         iss_last;
+    logic [511:0] iss_data;
+    logic [63:0]  iss_keep;
+    logic [15:0]  iss_word;
+    logic [5:0]   iss_stream;
+    logic [23:0]  iss_seq;
+    logic [31:0]  iss_time;
+    logic         iss_configured;
+    logic         cm_valid;
+    logic         cm_match;
+    logic [31:0]  cm_latency;
+    logic         hist_valid;
+    logic [5:0]   hist_stream;
+    logic [3:0]   hist_bin;
+    logic         pkt_valid;
+    logic [31:0]  pkt_mismatch;
+    logic         stat_valid;
+    logic [5:0]   stat_stream;
+    logic [31:0]  stat_mismatch;
+    logic         rec_valid;
+    logic [63:0]  rec_data;
+    logic [63:0]  vrd_data;
+    logic         vrd_valid;
+    logic         vrd_ready;
+
+    rsp_path u_rsp_path (
+        .core_ck        (clk),
+        .core_rst       (rst),
+        .path_open      (!rst),
+        .configured     (configured),
+        .rsp_in_tdata   (rsp_in_tdata),
+        .rsp_in_tkeep   (rsp_in_tkeep),
+        .rsp_in_tlast   (rsp_in_tlast),
+        .rsp_in_tvalid  (rsp_in_tvalid),
+        .rsp_in_tready  (rsp_in_tready),
+        .hole_req       (4'd0),
+        .verdict_credit (verdict_credit),
+        .lane_ready     (1'b1),
+        .iss_valid      (iss_valid),
+        .iss_first      (iss_first),
+        .iss_last       (iss_last),
+        .iss_data       (iss_data),
+        .iss_keep       (iss_keep),
+        .iss_word       (iss_word),
+        .iss_stream     (iss_stream),
+        .iss_seq        (iss_seq),
+        .iss_time       (iss_time),
+        .iss_configured (iss_configured)
+    );
+
+    verdict_track u_verdict_track (
+        .core_ck        (clk),
+        .core_rst       (rst),
+        .iss_valid      (iss_valid),
+        .iss_first      (iss_first),
+        .iss_stream     (iss_stream),
+        .iss_seq        (iss_seq),
+        .iss_configured (iss_configured),
+        .cm_valid       (cm_valid),
+        .cm_match       (cm_match),
+        .cm_latency     (cm_latency),
+        .hist_valid     (hist_valid),
+        .hist_stream    (hist_stream),
+        .hist_bin       (hist_bin),
+        .pkt_valid      (pkt_valid),
+        .pkt_mismatch   (pkt_mismatch),
+        .stat_valid     (stat_valid),
+        .stat_stream    (stat_stream),
+        .stat_mismatch  (stat_mismatch),
+        .rec_valid      (rec_valid),
+        .rec_data       (rec_data)
+    );
+
+    verdict_out u_verdict_out (
+        .core_ck        (clk),
+        .core_rst       (rst),
+        .scan_en        (1'b0),
+        .iss_valid      (iss_valid),
+        .iss_first      (iss_first),
+        .rec_valid      (rec_valid),
+        .rec_data       (rec_data),
+        .verdict_credit (verdict_credit),
+        .vrd_data       (vrd_data),
+        .vrd_valid      (vrd_valid),
+        .vrd_ready      (vrd_ready)
+    );
+
+    // table stand-in: every configured header matches, latency from its send time field
+    logic        lookup_issued;
+    logic [31:0] lookup_time;
+
+    always @(posedge clk) begin
+        lookup_issued <= iss_valid && iss_first && iss_configured;
+        lookup_time <= iss_time;
+        cm_valid <= lookup_issued;
+        cm_match <= 1'b1;
+        cm_latency <= lookup_time & 32'h000F_FFFF;
+    end
+
+    // lane array stand-in: the packet result eight cycles after its last beat issues
+    logic [7:0] last_line;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_line <= '0;
+        end else begin
+            last_line <= {last_line[6:0], iss_valid && iss_last};
+        end
+    end
+
+    assign pkt_valid = last_line[7];
+    assign pkt_mismatch = '0;
+
+    // source: packets with stream and sequence in the header word
+    int valid_rate = 100;
+    int ready_rate = 100;
+    int beats_max = 1;
+    int cycle = 0;
+    int beat_index = 0;
+    int packet_beats = 1;
+    int next_seq = 0;
+
+    typedef struct {
+        int stream;
+        int seq;
+        int beats;
+        int start;
+    } packet_t;
+
+    packet_t sent [$];
+    packet_t building;
+
+    task automatic load_header();
+        building.stream = $urandom_range(0, 63);
+        building.seq = next_seq;
+        building.beats = $urandom_range(1, beats_max);
+        next_seq++;
+    endtask
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst) begin
+            beat_index = 0;
+            load_header();
+            rsp_in_tvalid <= 1'b0;
+        end else begin
+            if (rsp_in_tvalid && rsp_in_tready) begin
+                if (beat_index == 0) begin
+                    building.start = cycle;
+                    sent.push_back(building);
+                end
+                beat_index++;
+                if (beat_index == building.beats) begin
+                    beat_index = 0;
+                    load_header();
+                end
+                rsp_in_tvalid <= beat_index != 0 || $urandom_range(1, 100) <= valid_rate;
+            end else if (!rsp_in_tvalid) begin
+                rsp_in_tvalid <= $urandom_range(1, 100) <= valid_rate;
+            end
+        end
+        rsp_in_tdata <= {448'(0), 2'b00, 6'(building.stream), 24'(building.seq), 32'($urandom_range(0, 100000))};
+        rsp_in_tkeep <= '1;
+        rsp_in_tlast <= beat_index == building.beats - 1;
+        vrd_ready <= $urandom_range(1, 100) <= ready_rate;
+    end
+
+    // records: order, fields, and the bound from header handshake to vrd_valid
+    int errors = 0;
+    int records = 0;
+    int worst_excess = -100;
+    int one_beat_worst = 0;
+    int window = 0;
+    logic presented = 1'b0;
+    logic measuring = 1'b1;
+
+    always @(posedge clk) begin
+        int delay;
+        if (!rst && vrd_valid) begin
+            if (sent.size() == 0) begin
+                $display("ERROR record with no packet");
+                errors++;
+            end else begin
+                if (!presented) begin
+                    delay = cycle - sent[0].start;
+                    if (measuring) begin
+                        if (delay - (sent[0].beats - 1) - 13 > worst_excess) begin
+                            worst_excess = delay - (sent[0].beats - 1) - 13;
+                        end
+                        if (sent[0].beats == 1 && delay > one_beat_worst) begin
+                            one_beat_worst = delay;
+                        end
+                    end
+                end
+                presented = !vrd_ready;
+                if (vrd_ready) begin
+                    if (int'(vrd_data[61:56]) != sent[0].stream || int'(vrd_data[55:32]) != (sent[0].seq & 24'hFFFFFF)) begin
+                        $display("ERROR record %0d for stream %0d seq %0d, expected %0d %0d", records,
+                                 vrd_data[61:56], vrd_data[55:32], sent[0].stream, sent[0].seq);
+                        errors++;
+                    end
+                    if (vrd_data[63:62] != (configured[sent[0].stream] ? 2'd0 : 2'd3)) begin
+                        $display("ERROR status %0d for stream %0d", vrd_data[63:62], sent[0].stream);
+                        errors++;
+                    end
+                    void'(sent.pop_front());
+                    records++;
+                    window++;
+                end
+            end
+        end
+    end
+
+    task automatic idle(input int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    initial begin
+        int seed;
+        if ($value$plusargs("seed=%d", seed)) begin
+            void'($urandom(seed));
+        end
+        configured = {$urandom, $urandom};
+        idle(4);
+        rst = 1'b0;
+
+        // one-beat packets at full rate: a record a cycle, input never held off
+        idle(40);
+        window = 0;
+        for (int i = 0; i < 300; i++) begin
+            @(negedge clk);
+            if (!rsp_in_tready) begin
+                $display("ERROR rsp_in_tready fell with one-beat packets at full rate");
+                errors++;
+            end
+        end
+        if (window != 300) begin
+            $display("ERROR %0d records in 300 cycles", window);
+            errors++;
+        end
+
+        // sparse and longer packets, vrd_ready high
+        for (int phase = 0; phase < 10; phase++) begin
+            valid_rate = $urandom_range(5, 100);
+            beats_max = $urandom_range(1, 6);
+            idle(300);
+        end
+
+        // random vrd_ready, order and fields only; a backlog then keeps records behind the bound
+        measuring = 1'b0;
+        for (int phase = 0; phase < 20; phase++) begin
+            valid_rate = $urandom_range(20, 100);
+            ready_rate = $urandom_range(0, 99);
+            beats_max = $urandom_range(1, 4);
+            idle(300);
+        end
+        ready_rate = 100;
+        valid_rate = 0;
+        idle(100);
+        if (sent.size() != 0) begin
+            $display("ERROR %0d packets without a record", sent.size());
+            errors++;
+        end
+        if (worst_excess > 0) begin
+            $display("ERROR verdict bound exceeded by %0d cycles", worst_excess);
+            errors++;
+        end
+        if (errors == 0) begin
+            $display("PASS tb_response_chain: %0d records, one-beat verdict %0d cycles after the handshake, %0d inside the bound at worst",
+                     records, one_beat_worst, -worst_excess);
+        end else begin
+            $display("FAIL tb_response_chain: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    final begin
+        if (errors != 0) begin
+            $fatal(1, "tb_response_chain failed");
+        end
+    end
+
+endmodule
