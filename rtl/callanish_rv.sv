@@ -139,6 +139,7 @@ module callanish_rv #(
     logic [5:0]   ctx_wr_stream;
     logic [159:0] ctx_wr_data;
     logic         ctx_wr_ack;
+    logic         ctx_wr_err;
     logic         cnt_req;
     logic [2:0]   cnt_op;
     logic [5:0]   cnt_stream;
@@ -178,6 +179,7 @@ module callanish_rv #(
         .ctx_wr_stream (ctx_wr_stream),
         .ctx_wr_data   (ctx_wr_data),
         .ctx_wr_ack    (ctx_wr_ack),
+        .ctx_wr_err    (ctx_wr_err),
         .cnt_req       (cnt_req),
         .cnt_op        (cnt_op),
         .cnt_stream    (cnt_stream),
@@ -289,6 +291,7 @@ module callanish_rv #(
         .wr_stream     (ctx_wr_stream),
         .wr_data       (ctx_wr_data),
         .wr_ack        (ctx_wr_ack),
+        .wr_err        (ctx_wr_err),
         .core_ready    (core_ready),
         .hole_req      (hole_req_ctx)
     );

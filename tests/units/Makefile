@@ -1,0 +1,39 @@
+# Unit testbenches (Verilator): make -C tests/units BUILD=<folder> [bench ...]
+ROOT    := $(abspath ../..)
+RTL     ?= $(ROOT)/rtl
+UNITS   := $(ROOT)/tests/units
+BUILD   ?= $(ROOT)/build/units
+KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELLS   := -v $(KIT)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VFLAGS  := --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt
+SEED    ?= 1
+
+BENCHES := time_sync time_sync_meta ctx_store core_requests axil_regs
+
+time_sync_SRC      := tb_time_sync.sv $(RTL)/clock_reset.sv $(RTL)/clock_mux.sv $(RTL)/reset_sync.sv $(RTL)/sync_bit.sv $(RTL)/time_sync.sv
+time_sync_TOP      := tb_time_sync
+time_sync_meta_SRC := tb_time_sync.sv $(RTL)/clock_reset.sv $(RTL)/clock_mux.sv $(RTL)/reset_sync.sv models/sync_bit_meta.sv $(RTL)/time_sync.sv
+time_sync_meta_TOP := tb_time_sync
+ctx_store_SRC      := tb_ctx_store.sv $(RTL)/ctx_store.sv $(RTL)/ctx_ram.sv $(ROOT)/tb/models/fakeram7_64x256.sv
+ctx_store_TOP      := tb_ctx_store
+core_requests_SRC  := tb_core_requests.sv $(RTL)/core_requests.sv
+core_requests_TOP  := tb_core_requests
+axil_regs_SRC      := tb_axil_regs.sv $(RTL)/axil_regs.sv $(RTL)/clock_gate.sv $(RTL)/core_requests.sv $(RTL)/ctx_store.sv $(RTL)/ctx_ram.sv $(ROOT)/tb/models/fakeram7_64x256.sv
+axil_regs_TOP      := tb_axil_regs
+
+LINTED := clock_gate clock_mux reset_sync sync_bit ctx_ram clock_reset time_sync ctx_store core_requests axil_regs
+
+.PHONY: all lint $(BENCHES)
+all: lint $(BENCHES)
+
+# Every bench prints PASS or FAIL; anything but PASS fails the target.
+$(BENCHES):
+	mkdir -p $(BUILD)/$@
+	verilator $(VFLAGS) $(CELLS) --top-module $($@_TOP) --Mdir $(BUILD)/$@ -o $@ $(addprefix $(UNITS)/,$(filter-out /%,$($@_SRC))) $(filter /%,$($@_SRC)) > $(BUILD)/$@/build.log 2>&1 || (tail -30 $(BUILD)/$@/build.log; false)
+	$(BUILD)/$@/$@ +seed=$(SEED) | tee $(BUILD)/$@/run.log
+	grep -q "^PASS" $(BUILD)/$@/run.log
+
+lint:
+	for unit in $(LINTED); do \
+	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt $(CELLS) -y $(RTL) $(ROOT)/tb/models/fakeram7_64x256.sv --top-module $$unit $(RTL)/$$unit.sv || exit 1; \
+	done
