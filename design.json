@@ -5,7 +5,7 @@
     "rtl/tbl_ram.sv", "rtl/ctx_ram.sv", "rtl/hist_ram.sv", "rtl/stats_ram.sv",
     "rtl/clock_reset.sv", "rtl/time_sync.sv", "rtl/axil_regs.sv", "rtl/core_requests.sv",
     "rtl/rsp_path.sv", "rtl/ctx_store.sv", "rtl/req_path.sv", "rtl/otable.sv", "rtl/sweeper.sv",
-    "rtl/seed_mix.sv", "rtl/arx_lane.sv", "rtl/gearbox.sv", "rtl/data_buffer.sv", "rtl/compare.sv", "rtl/lane_array.sv",
+    "rtl/prefix_adder.sv", "rtl/seed_mix.sv", "rtl/arx_lane.sv", "rtl/gearbox.sv", "rtl/data_buffer.sv", "rtl/compare.sv", "rtl/lane_array.sv",
     "rtl/latency_bin.sv", "rtl/verdict_track.sv", "rtl/hist_bank.sv", "rtl/hist_store.sv", "rtl/stats_store.sv",
     "rtl/verdict_out.sv", "rtl/callanish_rv.sv"
   ],
@@ -27,7 +27,20 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=table_races",
+      "+test=req_out_hold",
+      "+test=eviction_storm",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_crossing",
+      "+test=axil",
+      "+test=one_bank",
+      "+test=losses",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ts_wrap"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/callanish_rv.py",

@@ -413,31 +413,33 @@ at the ``rsp_in_`` pins).
    * - 0
      - at the pins
    * - 1
-     - input register. Issue: context and table addresses, write buffer
-       search
+     - input register, then the two-entry skid buffer
    * - 2
+     - issue: context and table addresses, write buffer search
+   * - 3
      - SRAMs read (218 ps). Seed round. Sequence check and
        ``now - send time``
-   * - 3
-     - commit. Seed broadcast and lane round 1. Latency bin and histogram
-       read address
    * - 4
-     - lane round 2. Histogram word incremented with forwarding and written
-   * - 5, 6
-     - lane rounds 3 and 4
+     - commit. Seed broadcast and lane round 1. Latency bin
+   * - 5
+     - lane round 2. Histogram read
+   * - 6
+     - lane round 3. Histogram word incremented with forwarding and written
    * - 7
-     - XOR with the buffered data, per-word popcount
+     - lane round 4
    * - 8
-     - popcount sum, packet accumulation
+     - XOR with the buffered data, per-word popcount
    * - 9
-     - verdict assembled into the FIFO; statistics read-modify-write
+     - popcount sum, packet accumulation
    * - 10
-     - verdict register at the ``vrd_`` pins
+     - packet result registered; verdict assembled into the FIFO
+   * - 11
+     - verdict register at the ``vrd_`` pins; statistics read-modify-write
 
 Further beats follow one a cycle, and each waits six cycles in the data buffer
 (6 x 576 bits) for its expected words, so a packet of N beats finishes at
-9 + N, three cycles inside the bound. Those three cycles are the fallback for a
-stage that does not close.
+10 + N, two cycles inside the bound. Those cycles are the fallback for a stage
+that does not close.
 
 With ``LANES`` below 8, each lane keeps its own seed register, so words of two
 packets can share a cycle. A gearbox assembles expected beats from
@@ -474,7 +476,7 @@ Sizes and margins
      - one 64-bit add, rotate and two XORs, about 480 ps at SS in RVT
      - one round a stage
    * - verdict bound
-     - header to ``vrd_valid``: 10 cycles planned
+     - header to ``vrd_valid``: 11 cycles
      - 13 allowed
    * - core outline
      - 12,000 um2 of cells and 5,722 um2 of macros at 54%

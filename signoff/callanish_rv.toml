@@ -34,8 +34,31 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_sync.gray_q*"]
+reason = "Gray-coded time from the ts_clk register, one two-flop synchronizer a bit, bounded to one core_clk period"
+
+# Shift mode only shifts the chains and has no crossing to list.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "ts_rst_n"]
+modes = ["func"]
+reason = "reset pins, each into a two-flop reset synchronizer in every domain it clears, bounded to one core_clk period"
+
+# longest bound on a crossing or a reset pin, one core_clk period
+[timing]
+max_delay_ns = 0.8889
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "synthesis writes scan flops with SI tied low, and the chains and scan ports are stitched after global placement"
+
+# AXI4-Lite answers OKAY (00) or SLVERR (10), never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the low bit of an AXI4-Lite response is 0 for both responses the slave gives, OKAY and SLVERR"

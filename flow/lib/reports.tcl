@@ -63,14 +63,37 @@ proc report_congestion {dir tag} {
     close $out
 }
 
-# Fails on any unconstrained endpoint, after writing them out
+# Fails on any endpoint that no check times. OpenSTA's check_setup also lists
+# endpoints that only a set_max_delay bounds (the asynchronous reset pins);
+# those count as constrained here, as in sign-off, when the bound reaches them.
 proc check_unconstrained {dir} {
     set file [file join $dir unconstrained.txt]
     check_setup -verbose -unconstrained_endpoints -no_clock > $file
-    set text [string trim [read [set in [open $file]]]]
+    set in [open $file]
+    set lines [split [read $in] "\n"]
     close $in
-    if {$text ne ""} {
-        puts $text
-        error "constraints leave endpoints unconstrained or unclocked (see $file)"
+
+    set missing {}
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning:*" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        sta::redirect_string_begin
+        if {$pin ne ""} {
+            report_checks -to $pin -path_delay max -format end
+        }
+        set bound [sta::redirect_string_end]
+        if {![string match "*max_delay*" $bound]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] > 0} {
+        puts [join $missing "\n"]
+        error "constraints leave [llength $missing] endpoints unconstrained or unclocked (see $file)"
     }
 }
