@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram_256x64 macro, pins as in its LEF
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [63:0] mem [256];
+
+    // A write replaces the word and reads back the old one. rd_out holds
+    // while ce_in is low.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
