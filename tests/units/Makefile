@@ -21,7 +21,32 @@ core_requests_TOP  := tb_core_requests
 axil_regs_SRC      := tb_axil_regs.sv $(RTL)/axil_regs.sv $(RTL)/clock_gate.sv $(RTL)/core_requests.sv $(RTL)/ctx_store.sv $(RTL)/ctx_ram.sv $(ROOT)/tb/models/fakeram7_64x256.sv
 axil_regs_TOP      := tb_axil_regs
 
-LINTED := clock_gate clock_mux reset_sync sync_bit ctx_ram clock_reset time_sync ctx_store core_requests axil_regs
+BENCHES += otable sweeper req_path
+otable_SRC   := tb_otable.sv $(RTL)/otable.sv $(RTL)/tbl_ram.sv $(ROOT)/tb/models/fakeram_256x64.sv
+otable_TOP   := tb_otable
+sweeper_SRC  := tb_sweeper.sv $(RTL)/sweeper.sv
+sweeper_TOP  := tb_sweeper
+req_path_SRC := tb_req_path.sv $(RTL)/req_path.sv $(RTL)/clock_gate.sv $(RTL)/otable.sv $(RTL)/tbl_ram.sv $(ROOT)/tb/models/fakeram_256x64.sv
+req_path_TOP := tb_req_path
+
+BENCHES += hist_store stats_store verdict_out verdict_track rsp_path response_chain fakeregfile
+hist_store_SRC     := tb_hist_store.sv $(RTL)/hist_store.sv $(RTL)/hist_bank.sv $(RTL)/hist_ram.sv $(ROOT)/tb/models/fakeregfile_128x64.sv
+hist_store_TOP     := tb_hist_store
+stats_store_SRC    := tb_stats_store.sv $(RTL)/stats_store.sv $(RTL)/stats_ram.sv $(ROOT)/tb/models/fakeregfile_64x64.sv
+stats_store_TOP    := tb_stats_store
+verdict_out_SRC    := tb_verdict_out.sv $(RTL)/verdict_out.sv $(RTL)/clock_gate.sv
+verdict_out_TOP    := tb_verdict_out
+verdict_track_SRC  := tb_verdict_track.sv $(RTL)/verdict_track.sv $(RTL)/latency_bin.sv
+verdict_track_TOP  := tb_verdict_track
+rsp_path_SRC       := tb_rsp_path.sv $(RTL)/rsp_path.sv
+rsp_path_TOP       := tb_rsp_path
+response_chain_SRC := tb_response_chain.sv $(RTL)/rsp_path.sv $(RTL)/verdict_track.sv $(RTL)/latency_bin.sv $(RTL)/verdict_out.sv $(RTL)/clock_gate.sv
+response_chain_TOP := tb_response_chain
+fakeregfile_SRC    := tb_fakeregfile.sv $(ROOT)/tb/models/fakeregfile_128x64.sv $(ROOT)/tb/models/fakeregfile_64x64.sv
+fakeregfile_TOP    := tb_fakeregfile
+
+LINTED := clock_gate clock_mux reset_sync sync_bit ctx_ram clock_reset time_sync ctx_store core_requests axil_regs \
+	tbl_ram otable sweeper req_path hist_ram stats_ram hist_bank hist_store stats_store latency_bin verdict_track verdict_out rsp_path
 
 .PHONY: all lint $(BENCHES)
 all: lint $(BENCHES)
@@ -35,5 +60,5 @@ $(BENCHES):
 
 lint:
 	for unit in $(LINTED); do \
-	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt $(CELLS) -y $(RTL) $(ROOT)/tb/models/fakeram7_64x256.sv --top-module $$unit $(RTL)/$$unit.sv || exit 1; \
+	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt $(CELLS) -y $(RTL) $(ROOT)/tb/models/fakeram7_64x256.sv $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeregfile_128x64.sv $(ROOT)/tb/models/fakeregfile_64x64.sv --top-module $$unit $(RTL)/$$unit.sv || exit 1; \
 	done

@@ -1,0 +1,5 @@
+# Unit testbenches
+
+.PHONY: unit-tests
+unit-tests:
+	$(MAKE) -C tests/units BUILD=$(abspath build/units)

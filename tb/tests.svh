@@ -1,0 +1,1327 @@
+// Runs, selected by +test=NAME
+
+int lanes = 0;
+logic [127:0] key_base;
+
+// ---------------------------------------------------------------- bring-up
+
+// The pins are low from time zero. Each is released at its minimum length.
+task automatic power_on();
+    core_pin_low = 1;
+    core_fall_cyc = 0;
+    cfg_pin_low = 1;
+    cfg_fall_edge = 0;
+    ts_pin_low = 1;
+    ts_fall_ns = 0.0;
+    ts_fall_cyc = 0;
+    fork
+        begin
+            while (cyc < 8) begin
+                tick(1);
+            end
+            core_rst_n = 1'b1;
+            core_pin_low = 0;
+            core_rise_cyc = int'(cyc);
+        end
+        begin
+            while (cfg_edges < 4) begin
+                tick(1);
+            end
+            cfg_rst_n = 1'b1;
+            cfg_pin_low = 0;
+            cfg_rise_edge = int'(cfg_edges) + 1;
+        end
+        begin
+            repeat (4) @(posedge ts_clk);
+            #(0.4);
+            ts_rst_n = 1'b1;
+            ts_pin_low = 0;
+            ts_rise_ns = $realtime;
+            ts_rise_cyc = core_clk ? int'(cyc) + 1 : int'(cyc);
+        end
+    join
+    model_core_reset();
+endtask
+
+task automatic wait_core_ready();
+    logic [31:0] status;
+    int n;
+    n = 0;
+    do begin
+        reg_read(REG_STATUS, status);
+        n++;
+        if (n > 400) begin
+            fail("STATUS core_ready never set");
+            return;
+        end
+    end while (!status[0]);
+endtask
+
+task automatic read_lanes();
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    if (id[31:4] != 28'hCA1_1010) begin
+        fail($sformatf("ID reads %h, expected CA11010 and the lane count", id));
+    end
+    lanes = int'(id[3:0]);
+    if (lanes < 6 || lanes > 8) begin
+        fail($sformatf("ID gives %0d lanes, expected 6 to 8", lanes));
+    end
+endtask
+
+// power on, configure the streams of mask, wait for the block
+task automatic start_run(bit [63:0] mask, int unsigned timeout);
+    key_base = rnd128();
+    for (int s = 0; s < stream_count; s++) begin
+        key_plan[s] = {key_base[127:32], $urandom};
+        key_now[s] = '0;
+        timeout_now[s] = 0;
+        cfg_settle_ns[s] = -1.0;
+    end
+    power_on();
+    wait_core_ready();
+    read_lanes();
+    configure(mask, timeout);
+    wait_ready();
+endtask
+
+// ---------------------------------------------------------------- traffic helpers
+
+task automatic send_request(int s, int nbeats = 1, int keep_style = 0);
+    req_q.push_back(make_request(s, nbeats, keep_style));
+endtask
+
+// wait until stream s has count stamped requests not yet taken
+task automatic wait_issued(int s, int count, int limit = 4000);
+    int n;
+    n = 0;
+    while (issued[s].size() < count) begin
+        tick(1);
+        n++;
+        if (n > limit) begin
+            fail($sformatf("stream %0d: %0d stamped requests seen, expected %0d", s, issued[s].size(), count));
+            return;
+        end
+    end
+endtask
+
+function automatic request_info take_issued(int s);
+    if (issued[s].size() == 0) begin
+        return null;
+    end
+    return issued[s].pop_front();
+endfunction
+
+task automatic drain_issued();
+    for (int s = 0; s < stream_count; s++) begin
+        issued[s].delete();
+    end
+endtask
+
+// a response for which the table can have no entry
+function automatic stream_packet stray_response(int s, int nbeats, int flips);
+    return make_response(s, (seq_next[s] + 4096) & 24'hFF_FFFF, ts_at($realtime) - 32'd2, epoch, key_now[s], nbeats, 0, flips);
+endfunction
+
+task automatic go_quiet();
+    wait_quiet();
+    quiet_ns = $realtime;
+endtask
+
+task automatic go_busy();
+    quiet_ns = 1.0e18;
+endtask
+
+// wait until no entry is between safe and surely retired
+task automatic wait_sweep(int limit = 40000);
+    int open;
+    int n;
+    n = 0;
+    do begin
+        open = 0;
+        for (int s = 0; s < stream_count; s++) begin
+            for (int q = 0; q < slot_count; q++) begin
+                if (slot_valid[s][q] && expiry_state(s, q, $realtime) == 1) begin
+                    open++;
+                end
+            end
+        end
+        if (open > 0) begin
+            tick(16);
+            n += 16;
+        end
+    end while (open > 0 && n < limit);
+    if (open > 0) begin
+        fail($sformatf("%0d entries still open to the sweeper", open));
+    end
+endtask
+
+// ---------------------------------------------------------------- 1. workload
+
+task automatic measure_window(int min_cycles, output real req_gbps, output real rsp_gbps);
+    int unsigned req0;
+    int unsigned rsp0;
+    int unsigned c0;
+    int unsigned req1;
+    int unsigned rsp1;
+    int unsigned c1;
+    int unsigned idle0;
+    int unsigned stall0;
+    tick(64);
+    req0 = req_in_beats;
+    rsp0 = rsp_in_beats;
+    idle0 = rsp_idle_cycles;
+    stall0 = rsp_stall_cycles;
+    c0 = cyc;
+    // whole gearbox periods: below 8 lanes the beat rate repeats every 8 cycles
+    while ((req_q.size() > 32 && rsp_q.size() > 0) || (cyc - c0) % 8 != 0) begin
+        tick(1);
+    end
+    req1 = req_in_beats;
+    rsp1 = rsp_in_beats;
+    c1 = cyc;
+    if (int'(c1 - c0) < min_cycles) begin
+        fail($sformatf("workload window only %0d cycles", c1 - c0));
+    end
+    req_gbps = real'(req1 - req0) * 512.0 / (real'(c1 - c0) * period_ns);
+    rsp_gbps = real'(rsp1 - rsp0) * 512.0 / (real'(c1 - c0) * period_ns);
+    note($sformatf("window %0d cycles: request %0d beats %0.1f Gb/s, response %0d beats %0.1f Gb/s, %0d cycles without a response beat, %0d with rsp_in_tready low", c1 - c0, req1 - req0, req_gbps, rsp1 - rsp0, rsp_gbps, rsp_idle_cycles - idle0, rsp_stall_cycles - stall0));
+endtask
+
+task automatic test_workload();
+    real req_a;
+    real rsp_a;
+    real req_b;
+    real rsp_b;
+    start_run('1, 0);
+    auto_respond = 1;
+    auto_beats_max = 1;
+
+    // aligned round-robin one-beat streams
+    rsp_hold = 1;
+    for (int i = 0; i < 64 * 26; i++) begin
+        send_request(i % 64, 1);
+    end
+    while (rsp_q.size() < 48) begin
+        tick(1);
+    end
+    rsp_hold = 0;
+    measure_window(800, req_a, rsp_a);
+    wait_quiet();
+    drain_issued();
+
+    // mixed lengths
+    auto_beats_max = 6;
+    rsp_hold = 1;
+    for (int i = 0; i < 420; i++) begin
+        send_request(rnd(64), 1 + rnd(6));
+    end
+    while (rsp_q.size() < 24) begin
+        tick(1);
+    end
+    rsp_hold = 0;
+    measure_window(500, req_b, rsp_b);
+    go_quiet();
+    drain_issued();
+
+    $display("FIGURE response_gbps %0.1f", (rsp_a < rsp_b) ? rsp_a : rsp_b);
+    $display("FIGURE request_gbps %0.1f", (req_a < req_b) ? req_a : req_b);
+    $display("FIGURE lanes %0d", lanes);
+    for (int i = 0; i < 3; i++) begin
+        check_counters(rnd(64));
+    end
+    check_overrun();
+endtask
+
+// ---------------------------------------------------------------- 2. back-pressure
+
+task automatic test_backpressure();
+    bit [63:0] mask;
+    mask = 64'h0000_0000_FFFF_0000 | 64'hF;
+    start_run(mask, 0);
+    auto_respond = 1;
+    auto_beats_max = 4;
+    auto_keep_pct = 30;
+    auto_corrupt_pct = 20;
+    req_gap_pct = 30;
+    rsp_gap_pct = 30;
+    req_out_ready_pct = 55;
+    vrd_ready_pct = 45;
+    axi_ready_pct = 60;
+    axi_gap_pct = 30;
+    for (int i = 0; i < 500; i++) begin
+        int s;
+        s = chance(80) ? 16 + rnd(16) : rnd(4);
+        send_request(s, 1 + rnd(4), rnd(4));
+    end
+    for (int i = 0; i < 6; i++) begin
+        logic [31:0] v;
+        tick(100);
+        reg_read(hist_addr(16 + rnd(16), 0), v);
+        vrd_block = 1;
+        tick(20 + rnd(40));
+        vrd_block = 0;
+        req_out_block = 1;
+        tick(20 + rnd(40));
+        req_out_block = 0;
+    end
+    go_quiet();
+    req_out_ready_pct = 100;
+    vrd_ready_pct = 100;
+    for (int s = 0; s < stream_count; s++) begin
+        if (mask[s] && chance(40)) begin
+            check_counters(s);
+        end
+    end
+    check_overrun();
+endtask
+
+// ---------------------------------------------------------------- 4. table races
+
+task automatic test_table_races();
+    request_info r;
+    request_info other;
+    stream_packet p;
+    int races;
+    start_run(64'h0000_0000_0000_FFFF, 0);
+
+    // duplicates one and two cycles behind, one-beat
+    for (int round = 0; round < 12; round++) begin
+        for (int s = 0; s < 8; s++) begin
+            send_request(s, 1);
+        end
+        for (int s = 0; s < 8; s++) begin
+            wait_issued(s, 1);
+        end
+        for (int s = 0; s < 8; s += 2) begin
+            r = take_issued(s);
+            other = take_issued(s + 1);
+            p = response_to(r, 1, 0, (round % 3 == 0) ? 3 : 0);
+            rsp_q.push_back(p);
+            if (round % 2 == 0) begin
+                rsp_q.push_back(p);
+                rsp_q.push_back(response_to(other));
+            end else begin
+                rsp_q.push_back(response_to(other));
+                rsp_q.push_back(p);
+            end
+        end
+        wait_quiet();
+    end
+    for (int s = 0; s < 8; s++) begin
+        check_counters(s);
+    end
+
+    // responses racing their retire: timeout 10 ticks, answered around it
+    for (int s = 8; s < 12; s++) begin
+        write_context(s, key_plan[s], 10);
+    end
+    for (int i = 0; i < 48; i++) begin
+        int s;
+        s = 8 + (i % 4);
+        send_request(s, 1);
+        wait_issued(s, 1);
+        r = take_issued(s);
+        push_late(response_to(r), 60 + rnd(120));
+        tick(rnd(6));
+    end
+    go_quiet();
+    wait_sweep();
+    for (int s = 8; s < 12; s++) begin
+        check_counters(s);
+    end
+    races = 0;
+    for (int s = 8; s < 12; s++) begin
+        races += int'(loss_model[s]);
+    end
+    note($sformatf("retire race: %0d of 48 responses lost to the sweeper", races));
+    go_busy();
+
+    // overrun while the sweeper walks the stream: 20 requests, 4 evictions
+    write_context(12, key_plan[12], 60000);
+    for (int i = 0; i < 20; i++) begin
+        send_request(12, 1);
+    end
+    wait_issued(12, 20);
+    for (int i = 0; i < 20; i++) begin
+        rsp_q.push_back(response_to(take_issued(12)));
+    end
+    go_quiet();
+    check_counters(12);
+    check_overrun();
+
+    // re-insert beside an expiring entry: the new entry must survive the retire
+    write_context(13, key_plan[13], 24);
+    go_busy();
+    for (int i = 0; i < 16; i++) begin
+        send_request(13, 1);
+    end
+    wait_issued(13, 16);
+    drain_issued();
+    tick(int'(24.0 * tick_ns / period_ns) - 30 + rnd(40));
+    for (int i = 0; i < 16; i++) begin
+        send_request(13, 1);
+    end
+    wait_issued(13, 16);
+    for (int i = 0; i < 16; i++) begin
+        rsp_q.push_back(response_to(take_issued(13)));
+    end
+    go_quiet();
+    wait_sweep();
+    check_counters(13);
+
+    // W1C of the overrun flags, one half at a time
+    reg_write(REG_OVERRUN_HI, 32'hFFFF_FFFF);
+    overrun_model[63:32] = '0;
+    check_overrun();
+    reg_write(REG_OVERRUN_LO, 32'h0000_1000);
+    overrun_model[12] = 0;
+    check_overrun();
+    reg_write(REG_OVERRUN_LO, 32'hFFFF_FFFF);
+    overrun_model[31:0] = '0;
+    check_overrun();
+endtask
+
+// ---------------------------------------------------------------- 5. req_out held
+
+task automatic test_req_out_hold();
+    request_info r;
+    start_run(64'hFF, 40);
+    auto_respond = 1;
+
+    // hold req_out for 2.5 timeouts, then answer at once
+    req_out_block = 1;
+    for (int i = 0; i < 24; i++) begin
+        send_request(i % 4, 1 + rnd(3));
+    end
+    tick(int'(100.0 * tick_ns / period_ns));
+    req_out_block = 0;
+    wait_quiet();
+
+    // answered late but within the timeout, with req_out stalls
+    auto_respond = 0;
+    drain_issued();
+    req_out_ready_pct = 30;
+    for (int i = 0; i < 16; i++) begin
+        send_request(4 + (i % 4), 2);
+    end
+    for (int i = 0; i < 16; i++) begin
+        wait_issued(4 + (i % 4), 1);
+        r = take_issued(4 + (i % 4));
+        push_late(response_to(r, 2), int'(20.0 * tick_ns / period_ns));
+    end
+    req_out_ready_pct = 100;
+    go_quiet();
+    wait_sweep();
+    for (int s = 0; s < 8; s++) begin
+        check_counters(s);
+    end
+
+    // held again, then never answered: each request is one loss
+    go_busy();
+    req_out_block = 1;
+    for (int i = 0; i < 8; i++) begin
+        send_request(i, 1);
+    end
+    tick(int'(60.0 * tick_ns / period_ns));
+    for (int s = 0; s < 8; s++) begin
+        check_counters(s);
+    end
+    req_out_block = 0;
+    go_quiet();
+    wait_sweep();
+    for (int s = 0; s < 8; s++) begin
+        check_counters(s);
+    end
+endtask
+
+// ---------------------------------------------------------------- 6. eviction storm
+
+task automatic test_eviction_storm();
+    int a;
+    int b;
+    a = 5;
+    b = 9;
+    start_run(64'h0000_0000_0000_0220, 0);
+    auto_respond = 0;
+
+    // corrupt one-beat responses on a, evictions on b, 3:1
+    for (int i = 0; i < 16; i++) begin
+        send_request(a, 1);
+    end
+    for (int i = 0; i < 900; i++) begin
+        send_request((i % 4 == 3) ? b : a, 1);
+    end
+    for (int n = 0; n < 691; n++) begin
+        wait_issued(a, 1);
+        rsp_q.push_back(response_to(take_issued(a), 1, 0, 1 + rnd(40)));
+    end
+    wait_quiet();
+
+    // b alone at full rate against a's last responses
+    for (int i = 0; i < 16; i++) begin
+        send_request(a, 1);
+    end
+    wait_issued(a, 16);
+    for (int i = 0; i < 300; i++) begin
+        send_request(b, 1);
+    end
+    tick(40);
+    for (int i = 0; i < 16; i++) begin
+        rsp_q.push_back(response_to(take_issued(a), 1, 0, 1 + rnd(40)));
+    end
+    go_quiet();
+    check_counters(a, 1);
+    check_counters(b, 1);
+    check_overrun();
+endtask
+
+// ---------------------------------------------------------------- 7. resets
+
+// the sources keep a header waiting from the first cycle after a reset
+task automatic restart_traffic(bit [63:0] mask);
+    for (int i = 0; i < 8; i++) begin
+        int s;
+        do begin
+            s = rnd(64);
+        end while (!mask[s]);
+        send_request(s, 1 + rnd(3), rnd(2));
+    end
+endtask
+
+task automatic background_traffic(int n, bit [63:0] mask);
+    for (int i = 0; i < n; i++) begin
+        int s;
+        do begin
+            s = rnd(64);
+        end while (!mask[s]);
+        send_request(s, 1 + rnd(4), rnd(3));
+    end
+endtask
+
+task automatic counter_read_after_core_reset();
+    axi_txn t;
+    logic [1:0] resp;
+    logic [31:0] v;
+    t = axi_new(0, loss_addr(1), 0);
+    axi_start(t);
+    axi_wait(t);
+    if (t.resp != 2'b10) begin
+        fail($sformatf("counter read at the end of a core reset (address %0d cycles after core_rst_n rose): RRESP %0d, expected SLVERR", t.addr_cycle - core_rise_cyc, t.resp));
+    end
+    if (t.rdata != 0) begin
+        fail($sformatf("counter read with SLVERR returned %h", t.rdata));
+    end
+    reg_access(0, REG_STATUS, 0, resp, v);
+    if (resp != 2'b00 || v[0]) begin
+        fail($sformatf("STATUS read during the clearing walk: response %0d, %h, expected OKAY with bit 0 low", resp, v));
+    end
+    reg_access(0, REG_OVERRUN_HI, 0, resp, v);
+    if (resp != 2'b10) begin
+        fail($sformatf("OVERRUN read during the clearing walk: response %0d, expected SLVERR", resp));
+    end
+    reg_access(1, hist_addr(1, 0), 0, resp, v);
+    if (resp != 2'b10) begin
+        fail($sformatf("histogram clear during the clearing walk: response %0d, expected SLVERR", resp));
+    end
+endtask
+
+task automatic test_resets();
+    bit [63:0] mask;
+    request_info old;
+    request_info fresh;
+    logic [31:0] v;
+    logic [127:0] spare_key;
+    int s;
+    int n;
+    mask = 64'h0000_00FF_0000_00FF;
+    start_run(mask, 0);
+    for (int i = 0; i < 8; i++) begin
+        write_context(32 + i, key_plan[32 + i], 400);
+    end
+    auto_respond = 1;
+    auto_beats_max = 3;
+    auto_keep_pct = 20;
+    auto_corrupt_pct = 20;
+    req_gap_pct = 10;
+    rsp_gap_pct = 10;
+
+    // core reset alone, mid-packet, with a new key staged for stream 2
+    spare_key = rnd128();
+    for (int i = 0; i < 4; i++) begin
+        reg_write(14'(REG_KEY0 + 4 * i), spare_key[32*i +: 32]);
+    end
+    staged_key = spare_key;
+    background_traffic(120, 64'h0000_00F0_0000_00F0);
+    for (int i = 0; i < 4; i++) begin
+        send_request(i, 1);
+    end
+    tick(150 + rnd(60));
+    n = 0;
+    while ((!req_busy || req_beat == 0) && n < 400) begin
+        tick(1);
+        n++;
+    end
+    s = rnd(4);
+    old = issued[s][0];
+    pulse_core_reset(8);
+    auto_respond = 0;
+    fork
+        counter_read_after_core_reset();
+        restart_traffic(64'h0000_00F0_0000_00F0);
+        begin
+            axi_txn t;
+            t = axi_new(1, REG_CTX_WRITE, 32'd2);
+            axi_start(t);
+            axi_wait(t);
+            if (t.resp != 2'b10) begin
+                fail($sformatf("CTX_WRITE at the end of a core reset (address %0d cycles, response %0d cycles after core_rst_n rose): BRESP %0d, expected SLVERR", t.addr_cycle - core_rise_cyc, t.done_cycle - core_rise_cyc, t.resp));
+            end
+        end
+    join
+    wait_ready();
+    go_quiet();
+    drain_issued();
+    for (int i = 0; i < 8; i++) begin
+        check_counters(i);
+    end
+    check_overrun();
+
+    // the old response of stream s meets a new entry of the same sequence
+    for (int i = seq_next[s]; i <= old.seq; i++) begin
+        send_request(s, 1);
+    end
+    wait_issued(s, old.seq + 1);
+    for (int i = 0; i < old.seq; i++) begin
+        void'(take_issued(s));
+    end
+    fresh = take_issued(s);
+    rsp_q.push_back(response_to(old));
+    rsp_q.push_back(response_to(fresh));
+    // stream 2 still answers to its old key
+    rsp_q.push_back(stray_response(2, 2, 0));
+    wait_quiet();
+
+    // cfg reset alone in traffic: every stream unconfigured, keys kept
+    go_busy();
+    auto_respond = 1;
+    background_traffic(100, mask);
+    tick(60 + rnd(40));
+    pulse_cfg_reset(4);
+    begin
+        axi_txn t;
+        t = axi_new(0, REG_ID, 0);
+        axi_start(t);
+        axi_wait(t);
+        if (t.resp != 2'b00 || t.rdata[31:4] != 28'hCA1_1010) begin
+            fail($sformatf("ID read at the end of a cfg reset: response %0d, %h", t.resp, t.rdata));
+        end
+    end
+    reg_read(REG_KEY0, v);
+    if (v != 0) begin
+        fail($sformatf("KEY0 reads %h after a cfg reset, expected 0", v));
+    end
+    reg_read(REG_CONFIGURED_LO, v);
+    if (v != 0) begin
+        fail($sformatf("CONFIGURED_LO reads %h after a cfg reset, expected 0", v));
+    end
+    wait_quiet();
+    background_traffic(20, mask);
+    wait_quiet();
+    set_configured(mask);
+    background_traffic(60, mask);
+    go_quiet();
+    drain_issued();
+
+    // ts reset alone in traffic: live entries stay, latencies stay right
+    go_busy();
+    auto_respond = 0;
+    for (int i = 0; i < 8; i++) begin
+        send_request(32 + i, 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+        wait_issued(32 + i, 1);
+    end
+    auto_respond = 1;
+    background_traffic(60, mask);
+    tick(30 + rnd(30));
+    pulse_ts_reset(4);
+    restart_traffic(mask);
+    tick(10);
+    reg_read(REG_STATUS, v);
+    if (v[1]) begin
+        fail("STATUS time_valid set within 10 cycles of the end of a ts reset");
+    end
+    wait_ready();
+    for (int i = 0; i < 8; i++) begin
+        rsp_q.push_back(response_to(take_issued(32 + i)));
+    end
+    go_quiet();
+    drain_issued();
+    for (int i = 32; i < 40; i++) begin
+        check_counters(i);
+    end
+
+    // all three together, mid-traffic
+    go_busy();
+    background_traffic(100, mask);
+    tick(100 + rnd(50));
+    pulse_all_resets();
+    auto_respond = 0;
+    fork
+        counter_read_after_core_reset();
+        restart_traffic(mask);
+    join
+    wait_core_ready();
+    set_configured(mask);
+    wait_ready();
+    auto_respond = 1;
+    background_traffic(40, mask);
+    go_quiet();
+    drain_issued();
+    for (int i = 0; i < 4; i++) begin
+        check_counters(rnd(8));
+    end
+endtask
+
+// a one-beat request and its response, with the key that the bench believes
+task automatic round_trip(int s);
+    send_request(s, 1);
+    wait_issued(s, 1);
+    rsp_q.push_back(response_to(take_issued(s)));
+    wait_quiet();
+endtask
+
+// ---------------------------------------------------------------- 7b. resets against transfers between clocks
+
+task automatic test_reset_crossing();
+    axi_txn t;
+    logic [127:0] new_key;
+    logic [31:0] v;
+    start_run(64'hF, 0);
+    round_trip(1);
+    round_trip(1);
+
+    // core reset in each cycle of a counter read
+    for (int k = 0; k < 12; k++) begin
+        t = axi_new(0, hist_addr(1, 0), 0);
+        axi_start(t);
+        while (t.addr_cycle == 0 && !t.done) begin
+            tick(1);
+        end
+        tick(k);
+        pulse_core_reset(8);
+        axi_wait(t);
+        // response and effect are left open; a value must still be one
+        // that the counter held
+        if (t.resp == 2'b00 && t.rdata != 2 && t.rdata != 0) begin
+            fail($sformatf("histogram read cut by a core reset %0d cycles in: %0d, expected 2, 0 or SLVERR", k, t.rdata));
+        end else if (t.resp != 2'b00 && t.resp != 2'b10) begin
+            fail($sformatf("histogram read cut by a core reset: RRESP %0d", t.resp));
+        end
+        wait_ready();
+        round_trip(1);
+        round_trip(1);
+    end
+
+    // core reset in each cycle of a context write
+    for (int k = 0; k < 12; k++) begin
+        new_key = rnd128();
+        for (int i = 0; i < 4; i++) begin
+            reg_write(14'(REG_KEY0 + 4 * i), new_key[32*i +: 32]);
+        end
+        staged_key = new_key;
+        t = axi_new(1, REG_CTX_WRITE, 32'd2);
+        axi_start(t);
+        while (t.addr_cycle == 0 && !t.done) begin
+            tick(1);
+        end
+        tick(k);
+        key_alt[2] = key_now[2];
+        key_unsure[2] = 1;
+        pulse_core_reset(8);
+        axi_wait(t);
+        // written or not, whatever the response: the record below tells
+        // which, and a mix of the two keys fails it
+        if (t.resp != 2'b00 && t.resp != 2'b10) begin
+            fail($sformatf("CTX_WRITE cut by a core reset: BRESP %0d", t.resp));
+        end
+        key_alt[2] = new_key;
+        wait_ready();
+        round_trip(2);
+        note($sformatf("CTX_WRITE cut by a core reset %0d cycles after its address: BRESP %0d, %s", k, t.resp, chose_alt_key[2] ? "written" : "not written"));
+        if (chose_alt_key[2]) begin
+            key_now[2] = new_key;
+        end
+        key_unsure[2] = 0;
+    end
+
+    // cfg reset in each cycle of a counter clear and of a context write
+    for (int k = 0; k < 10; k++) begin
+        longint unsigned earlier;
+        round_trip(3);
+        earlier = hist_model[3][0];
+        t = axi_new(1, hist_addr(3, 0), 0);
+        axi_start(t);
+        while (t.addr_cycle == 0 && !t.done) begin
+            tick(1);
+        end
+        tick(k);
+        pulse_cfg_reset(4);
+        set_configured(64'hF);
+        reg_read(hist_addr(3, 0), v);
+        if (v != 0 && longint'(v) != earlier) begin
+            fail($sformatf("histogram clear cut by a cfg reset %0d cycles in: reads %0d, expected 0 or %0d", k, v, earlier));
+        end
+        hist_model[3][0] = longint'(v);
+
+        new_key = rnd128();
+        for (int i = 0; i < 4; i++) begin
+            reg_write(14'(REG_KEY0 + 4 * i), new_key[32*i +: 32]);
+        end
+        t = axi_new(1, REG_CTX_WRITE, 32'd0);
+        axi_start(t);
+        while (t.addr_cycle == 0 && !t.done) begin
+            tick(1);
+        end
+        tick(k);
+        key_alt[0] = new_key;
+        key_unsure[0] = 1;
+        pulse_cfg_reset(4);
+        set_configured(64'hF);
+        round_trip(0);
+        if (chose_alt_key[0]) begin
+            key_now[0] = new_key;
+        end
+        key_unsure[0] = 0;
+    end
+endtask
+
+// ---------------------------------------------------------------- 8. AXI4-Lite
+
+class read_probe;
+    int stream;
+    longint unsigned lo;
+    axi_txn txn;
+endclass
+
+// counter value that every record already seen has committed
+function automatic longint unsigned seen_value(logic [13:0] addr);
+    int s;
+    if (addr >= 14'h2000) begin
+        s = (int'(addr) - 32'h2000) / 8;
+        return addr[2] ? loss_model[s] : mism_model[s];
+    end
+    s = (int'(addr) - 32'h1000) / 64;
+    return hist_model[s][(int'(addr) / 4) % 16];
+endfunction
+
+// bound from records still in flight
+function automatic longint unsigned open_value(logic [13:0] addr);
+    int s;
+    longint unsigned n;
+    n = 0;
+    if (addr >= 14'h2000) begin
+        s = (int'(addr) - 32'h2000) / 8;
+    end else begin
+        s = (int'(addr) - 32'h1000) / 64;
+    end
+    foreach (vrd_exp_q[i]) begin
+        if (vrd_exp_q[i].stream == s && vrd_exp_q[i].match_ok) begin
+            n += (addr >= 14'h2000) ? longint'((vrd_exp_q[i].mism_a > vrd_exp_q[i].mism_b) ? vrd_exp_q[i].mism_a : vrd_exp_q[i].mism_b) : 1;
+        end
+    end
+    if (exp_have && rsp_exp.stream == s && rsp_exp.match_ok) begin
+        n += (addr >= 14'h2000) ? longint'(rsp_exp.mism_a) : 1;
+    end
+    return n;
+endfunction
+
+// a counter read under traffic: at least what was seen before the read was
+// taken, at most that plus every response in flight when it returned
+task automatic racing_read(logic [13:0] addr);
+    axi_txn t;
+    longint unsigned lo;
+    longint unsigned hi;
+    t = axi_new(0, addr, 0);
+    axi_start(t);
+    while (t.addr_cycle == 0) begin
+        tick(1);
+    end
+    lo = seen_value(addr);
+    hi = 0;
+    while (!t.done) begin
+        hi = seen_value(addr) + open_value(addr);
+        tick(1);
+    end
+    if (t.resp != 2'b00) begin
+        fail($sformatf("racing read of 0x%04h: RRESP %0d", addr, t.resp));
+    end else if (longint'(t.rdata) < lo || longint'(t.rdata) > hi) begin
+        fail($sformatf("racing read of 0x%04h: %0d, expected %0d..%0d", addr, t.rdata, lo, hi));
+    end
+endtask
+
+task automatic check_register_rw(logic [13:0] addr);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] v;
+    a = $urandom;
+    b = $urandom;
+    reg_write(addr, a);
+    reg_read(addr, v);
+    if (v != a) begin
+        fail($sformatf("register 0x%04h reads %h after writing %h", addr, v, a));
+    end
+    reg_write(addr, b, 4'b0101);
+    reg_read(addr, v);
+    if (v != {a[31:24], b[23:16], a[15:8], b[7:0]}) begin
+        fail($sformatf("register 0x%04h reads %h after a write of %h with strobes 0101 over %h", addr, v, b, a));
+    end
+endtask
+
+task automatic expect_slverr(bit write, logic [13:0] addr);
+    logic [1:0] resp;
+    logic [31:0] v;
+    reg_access(write, addr, 32'hDEAD_BEEF, resp, v);
+    if (resp != 2'b10) begin
+        fail($sformatf("%s of unmapped 0x%04h: response %0d, expected SLVERR", write ? "write" : "read", addr, resp));
+    end
+    if (!write && v != 0) begin
+        fail($sformatf("read of unmapped 0x%04h returned %h, expected 0", addr, v));
+    end
+endtask
+
+task automatic test_axil();
+    logic [31:0] v;
+    logic [127:0] k;
+    int s;
+    start_run(64'h0000_0000_0000_00FF, 0);
+
+    // identity and status
+    reg_read(REG_STATUS, v);
+    if (v != 32'h3) begin
+        fail($sformatf("STATUS reads %h idle, expected 00000003", v));
+    end
+
+    // staging and configuration registers
+    for (int i = 0; i < 4; i++) begin
+        check_register_rw(14'(REG_KEY0 + 4 * i));
+    end
+    check_register_rw(REG_TIMEOUT);
+    reg_read(REG_KEY0, staged_key[31:0]);
+    reg_read(14'(REG_KEY0 + 4), staged_key[63:32]);
+    reg_read(14'(REG_KEY0 + 8), staged_key[95:64]);
+    reg_read(14'(REG_KEY0 + 12), staged_key[127:96]);
+    reg_read(REG_TIMEOUT, staged_timeout);
+    reg_write(REG_CONFIGURED_HI, 32'h1234_5678);
+    reg_write(REG_CONFIGURED_HI, 32'hFFFF_FFFF, 4'b0010);
+    reg_read(REG_CONFIGURED_HI, v);
+    if (v != 32'h1234_FF78) begin
+        fail($sformatf("CONFIGURED_HI reads %h, expected 1234FF78", v));
+    end
+    reg_write(REG_CONFIGURED_HI, 32'h0);
+    reg_read(REG_CONFIGURED_LO, v);
+    if (v != 32'hFF) begin
+        fail($sformatf("CONFIGURED_LO reads %h, expected 000000FF", v));
+    end
+
+    // unmapped, unaligned and read-only addresses
+    expect_slverr(0, 14'h0008);
+    expect_slverr(1, 14'h000C);
+    expect_slverr(0, 14'h0038);
+    expect_slverr(1, 14'h0FFC);
+    expect_slverr(0, 14'h2200);
+    expect_slverr(1, 14'h3FFC);
+    expect_slverr(0, 14'h0011);
+    expect_slverr(1, 14'h0022);
+    expect_slverr(0, 14'h1003);
+    expect_slverr(1, REG_ID);
+    expect_slverr(1, REG_STATUS);
+    expect_slverr(0, REG_CTX_WRITE);
+    read_lanes();
+    reg_read(REG_STATUS, v);
+    if (v != 32'h3) begin
+        fail($sformatf("STATUS reads %h after a write to it, expected 00000003", v));
+    end
+
+    // a read and a write in the same cycle: the write first
+    begin
+        logic [1:0] write_resp;
+        logic [1:0] read_resp;
+        logic [31:0] word;
+        word = $urandom;
+        reg_pair(14'(REG_KEY0 + 4), word, 14'(REG_KEY0 + 4), write_resp, read_resp, v);
+        if (write_resp != 2'b00 || read_resp != 2'b00 || v != word) begin
+            fail($sformatf("KEY1 written and read together: %0d/%0d, read %h, expected %h", write_resp, read_resp, v, word));
+        end
+        staged_key[63:32] = word;
+    end
+
+    // every counter of one stream, then clears
+    for (int i = 0; i < 40; i++) begin
+        send_request(6, 1);
+        wait_issued(6, 1);
+        push_late(response_to(take_issued(6), 1, 0, rnd(3)), (i % 4) * int'(40.0 * tick_ns / period_ns));
+    end
+    go_quiet();
+    check_counters(6, 1);
+    begin
+        logic [1:0] write_resp;
+        logic [1:0] read_resp;
+        reg_pair(mismatch_addr(6), 32'h5A5A_5A5A, mismatch_addr(6), write_resp, read_resp, v);
+        if (write_resp != 2'b00 || read_resp != 2'b00 || v != 0) begin
+            fail($sformatf("mismatch counter cleared and read together: %0d/%0d, read %0d, expected 0", write_resp, read_resp, v));
+        end
+        mism_model[6] = 0;
+    end
+    clear_counters(6);
+    check_counters(6, 1);
+
+    // an eviction, and a W1C with no strobes
+    for (int i = 0; i < 17; i++) begin
+        send_request(3, 1);
+    end
+    go_quiet();
+    check_overrun();
+    reg_write(REG_OVERRUN_LO, 32'h0000_0008, 4'b0000);
+    overrun_model[3] = 0;
+    check_overrun();
+    drain_issued();
+
+    // counter reads and clears racing updates
+    go_busy();
+    auto_respond = 1;
+    for (int i = 0; i < 500; i++) begin
+        send_request((i % 2 == 0) ? 4 : 5, 1);
+    end
+    auto_corrupt_pct = 50;
+    for (int i = 0; i < 12; i++) begin
+        racing_read(hist_addr(4, 0));
+        racing_read(mismatch_addr(5));
+    end
+    // a clear under traffic keeps the updates committed after it: at least
+    // those of headers taken after its response, at most those whose record
+    // had not left before its request
+    begin
+        axi_txn t;
+        longint unsigned lo;
+        longint unsigned hi;
+        for (int i = 0; i < 200; i++) begin
+            send_request(4, 1);
+        end
+        log_stream = 4;
+        log_hs.delete();
+        log_rec.delete();
+        tick(100);
+        t = axi_new(1, hist_addr(4, 0), 0);
+        axi_start(t);
+        axi_wait(t);
+        go_quiet();
+        lo = 0;
+        hi = 0;
+        foreach (log_hs[i]) begin
+            if (log_hs[i] > t.done_cycle) begin
+                lo++;
+            end
+            if (log_rec[i] >= t.addr_cycle) begin
+                hi++;
+            end
+        end
+        reg_read(hist_addr(4, 0), v);
+        if (longint'(v) < lo || longint'(v) > hi) begin
+            fail($sformatf("histogram cleared under traffic reads %0d, expected %0d..%0d", v, lo, hi));
+        end
+        hist_model[4][0] = longint'(v);
+        log_stream = -1;
+    end
+    check_counters(5);
+
+    // key updates in traffic, long packets
+    go_busy();
+    auto_respond = 0;
+    auto_corrupt_pct = 0;
+    for (int i = 0; i < 60; i++) begin
+        send_request(7, 4 + rnd(5));
+    end
+    fork
+        for (int i = 0; i < 60; i++) begin
+            wait_issued(7, 1);
+            rsp_q.push_back(response_to(take_issued(7), 4 + rnd(5)));
+        end
+        for (int i = 0; i < 5; i++) begin
+            tick(30 + rnd(30));
+            k = rnd128();
+            write_context(7, k, 0);
+        end
+    join
+    go_quiet();
+    check_counters(7);
+endtask
+
+// ---------------------------------------------------------------- 9. one bank
+
+task automatic test_one_bank();
+    int fill [64];
+    start_run(64'h0000_0000_FFFF_FFFF, 0);
+
+    // one-beat responses on histogram bank 0 every cycle, read under them
+    auto_respond = 1;
+    rsp_hold = 1;
+    for (int i = 0; i < 8 * 80; i++) begin
+        send_request(4 * (i % 8), 1);
+    end
+    while (rsp_q.size() < 32) begin
+        tick(1);
+    end
+    rsp_hold = 0;
+    for (int i = 0; i < 16; i++) begin
+        racing_read(hist_addr(4 * (i % 8), 0));
+    end
+    go_quiet();
+    for (int s = 0; s < 32; s += 4) begin
+        check_counters(s);
+    end
+    drain_issued();
+    auto_respond = 0;
+
+    // fill table bank 0: lookups hold the bank while inserts queue for it
+    go_busy();
+    for (int round = 0; round < 3; round++) begin
+        request_info bank0 [$];
+        // bring every stream to a sequence whose insert lands in bank 0,
+        // keeping one bank-0 entry of each stream to look up
+        for (int s = 0; s < 32; s++) begin
+            fill[s] = (4 - ((seq_next[s] + s) % 4)) % 4;
+            if (round == 0) begin
+                fill[s] += 4;
+            end
+            for (int i = 0; i < fill[s]; i++) begin
+                send_request(s, 1);
+            end
+        end
+        wait_quiet();
+        for (int s = 0; s < 32; s++) begin
+            while (issued[s].size() > 0) begin
+                request_info r;
+                r = issued[s].pop_front();
+                if (((r.seq + s) % 4) == 0) begin
+                    bank0.push_back(r);
+                end else begin
+                    rsp_q.push_back(response_to(r));
+                end
+            end
+        end
+        wait_quiet();
+        foreach (bank0[i]) begin
+            rsp_q.push_back(response_to(bank0[i]));
+        end
+        tick(6);
+        for (int s = 0; s < 32; s++) begin
+            send_request(s, 1);
+        end
+        wait_quiet();
+    end
+    for (int s = 0; s < 32; s++) begin
+        while (issued[s].size() > 0) begin
+            rsp_q.push_back(response_to(issued[s].pop_front()));
+        end
+    end
+    go_quiet();
+    for (int s = 1; s < 32; s += 5) begin
+        check_counters(s);
+    end
+    check_overrun();
+endtask
+
+// ---------------------------------------------------------------- 10. losses and timeouts
+
+task automatic test_losses();
+    request_info r;
+    int bank_streams;
+    start_run(64'h0000_0000_0000_01FF, 0);
+    for (int s = 0; s < 4; s++) begin
+        write_context(s, key_plan[s], 30);
+    end
+    write_context(8, key_plan[8], 200);
+
+    // half answered at once, half never
+    for (int round = 0; round < 16; round++) begin
+        for (int s = 0; s < 8; s++) begin
+            send_request(s, 1 + rnd(2));
+        end
+    end
+    for (int s = 0; s < 8; s++) begin
+        wait_issued(s, 16);
+        for (int i = 0; i < 16; i++) begin
+            r = take_issued(s);
+            if (chance(50)) begin
+                rsp_q.push_back(response_to(r, 1 + rnd(2)));
+            end
+        end
+    end
+    wait_quiet();
+    // early losses, if any, only of entries already past their timeout
+    for (int s = 0; s < 4; s++) begin
+        check_counters(s);
+    end
+    quiet_ns = $realtime;
+    tick(int'(32.0 * tick_ns / period_ns));
+    wait_sweep();
+    for (int s = 0; s < 8; s++) begin
+        check_counters(s);
+    end
+
+    // an insert replaces a buffered insert of the same slot while lookups
+    // hold the bank: stream 8, sequences 0 and 16 in table bank 0
+    go_busy();
+    for (int s = 16; s < 32; s++) begin
+        write_context(s, key_plan[s], 0);
+    end
+    set_configured(64'h0000_0000_FFFF_01FF);
+    for (int s = 16; s < 32; s++) begin
+        for (int i = 0; i < 8; i++) begin
+            send_request(s, 1);
+        end
+    end
+    wait_quiet();
+    bank_streams = 0;
+    for (int s = 16; s < 32; s++) begin
+        while (issued[s].size() > 0) begin
+            r = issued[s].pop_front();
+            if (((r.seq + s) % 4) == ((seq_next[8] + 8) % 4)) begin
+                rsp_q.push_back(response_to(r));
+                bank_streams++;
+            end else begin
+                push_late(response_to(r), 400);
+            end
+        end
+    end
+    tick(4);
+    for (int i = 0; i < 17; i++) begin
+        send_request(8, 1);
+    end
+    wait_issued(8, 17);
+    for (int i = 0; i < 17; i++) begin
+        rsp_q.push_back(response_to(take_issued(8)));
+    end
+    go_quiet();
+    check_counters(8);
+    check_overrun();
+    wait_sweep();
+    check_counters(8);
+
+    // Expiry under load. A response every cycle keeps the context port busy,
+    // so the sweeper moves only through the gaps that it asks for. Each of
+    // its accesses then waits at most 16 refusals and a gap, and we allow 24
+    // cycles an access over two sweeps of 64 stream visits and the probes.
+    begin
+        logic [31:0] v;
+        int load_cycles;
+        go_busy();
+        drain_issued();
+        for (int i = 0; i < 4; i++) begin
+            send_request(0, 1);
+        end
+        wait_issued(0, 4);
+        drain_issued();
+        load_cycles = int'(32.0 * tick_ns / period_ns) + 2 * (64 + 16) * 24;
+        auto_respond = 1;
+        rsp_hold = 1;
+        for (int i = 0; i < load_cycles + 400; i++) begin
+            send_request(16 + (i % 16), 1);
+        end
+        while (rsp_q.size() < 32) begin
+            tick(1);
+        end
+        rsp_hold = 0;
+        tick(load_cycles);
+        reg_read(loss_addr(0), v);
+        if (longint'(v) != loss_model[0] + 4) begin
+            fail($sformatf("loss counter of stream 0 reads %0d under load, %0d cycles after 4 entries expired, expected %0d", v, load_cycles, loss_model[0] + 4));
+        end
+        for (int q = 0; q < slot_count; q++) begin
+            if (slot_valid[0][q]) begin
+                slot_valid[0][q] = 0;
+                loss_model[0]++;
+            end
+        end
+        go_quiet();
+        auto_respond = 0;
+    end
+endtask
+
+// ---------------------------------------------------------------- 11, 12. random
+
+task automatic test_random();
+    bit [63:0] mask;
+    int mode;
+    logic [31:0] v;
+    mode = (seed % 2);
+    mask = {$urandom, $urandom} | {$urandom, $urandom};
+    mask[0] = 1;
+    start_run(mask, 0);
+    for (int i = 0; i < 6; i++) begin
+        int s;
+        s = rnd(64);
+        if (mask[s]) begin
+            write_context(s, key_plan[s], (i < 3) ? 40 + rnd(40) : 20000);
+        end
+    end
+    auto_respond = 1;
+    auto_beats_max = (mode == 0) ? 4 : 8;
+    auto_keep_pct = 40;
+    auto_corrupt_pct = 25;
+    auto_drop_pct = 8;
+    auto_dup_pct = 6;
+    auto_late_pct = 15;
+    auto_late_cycles = 150;
+    req_gap_pct = 15;
+    rsp_gap_pct = 15;
+    req_out_ready_pct = 85;
+    vrd_ready_pct = 80;
+    for (int i = 0; i < 300; i++) begin
+        int s;
+        int n;
+        s = rnd(64);
+        n = (mode == 1 && chance(5)) ? 16 + rnd(48) : 1 + rnd(6);
+        send_request(s, n, rnd(4));
+        if (chance(5)) begin
+            rsp_q.push_back(stray_response(rnd(64), 1 + rnd(4), rnd(3)));
+        end
+        if (chance(3)) begin
+            rsp_q.push_back(make_response(s, rnd(1 << 24), ts_at($realtime) - 32'd5, epoch, key_plan[s], (mode == 1) ? 20 + rnd(40) : 1 + rnd(8), rnd(4), rnd(5)));
+        end
+        if (i % 50 == 25) begin
+            racing_read(hist_addr(rnd(64), 0));
+        end
+    end
+    req_out_ready_pct = 100;
+    vrd_ready_pct = 100;
+    go_quiet();
+    wait_sweep();
+    for (int i = 0; i < 6; i++) begin
+        check_counters(rnd(64));
+    end
+    check_overrun();
+    reg_read(REG_STATUS, v);
+endtask
+
+// ---------------------------------------------------------------- dispatch
+
+task automatic run_test();
+    case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "table_races": test_table_races();
+        "req_out_hold": test_req_out_hold();
+        "eviction_storm": test_eviction_storm();
+        "resets": test_resets();
+        "reset_crossing": test_reset_crossing();
+        "axil": test_axil();
+        "one_bank": test_one_bank();
+        "losses": test_losses();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+endtask
