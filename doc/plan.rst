@@ -12,7 +12,8 @@ goes into a per-stream histogram, and every response yields a 64-bit verdict
 record. A sweeper retires entries that time out as losses. Software loads keys
 and timeouts and reads the counters over AXI4-Lite.
 
-The block is one flat level, ``callanish_rv``, in ASAP7. It runs at 1.125 GHz
+The block is one flat level, ``callanish_rv``, in ASAP7, of about 95,000
+cells and ten SRAM macros. It runs at 1.125 GHz
 (888.9 ps) and accepts one beat per cycle on each stream, which is 576 Gb/s
 against the port's 400 Gb/s. Ports, their timing and the register map are in
 the interface document (Callanish-rv interface). This document gives the
@@ -222,8 +223,12 @@ Write buffers
 Each bank has a four-entry write buffer. An insert is committed when it enters
 the buffer; draining only writes the SRAM word. A buffer holds at most one
 entry a slot, so a second insert into a buffered slot replaces that entry. An
-entry drains in a cycle when the bank's port is idle. Lookups and sweeper
-probes search the buffer of their bank.
+entry drains in a cycle when the bank's port is idle. An insert that rewrites
+an entry in the cycle that entry drains keeps the new word in the buffer.
+Lookups and sweeper probes search the buffer of their bank. On a bank's port a
+drain goes before a probe; a starved user owns the gap it asked for, and a
+drain wins when both are starved. The table models (run by ``make model``)
+check these rules with the reservations of the request path.
 
 Epoch guard
 ~~~~~~~~~~~
@@ -260,7 +265,10 @@ leaves idle. A background user refused 16 cycles in a row asks for a gap: the
 response path then issues nothing for one cycle at its issue stage, after the
 ``rsp_in_`` skid buffer, and the user takes the port when that empty slot
 reaches it. ``rsp_in_tready`` may fall for a cycle as a result. No response's
-access is ever displaced, so every update counts.
+access is ever displaced, so every update counts. The sweeper's work is not
+urgent, so after a forced gap it asks for the next one no sooner than 64
+cycles later; under a full response load a sweep then takes about 70,000
+cycles (62 us), and the response path keeps over 98% of its beat rate.
 
 Response path and payload
 -------------------------
@@ -426,9 +434,10 @@ at the ``rsp_in_`` pins).
    * - 6
      - lane round 3. Histogram word incremented with forwarding and written
    * - 7
-     - lane round 4
+     - lane round 4, XOR with the buffered data under the byte mask, first
+       popcount level
    * - 8
-     - XOR with the buffered data, per-word popcount
+     - per-word popcount
    * - 9
      - popcount sum, packet accumulation
    * - 10
@@ -436,9 +445,10 @@ at the ``rsp_in_`` pins).
    * - 11
      - verdict register at the ``vrd_`` pins; statistics read-modify-write
 
-Further beats follow one a cycle, and each waits six cycles in the data buffer
-(6 x 576 bits) for its expected words, so a packet of N beats finishes at
-10 + N, two cycles inside the bound. Those cycles are the fallback for a stage
+Further beats follow one a cycle, and each waits five cycles in the data
+buffer (5 x 578 bits) for its expected words, so a packet of N beats finishes
+at 10 + N, two cycles inside the bound. The XOR shares the fourth round's
+cycle because a separate XOR and popcount stage came to about 1,240 ps. Those cycles are the fallback for a stage
 that does not close.
 
 With ``LANES`` below 8, each lane keeps its own seed register, so words of two
@@ -478,9 +488,13 @@ Sizes and margins
    * - verdict bound
      - header to ``vrd_valid``: 11 cycles
      - 13 allowed
+   * - size
+     - trial synthesis at ``LANES = 8`` (fewer lanes gave more cells)
+     - 95,006 cells, 14,926 um2, 21,386 scan flops
    * - core outline
-     - 12,000 um2 of cells and 5,722 um2 of macros at 54%
-     - about 160 x 208 um (estimate, fixed at RTL freeze)
+     - 14,926 um2 of cells x 1.12 for the clock tree and repair, and
+       5,722 um2 of macros, at 54% and 1:1.3
+     - 178.8 x 232.7 um (41,625 um2); fixed at RTL freeze
 
 Floorplan
 ---------

@@ -22,7 +22,7 @@ axil_regs_SRC      := tb_axil_regs.sv $(RTL)/axil_regs.sv $(RTL)/clock_gate.sv $
 axil_regs_TOP      := tb_axil_regs
 
 BENCHES += otable sweeper req_path
-otable_SRC   := tb_otable.sv $(RTL)/otable.sv $(RTL)/tbl_ram.sv $(ROOT)/tb/models/fakeram_256x64.sv
+otable_SRC   := tb_otable.sv $(RTL)/otable.sv $(RTL)/clock_gate.sv $(RTL)/tbl_ram.sv $(ROOT)/tb/models/fakeram_256x64.sv
 otable_TOP   := tb_otable
 sweeper_SRC  := tb_sweeper.sv $(RTL)/sweeper.sv
 sweeper_TOP  := tb_sweeper
@@ -45,8 +45,28 @@ response_chain_TOP := tb_response_chain
 fakeregfile_SRC    := tb_fakeregfile.sv $(ROOT)/tb/models/fakeregfile_128x64.sv $(ROOT)/tb/models/fakeregfile_64x64.sv
 fakeregfile_TOP    := tb_fakeregfile
 
+BENCHES += prefix_adder arx_lane compare lane_array8 lane_array7 lane_array6
+DATAPATH := $(RTL)/prefix_adder.sv $(RTL)/seed_mix.sv $(RTL)/arx_lane.sv $(RTL)/gearbox.sv $(RTL)/data_buffer.sv \
+	$(RTL)/compare.sv $(RTL)/lane_array.sv $(RTL)/clock_gate.sv
+prefix_adder_SRC := tb_prefix_adder.sv $(DATAPATH)
+prefix_adder_TOP := tb_prefix_adder
+arx_lane_SRC     := tb_arx_lane.sv $(DATAPATH)
+arx_lane_TOP     := tb_arx_lane
+compare_SRC      := tb_compare.sv $(DATAPATH)
+compare_TOP      := tb_compare
+lane_array8_SRC  := tb_lane_array.sv $(DATAPATH)
+lane_array8_TOP  := tb_lane_array
+lane_array8_FLAGS := -GLANES=8
+lane_array7_SRC  := tb_lane_array.sv $(DATAPATH)
+lane_array7_TOP  := tb_lane_array
+lane_array7_FLAGS := -GLANES=7
+lane_array6_SRC  := tb_lane_array.sv $(DATAPATH)
+lane_array6_TOP  := tb_lane_array
+lane_array6_FLAGS := -GLANES=6
+
 LINTED := clock_gate clock_mux reset_sync sync_bit ctx_ram clock_reset time_sync ctx_store core_requests axil_regs \
-	tbl_ram otable sweeper req_path hist_ram stats_ram hist_bank hist_store stats_store latency_bin verdict_track verdict_out rsp_path
+	tbl_ram otable sweeper req_path hist_ram stats_ram hist_bank hist_store stats_store latency_bin verdict_track verdict_out rsp_path \
+	prefix_adder seed_mix arx_lane data_buffer compare lane_array
 
 .PHONY: all lint $(BENCHES)
 all: lint $(BENCHES)
@@ -54,11 +74,11 @@ all: lint $(BENCHES)
 # Every bench prints PASS or FAIL; anything but PASS fails the target.
 $(BENCHES):
 	mkdir -p $(BUILD)/$@
-	verilator $(VFLAGS) $(CELLS) --top-module $($@_TOP) --Mdir $(BUILD)/$@ -o $@ $(addprefix $(UNITS)/,$(filter-out /%,$($@_SRC))) $(filter /%,$($@_SRC)) > $(BUILD)/$@/build.log 2>&1 || (tail -30 $(BUILD)/$@/build.log; false)
-	$(BUILD)/$@/$@ +seed=$(SEED) | tee $(BUILD)/$@/run.log
+	verilator $(VFLAGS) $($@_FLAGS) $(CELLS) --top-module $($@_TOP) --Mdir $(BUILD)/$@ -o $@ $(addprefix $(UNITS)/,$(filter-out /%,$($@_SRC))) $(filter /%,$($@_SRC)) > $(BUILD)/$@/build.log 2>&1 || (tail -30 $(BUILD)/$@/build.log; false)
+	cd $(UNITS) && $(BUILD)/$@/$@ +seed=$(SEED) | tee $(BUILD)/$@/run.log
 	grep -q "^PASS" $(BUILD)/$@/run.log
 
 lint:
 	for unit in $(LINTED); do \
-	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt $(CELLS) -y $(RTL) $(ROOT)/tb/models/fakeram7_64x256.sv $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeregfile_128x64.sv $(ROOT)/tb/models/fakeregfile_64x64.sv --top-module $$unit $(RTL)/$$unit.sv || exit 1; \
+	    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(UNITS)/kit.vlt $(UNITS)/lane_array.vlt $(CELLS) -y $(RTL) $(ROOT)/tb/models/fakeram7_64x256.sv $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeregfile_128x64.sv $(ROOT)/tb/models/fakeregfile_64x64.sv --top-module $$unit $(RTL)/$$unit.sv || exit 1; \
 	done
