@@ -1,55 +1,83 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and top-level benches, sign-off's
 # function checks, and the flow through global placement with its checks.
+# The checks on the RTL and the flow run side by side; each step's log is in
+# build/test/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 export PYTHONDONTWRITEBYTECODE=1
-jobs=${TEST_JOBS:-8}
+jobs=${TEST_JOBS:-6}
+logs=build/test
+mkdir -p "$logs" build/signoff
+rm -f "$logs"/*.result
 
-passed=0
-failed=0
-names=()
-
+# Runs one step, prints its log, and records PASS or FAIL for the summary.
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS ($((SECONDS - start)) s)"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "PASS $name $((SECONDS - start))" > "$logs/$name.result"
     else
-        failed=$((failed + 1))
-        names+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+        echo "FAIL $name $((SECONDS - start))" > "$logs/$name.result"
     fi
+    {
+        echo "=== $name: $*"
+        tail -n 40 "$logs/$name.log"
+        echo "=== $name: $(cut -d' ' -f1 "$logs/$name.result") ($((SECONDS - start)) s)"
+    }
 }
 
-# A signoff run passes here when its verdict is PARTIAL, OPEN (every failure on
-# the pending list) or PASS, which is when it exits 0.
+# A sign-off run passes here when its verdict is PARTIAL, OPEN (every failure
+# on the pending list) or PASS, which is when it exits 0.
 signoff_only() {
     local out=$1
     shift
     signoff run signoff/callanish_rv.toml -j "$jobs" --out "build/signoff/$out" "$@"
 }
 
-mkdir -p build/signoff
+# A flow step runs only when the step it needs passed.
+after() {
+    local needed=$1
+    shift
+    if grep -q "^PASS" "$logs/$needed.result" 2>/dev/null; then
+        step "$@"
+    else
+        echo "FAIL $2 0" > "$logs/$2.result"
+        echo "=== $2: FAIL (not run: $needed failed)"
+    fi
+}
 
-step model make model-test
-step units make unit-tests
-step xcheck make xcheck
-step function signoff_only function --only lock,design,bench,mutants
-step synth make synth
-step floorplan make floorplan
-step gplace make gplace
-step early signoff_only early --early build/callanish_rv/3_1_gplace.odb
-step floorplan-targets make check-floorplan
+rtl_checks() {
+    step model make model-test
+    step units make unit-tests
+    step xcheck make xcheck
+    step function signoff_only function --only lock,design,bench,coverage,mutants
+}
+
+flow_checks() {
+    step synth make synth
+    after synth floorplan make floorplan
+    after floorplan gplace make gplace
+    after gplace early signoff_only early --early build/callanish_rv/3_1_gplace.odb
+    after gplace floorplan-targets make check-floorplan
+}
+
+rtl_checks > "$logs/rtl.out" 2>&1 &
+rtl=$!
+flow_checks > "$logs/flow.out" 2>&1 &
+flow=$!
+wait $rtl
+wait $flow
+cat "$logs/rtl.out" "$logs/flow.out"
 
 echo
-if [ "$failed" -gt 0 ]; then
-    echo "failed: ${names[*]}"
-fi
+passed=$(grep -l "^PASS" "$logs"/*.result | wc -l)
+failed=$(grep -l "^FAIL" "$logs"/*.result | wc -l)
+for result in "$logs"/*.result; do
+    cat "$result"
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

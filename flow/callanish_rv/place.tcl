@@ -20,6 +20,12 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# scan_en is held constant in the functional mode, which hides its 21,000
+# loads from repair, so its buffer tree is built with the hold lifted
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
     -repair_tns $repair_tns
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -56,8 +56,9 @@ proc report_utilization {dir tag} {
 # Global route with congestion allowed, to measure overflow
 proc report_congestion {dir tag} {
     set file [file join $dir $tag.congestion.txt]
+    # The clock trees and scan_en are built later and skipped here.
     global_route -allow_congestion -congestion_report_file [file join $dir $tag.congestion.rpt] \
-        -congestion_iterations 30 -verbose
+        -congestion_iterations 30 -skip_large_fanout_nets 500 -verbose
     set out [open $file w]
     puts $out "$tag: global route overflow, see the GRT-0096 table in the log"
     close $out
