@@ -262,8 +262,8 @@ and the statistics SRAM at the verdict. Background users (write buffer
 drains, sweeper reads, context writes from AXI4-Lite, counter accesses from
 AXI4-Lite and pending-loss flushes) take a port cycle that the response path
 leaves idle. A background user refused 16 cycles in a row asks for a gap: the
-response path then issues nothing for one cycle at its issue stage, after the
-``rsp_in_`` skid buffer, and the user takes the port when that empty slot
+response path then issues nothing for one cycle at its issue stage, and the
+user takes the port when that empty slot
 reaches it. ``rsp_in_tready`` may fall for a cycle as a result. No response's
 access is ever displaced, so every update counts. The sweeper's work is not
 urgent, so after a forced gap it asks for the next one no sooner than 64
@@ -411,7 +411,9 @@ Pipelines
 ---------
 
 With ``LANES = 8``, a header beat moves as follows (cycle 0 is its handshake
-at the ``rsp_in_`` pins).
+at the ``rsp_in_`` pins). A beat that finds nothing waiting loads from the pins
+straight into the issue registers; a beat that cannot issue waits there, and
+``rsp_in_tready`` is high only while no beat waits.
 
 .. list-table::
    :header-rows: 1
@@ -421,35 +423,34 @@ at the ``rsp_in_`` pins).
    * - 0
      - at the pins
    * - 1
-     - input register, then the two-entry skid buffer
-   * - 2
      - issue: context and table addresses, write buffer search
-   * - 3
+   * - 2
      - SRAMs read (218 ps). Seed round. Sequence check and
        ``now - send time``
-   * - 4
+   * - 3
      - commit. Seed broadcast and lane round 1. Latency bin
-   * - 5
+   * - 4
      - lane round 2. Histogram read
-   * - 6
+   * - 5
      - lane round 3. Histogram word incremented with forwarding and written
-   * - 7
+   * - 6
      - lane round 4, XOR with the buffered data under the byte mask, first
        popcount level
-   * - 8
+   * - 7
      - per-word popcount
-   * - 9
+   * - 8
      - popcount sum, packet accumulation
-   * - 10
+   * - 9
      - packet result registered; verdict assembled into the FIFO
-   * - 11
+   * - 10
      - verdict register at the ``vrd_`` pins; statistics read-modify-write
 
 Further beats follow one a cycle, and each waits five cycles in the data
 buffer (5 x 578 bits) for its expected words, so a packet of N beats finishes
-at 10 + N, two cycles inside the bound. The XOR shares the fourth round's
-cycle because a separate XOR and popcount stage came to about 1,240 ps. Those cycles are the fallback for a stage
-that does not close.
+at 9 + N, three cycles inside the bound. The XOR shares the fourth round's
+cycle because a separate XOR and popcount stage came to about 1,240 ps. Below
+8 lanes the gearbox adds up to two cycles, and the bound holds with no cycle
+to spare.
 
 With ``LANES`` below 8, each lane keeps its own seed register, so words of two
 packets can share a cycle. A gearbox assembles expected beats from
@@ -486,7 +487,7 @@ Sizes and margins
      - one 64-bit add, rotate and two XORs, about 480 ps at SS in RVT
      - one round a stage
    * - verdict bound
-     - header to ``vrd_valid``: 11 cycles
+     - header to ``vrd_valid``: 10 cycles at 8 lanes, 13 at 6 and 7
      - 13 allowed
    * - size
      - trial synthesis at ``LANES = 8`` (fewer lanes gave more cells)

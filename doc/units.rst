@@ -5,7 +5,7 @@ The top level ``callanish_rv`` only connects units. This note gives each
 unit's job and the cycle on which its signals between units are valid, so that
 units can be built and tested apart. Cycle I is the cycle in which a beat is
 at the issue stage of the response path (``iss_valid`` high); for a header
-beat it is cycle 2 of the response pipeline in the specification.
+beat it is cycle 1 of the response pipeline in the specification.
 
 All units but ``axil_regs`` run on ``core_ck`` with the synchronous,
 active-high ``core_rst``. ``axil_regs`` runs on ``cfg_ck`` with ``cfg_rst``.

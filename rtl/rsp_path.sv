@@ -1,8 +1,9 @@
-// Response input and issue stage. Beats are taken into the rsp_in_ input
-// register, wait in a two-entry skid buffer when they cannot issue, and issue
-// one a cycle with the packet's header fields held beside them. A header needs
-// a verdict credit, every beat needs lane_ready, and a starved background
-// user gets an empty issue cycle after any cycle that issued a beat.
+// Response input and issue stage. A beat that arrives with nothing waiting
+// goes from the rsp_in_ pins straight into the issue registers. A beat that
+// cannot issue stays in those registers with iss_valid low, which makes them
+// a one-entry skid buffer, and issues from there. A header needs a verdict
+// credit, every beat needs lane_ready, and a starved background user gets an
+// empty issue cycle after any cycle that issued a beat.
 module rsp_path (
     input  logic         core_ck,
     input  logic         core_rst,
@@ -34,96 +35,51 @@ module rsp_path (
     output logic         iss_configured
 );
 
-    // input register, loaded every cycle so that tvalid does not reach its enables
-    logic         in_valid;
-    logic [511:0] in_data;
-    logic [63:0]  in_keep;
-    logic         in_last;
-    logic         accept;
-
-    assign accept = rsp_in_tvalid && rsp_in_tready;
-
-    always_ff @(posedge core_ck) begin
-        if (core_rst) begin
-            in_valid <= 1'b0;
-        end else begin
-            in_valid <= accept;
-        end
-    end
-
-    always_ff @(posedge core_ck) begin
-        in_data <= rsp_in_tdata;
-        in_keep <= rsp_in_tkeep;
-        in_last <= rsp_in_tlast;
-    end
-
-    // skid buffer, entry 0 oldest
-    logic [1:0]   skid_count;
-    logic [511:0] skid_data [2];
-    logic [63:0]  skid_keep [2];
-    logic         skid_last [2];
-
-    // oldest waiting beat
-    logic         head_valid;
-    logic [511:0] head_data;
-    logic [63:0]  head_keep;
-    logic         head_last;
-    logic         head_first;
-    logic         in_packet;
-
-    assign head_valid = skid_count != '0 || in_valid;
-    assign head_data = skid_count != '0 ? skid_data[0] : in_data;
-    assign head_keep = skid_count != '0 ? skid_keep[0] : in_keep;
-    assign head_last = skid_count != '0 ? skid_last[0] : in_last;
-    assign head_first = !in_packet;
-
     // issue decision
-    logic gap;
+    //
+    // may_issue is decoded from flops only. rsp_in_tvalid reaches just the
+    // valid, held, framing and ready flops, and the wide registers load on
+    // flop-derived enables, so the data pins see no more than a 2:1 mux and
+    // the header decode inside their 400 ps input budget.
+    logic held;
+    logic in_packet;
+    logic head_first;
+    logic may_issue;
+    logic accept;
+    logic head_valid;
     logic issue;
 
-    assign gap = (hole_req != '0) && iss_valid;
-    assign issue = head_valid && lane_ready && !gap && (!head_first || verdict_credit);
+    assign head_first = !in_packet;
+    assign may_issue = lane_ready && !(hole_req != '0 && iss_valid) && (in_packet || verdict_credit);
+    assign accept = rsp_in_tvalid && rsp_in_tready;
+    assign head_valid = held || accept;
+    assign issue = may_issue && head_valid;
 
-    // skid buffer and ready
+    // oldest beat: the one held in the issue registers, or the one at the pins
+    logic [61:0] head_header;
+    logic        head_last;
+
+    assign head_header = held ? iss_data[61:0] : rsp_in_tdata[61:0];
+    assign head_last = held ? iss_last : rsp_in_tlast;
+
+    // held beat and ready
     //
-    // Ready is registered, so it is high only while the input register and the
-    // skid buffer together hold at most one beat. A beat then always finds room.
-    logic [1:0] skid_next;
+    // Ready is registered and high only while no beat will be held, so an
+    // accepted beat that cannot issue always finds room. One entry is enough
+    // because whenever ready is low a beat is held and can take the next issue
+    // cycle. A deeper buffer would only keep a standing queue, and a cycle of
+    // latency, while lane_ready throttles the stage.
+    logic held_next;
 
-    always_comb begin
-        skid_next = skid_count;
-        if (issue && !in_valid) begin
-            skid_next = skid_count - 2'd1;
-        end else if (!issue && in_valid) begin
-            skid_next = skid_count + 2'd1;
-        end
-    end
+    assign held_next = head_valid && !may_issue;
 
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
-            skid_count <= '0;
+            held <= 1'b0;
             rsp_in_tready <= 1'b0;
         end else begin
-            skid_count <= skid_next;
-            rsp_in_tready <= path_open && 2'(accept) + skid_next <= 2'd1;
-        end
-    end
-
-    always_ff @(posedge core_ck) begin
-        if (skid_count == 2'd2 && issue) begin
-            skid_data[0] <= skid_data[1];
-            skid_keep[0] <= skid_keep[1];
-            skid_last[0] <= skid_last[1];
-        end
-        if (in_valid && ((skid_count == 2'd0 && !issue) || (skid_count == 2'd1 && issue))) begin
-            skid_data[0] <= in_data;
-            skid_keep[0] <= in_keep;
-            skid_last[0] <= in_last;
-        end
-        if (in_valid && ((skid_count == 2'd1 && !issue) || (skid_count == 2'd2 && issue))) begin
-            skid_data[1] <= in_data;
-            skid_keep[1] <= in_keep;
-            skid_last[1] <= in_last;
+            held <= held_next;
+            rsp_in_tready <= path_open && !held_next;
         end
     end
 
@@ -141,32 +97,50 @@ module rsp_path (
         if (core_rst) begin
             iss_valid <= 1'b0;
             iss_first <= 1'b0;
-            iss_last <= 1'b0;
-            iss_configured <= 1'b0;
         end else begin
             iss_valid <= issue;
-            if (issue) begin
-                iss_first <= head_first;
-                iss_last <= head_last;
-                if (head_first) begin
-                    iss_configured <= configured[head_data[61:56]];
-                end
-            end
+            iss_first <= head_first;
+        end
+    end
+
+    // The beat registers take the pins in every cycle that holds no beat,
+    // whether or not one arrives, because their contents count only with
+    // iss_valid. This keeps rsp_in_tvalid out of their enable.
+    always_ff @(posedge core_ck) begin
+        if (!held) begin
+            iss_data <= rsp_in_tdata;
+            iss_keep <= rsp_in_tkeep;
+            iss_last <= rsp_in_tlast;
+        end
+    end
+
+    // Header fields are held for the whole packet, so they load only when a
+    // header may issue. Without a beat they take don't-care values while the
+    // stage is empty.
+    always_ff @(posedge core_ck) begin
+        if (core_rst) begin
+            iss_configured <= 1'b0;
+        end else if (may_issue && head_first) begin
+            iss_configured <= configured[head_header[61:56]];
         end
     end
 
     always_ff @(posedge core_ck) begin
-        if (issue) begin
-            iss_data <= head_data;
-            iss_keep <= head_keep;
-            if (head_first) begin
-                iss_word <= '0;
-                iss_stream <= head_data[61:56];
-                iss_seq <= head_data[55:32];
-                iss_time <= head_data[31:0];
-            end else begin
-                iss_word <= iss_word + 16'd8;
-            end
+        if (may_issue && head_first) begin
+            iss_stream <= head_header[61:56];
+            iss_seq <= head_header[55:32];
+            iss_time <= head_header[31:0];
+        end
+    end
+
+    // Beat number of the packet. The register loads every cycle and steps only
+    // after a cycle that issued, so while the stage is empty it already holds
+    // the number of the next beat and rsp_in_tvalid stays out of its enable.
+    always_ff @(posedge core_ck) begin
+        if (head_first) begin
+            iss_word <= '0;
+        end else if (iss_valid) begin
+            iss_word <= iss_word + 16'd8;
         end
     end
 

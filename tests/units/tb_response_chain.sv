@@ -1,5 +1,5 @@
 // Unit bench for rsp_path, verdict_track and verdict_out together, with stand-ins for the table
-// and the lane array: verdict bound, full rate and record order under random vrd_ready
+// and the lane array: verdict bound, full rate, lane_ready throttling and record order under random vrd_ready
 module tb_response_chain;
 
     logic clk = 1'b0;
@@ -45,6 +45,7 @@ module tb_response_chain;
     logic [63:0]  vrd_data;
     logic         vrd_valid;
     logic         vrd_ready;
+    logic         lane_ready;
 
     rsp_path u_rsp_path (
         .core_ck        (clk),
@@ -58,7 +59,7 @@ module tb_response_chain;
         .rsp_in_tready  (rsp_in_tready),
         .hole_req       (4'd0),
         .verdict_credit (verdict_credit),
-        .lane_ready     (1'b1),
+        .lane_ready     (lane_ready),
         .iss_valid      (iss_valid),
         .iss_first      (iss_first),
         .iss_last       (iss_last),
@@ -120,18 +121,25 @@ module tb_response_chain;
         cm_latency <= lookup_time & 32'h000F_FFFF;
     end
 
-    // lane array stand-in: the packet result eight cycles after its last beat issues
-    logic [7:0] last_line;
+    // Lane array stand-in: the packet result lane_depth cycles after its last beat issues. Below
+    // eight lanes the gearbox drops lane_ready one cycle in every throttle and answers in up to
+    // ten cycles, which the throttled phases copy with a fixed pattern.
+    int lane_depth = 8;
+    int throttle = 0;
+    int throttle_count = 0;
+    logic [15:0] last_line;
 
     always @(posedge clk) begin
         if (rst) begin
             last_line <= '0;
         end else begin
-            last_line <= {last_line[6:0], iss_valid && iss_last};
+            last_line <= {last_line[14:0], iss_valid && iss_last};
         end
+        throttle_count <= throttle == 0 ? 0 : (throttle_count + 1) % throttle;
+        lane_ready <= rst || throttle == 0 || throttle_count != throttle - 1;
     end
 
-    assign pkt_valid = last_line[7];
+    assign pkt_valid = last_line[lane_depth - 1];
     assign pkt_mismatch = '0;
 
     // source: packets with stream and sequence in the header word
@@ -148,6 +156,7 @@ module tb_response_chain;
         int seq;
         int beats;
         int start;
+        int finish;
     } packet_t;
 
     packet_t sent [$];
@@ -172,6 +181,7 @@ module tb_response_chain;
                     building.start = cycle;
                     sent.push_back(building);
                 end
+                sent[$].finish = cycle;
                 beat_index++;
                 if (beat_index == building.beats) begin
                     beat_index = 0;
@@ -188,11 +198,13 @@ module tb_response_chain;
         vrd_ready <= $urandom_range(1, 100) <= ready_rate;
     end
 
-    // records: order, fields, and the bound from header handshake to vrd_valid
+    // Records: order, fields, and the bound from header handshake to vrd_valid. While lane_ready
+    // is throttled the beats come in below one a cycle, so the bound there runs from the last beat.
     int errors = 0;
     int records = 0;
     int worst_excess = -100;
     int one_beat_worst = 0;
+    int throttled_worst = 0;
     int window = 0;
     logic presented = 1'b0;
     logic measuring = 1'b1;
@@ -206,13 +218,16 @@ module tb_response_chain;
             end else begin
                 if (!presented) begin
                     delay = cycle - sent[0].start;
-                    if (measuring) begin
+                    if (measuring && throttle == 0) begin
                         if (delay - (sent[0].beats - 1) - 13 > worst_excess) begin
                             worst_excess = delay - (sent[0].beats - 1) - 13;
                         end
                         if (sent[0].beats == 1 && delay > one_beat_worst) begin
                             one_beat_worst = delay;
                         end
+                    end
+                    if (measuring && throttle != 0 && cycle - sent[0].finish > throttled_worst) begin
+                        throttled_worst = cycle - sent[0].finish;
                     end
                 end
                 presented = !vrd_ready;
@@ -269,6 +284,23 @@ module tb_response_chain;
             idle(300);
         end
 
+        // lane_ready throttled as the gearbox does it at six and seven lanes, source at full rate
+        for (int period = 4; period <= 8; period += 4) begin
+            valid_rate = 0;
+            idle(60);
+            lane_depth = 10;
+            throttle = period;
+            valid_rate = 100;
+            beats_max = 1;
+            idle(600);
+            beats_max = 6;
+            idle(600);
+        end
+        valid_rate = 0;
+        idle(60);
+        lane_depth = 8;
+        throttle = 0;
+
         // random vrd_ready, order and fields only; a backlog then keeps records behind the bound
         measuring = 1'b0;
         for (int phase = 0; phase < 20; phase++) begin
@@ -288,9 +320,20 @@ module tb_response_chain;
             $display("ERROR verdict bound exceeded by %0d cycles", worst_excess);
             errors++;
         end
+
+        if (throttled_worst > 13) begin
+            $display("ERROR verdict %0d cycles after the last beat with lane_ready throttled, bound 13", throttled_worst);
+            errors++;
+        end
+
+        // with the lane array eight cycles deep, a beat that finds nothing waiting issues the cycle after its handshake
+        if (one_beat_worst > 10) begin
+            $display("ERROR one-beat verdict %0d cycles after the handshake, the pipeline gives 10", one_beat_worst);
+            errors++;
+        end
         if (errors == 0) begin
-            $display("PASS tb_response_chain: %0d records, one-beat verdict %0d cycles after the handshake, %0d inside the bound at worst",
-                     records, one_beat_worst, -worst_excess);
+            $display("PASS tb_response_chain: %0d records, one-beat verdict %0d cycles after the handshake, %0d inside the bound at worst, %0d cycles after the last beat when throttled",
+                     records, one_beat_worst, -worst_excess, throttled_worst);
         end else begin
             $display("FAIL tb_response_chain: %0d errors", errors);
         end

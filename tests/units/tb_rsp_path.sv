@@ -121,13 +121,14 @@ module tb_rsp_path;
         end
     end
 
-    // reference: beats accepted at the pins, judged in the cycle they could issue
+    // reference: beats accepted at the pins, judged from their handshake cycle on
     beat_t accepted [$];
     int    waiting = 0;
     logic  in_packet = 1'b0;
     int    word = 0;
     logic [63:0] header_word;
     logic  should_issue = 1'b0;
+    logic  expect_ready = 1'b0;
     logic  expect_first;
     logic  expect_configured;
     int    errors = 0;
@@ -143,6 +144,7 @@ module tb_rsp_path;
             waiting = 0;
             in_packet = 1'b0;
             should_issue <= 1'b0;
+            expect_ready <= 1'b0;
         end else begin
             // issue stage output against the decision taken a cycle earlier
             if (iss_valid != should_issue) begin
@@ -175,6 +177,18 @@ module tb_rsp_path;
                 window++;
             end
 
+            // ready as decided a cycle earlier
+            if (rsp_in_tready != expect_ready) begin
+                $display("ERROR rsp_in_tready %0d, expected %0d", rsp_in_tready, expect_ready);
+                errors++;
+            end
+
+            // a beat handshaken now may issue in this same cycle
+            if (rsp_in_tvalid && rsp_in_tready) begin
+                accepted.push_back('{rsp_in_tdata, rsp_in_tkeep, rsp_in_tlast});
+                waiting++;
+            end
+
             // the decision this cycle: the oldest beat issues whenever the rules allow it
             allow = lane_ready && !(hole_req != '0 && iss_valid) && (in_packet || verdict_credit);
             if (hole_req != '0 && iss_valid && waiting > 0) begin
@@ -184,11 +198,8 @@ module tb_rsp_path;
             expect_first <= !in_packet;
             expect_configured <= accepted.size() != 0 ? configured[accepted[0].data[61:56]] : 1'b0;
 
-            // a beat handshaken now waits from the next cycle
-            if (rsp_in_tvalid && rsp_in_tready) begin
-                accepted.push_back('{rsp_in_tdata, rsp_in_tkeep, rsp_in_tlast});
-                waiting++;
-            end
+            // one beat may wait, so ready is high only while none is left
+            expect_ready <= path_open && waiting - int'(waiting > 0 && allow) == 0;
         end
     end
 
