@@ -376,9 +376,11 @@ so bin 0 is under 32 ticks (204.8 ns) and bin 15 is 2^19 ticks (3.36 ms) and
 above. Counters are 32 bits and saturate. The 64 x 16 counters sit in four
 128x64 1R1W banks: bank ``s[1:0]``, row ``{s[5:2], b[3:1]}``, half ``b[0]``
 (half 0 in bits ``[31:0]``). Each bank takes one read and one write a cycle:
-the read issues in the cycle after commit, the word is incremented the next
-cycle and written at its end, and the last two writes are forwarded, so
-back-to-back updates of one counter both count.
+the read issues in the cycle after commit, and in the next cycle the word (or
+a forwarded newer value) is selected into the write register and incremented
+on its way to the write port, which writes it at the end of that cycle. The
+last two writes are forwarded, so back-to-back updates of one counter both
+count.
 
 Statistics
 ~~~~~~~~~~
@@ -536,8 +538,8 @@ and their increment registers stay together so that their one-cycle loop sees
 no offset.
 
 Clock gates (ICG cells with SE from ``scan_en``) gate the data buffer rows,
-lane stages, the request pipeline, the sequence counters and the AXI4-Lite
-registers.
+lane stages, the request pipeline, the sequence counters, the table's
+write-buffer entries, the verdict FIFO rows and the AXI4-Lite registers.
 
 Scan
 ----

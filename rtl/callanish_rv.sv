@@ -358,6 +358,7 @@ module callanish_rv #(
     otable u_otable (
         .core_ck       (core_ck),
         .core_rst      (core_rst),
+        .scan_en       (scan_en),
         .now           (now),
         .epoch_start   (epoch_start),
         .lk_valid      (lk_valid),

@@ -1,9 +1,10 @@
 // Histogram bank: read-increment-write loop over one 128x64 register file.
-// An access reads in its first cycle, and in the next cycle the addressed
-// 32-bit half is incremented (or cleared, or only returned) and put in the
-// write register, which drives the write port one cycle later. The two writes
-// that the SRAM read cannot yet see are forwarded, so updates of one counter
-// in consecutive cycles all count.
+// An access reads in its first cycle. In the next cycle the addressed 32-bit
+// half is selected (or cleared) into the write register, which drives the
+// write port one cycle later and returns the value of a background read. The
+// increment sits after the write register, so the SRAM read has the whole
+// cycle to the register. The two writes that the SRAM read cannot yet see are
+// forwarded, so updates of one counter in consecutive cycles all count.
 module hist_bank (
     input  logic        clk,
     input  logic        rst,
@@ -52,15 +53,20 @@ module hist_bank (
     logic [6:0]  wr_row;
     logic        wr_mask_low;
     logic        wr_mask_high;
+    logic        wr_half;
+    logic [31:0] wr_base;
+    logic        wr_step;
     logic [31:0] wr_value;
     logic [31:0] prev_value;
 
-    // forwarding hits, decided a cycle ahead from registers
+    // Forwarding hits, decided a cycle ahead from registers. The write's half
+    // is kept apart from the mask flops, which load 32 SRAM pins each, and
+    // the clearing walk needs no forwarding since nothing reads during it.
     logic hit_increment;
     logic hit_write;
 
     assign hit_increment = inc_valid && inc_write && inc_row == read_row && inc_half == read_half;
-    assign hit_write = wr_valid && wr_row == read_row && (read_half ? wr_mask_high : wr_mask_low);
+    assign hit_write = wr_valid && wr_row == read_row && wr_half == read_half;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -94,51 +100,53 @@ module hist_bank (
         .wmask ({{32{wr_mask_high}}, {32{wr_mask_low}}})
     );
 
-    // increment with forwarding
+    // select with forwarding
     logic [31:0] stored;
     logic [31:0] forwarded;
     logic [31:0] current;
-    logic [31:0] next_value;
 
     assign stored = inc_half ? rdata[63:32] : rdata[31:0];
     assign forwarded = inc_fwd_first ? wr_value : prev_value;
     assign current = (inc_fwd_first || inc_fwd_second) ? forwarded : stored;
 
-    always_comb begin
-        if (inc_clear) begin
-            next_value = '0;
-        end else if (&current) begin
-            next_value = current;
-        end else begin
-            next_value = current + 32'd1;
-        end
-    end
-
-    assign bg_done = inc_valid && inc_bg;
-    assign bg_value = current;
-
-    // write register
+    // write register, which also returns a background access's value
     always_ff @(posedge clk) begin
         if (rst) begin
             wr_valid <= 1'b0;
+            bg_done <= 1'b0;
         end else begin
             wr_valid <= walk_valid || (inc_valid && inc_write);
+            bg_done <= inc_valid && inc_bg;
         end
     end
+
+    assign bg_value = wr_base;
 
     always_ff @(posedge clk) begin
         if (walk_valid) begin
             wr_row <= walk_row;
             wr_mask_low <= 1'b1;
             wr_mask_high <= 1'b1;
-            wr_value <= '0;
+            wr_base <= '0;
+            wr_step <= 1'b0;
         end else begin
             wr_row <= inc_row;
             wr_mask_low <= !inc_half;
             wr_mask_high <= inc_half;
-            wr_value <= next_value;
+            wr_base <= inc_clear ? '0 : current;
+            wr_step <= !inc_clear;
         end
+        wr_half <= inc_half;
         prev_value <= wr_value;
+    end
+
+    // saturating increment of the written value
+    always_comb begin
+        if (wr_step && !(&wr_base)) begin
+            wr_value = wr_base + 32'd1;
+        end else begin
+            wr_value = wr_base;
+        end
     end
 
 endmodule

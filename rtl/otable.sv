@@ -5,10 +5,12 @@
 // the bank, and commits in I+2, where it reads and clears the valid flops in
 // the same cycle as that cycle's insert. We forward the inserts of the two
 // cycles before the commit, since neither the buffer search nor the SRAM read
-// could see them.
+// could see them, and decide the forwarding and the slot's valid bit in I+1
+// so that the commit works from registers.
 module otable (
     input  logic        core_ck,
     input  logic        core_rst,
+    input  logic        scan_en = 1'b0,
     input  logic [31:0] now,
     input  logic        epoch_start,
 
@@ -84,20 +86,30 @@ module otable (
     assign probe_bank = pr_slot[1:0] + pr_stream[1:0];
 
     // A probe takes its bank only when no drain waits there, unless the
-    // probe has been refused 16 times and the drain has not. The sweeper
-    // counts the same refusals for its gap request.
+    // probe is urgent and the drain is not. Urgency copies the sweeper's gap
+    // request: 16 refusals, and 64 cycles since a probe was last taken after
+    // 16 refusals. The sweeper also holds off after its own timeout reads, so
+    // its request never comes without this urgency.
     logic [4:0] probe_refused;
+    logic [5:0] probe_hold;
     logic       probe_urgent;
 
-    assign probe_urgent = probe_refused[4];
+    assign probe_urgent = probe_refused[4] && probe_hold == '0;
     assign pr_ready = !lk_valid && (entry_used[probe_bank] == '0 || (probe_urgent && !drain_urgent[probe_bank]));
     assign probe_take = pr_valid && pr_ready;
 
     always_ff @(posedge core_ck) begin
         if (core_rst || !pr_valid || pr_ready) begin
             probe_refused <= '0;
-        end else if (!probe_urgent) begin
+        end else if (!probe_refused[4]) begin
             probe_refused <= probe_refused + 5'd1;
+        end
+        if (core_rst) begin
+            probe_hold <= '0;
+        end else if (probe_take && probe_refused[4]) begin
+            probe_hold <= 6'd63;
+        end else if (probe_hold != '0) begin
+            probe_hold <= probe_hold - 6'd1;
         end
     end
 
@@ -217,7 +229,7 @@ module otable (
         );
     end
 
-    // read stage: buffer entry over SRAM word, sequence check and age
+    // read stage: buffer entry over SRAM word
     logic        read_buffered;
     logic [23:0] buffer_seq;
     logic [31:0] buffer_time;
@@ -243,17 +255,71 @@ module otable (
     assign stored_seq = read_buffered ? buffer_seq : bank_word[55:32];
     assign stored_time = read_buffered ? buffer_time : bank_word[31:0];
 
+    // last cycle's insert
+    logic        forward_valid;
+    logic [5:0]  forward_stream;
+    logic [23:0] forward_seq;
+    logic [31:0] forward_time;
+
+    always_ff @(posedge core_ck) begin
+        if (core_rst) begin
+            forward_valid <= 1'b0;
+        end else begin
+            forward_valid <= ins_valid;
+        end
+    end
+
+    always_ff @(posedge core_ck) begin
+        forward_stream <= ins_stream;
+        forward_seq <= ins_seq;
+        forward_time <= ins_time;
+    end
+
     // commit stage, I+2
     logic        commit_valid;
     logic        commit_lookup;
     logic [5:0]  commit_stream;
     logic [3:0]  commit_slot;
-    logic [23:0] commit_seq;
-    logic        commit_seq_equal;
-    logic [31:0] commit_time;
+    logic        commit_slot_valid;
+    logic        newest_hit;
+    logic        older_hit;
+    logic        newest_seq_equal;
+    logic        older_seq_equal;
+    logic        stored_seq_equal;
+    logic        judged_seq_equal;
+    logic [31:0] judged_time;
     logic [31:0] commit_age;
     logic        commit_stale;
     logic [31:0] commit_timeout;
+    logic        slot_clear;
+
+    // The commit judges the newest data of its slot: an insert of the cycle
+    // before the commit (this cycle's), then one of two cycles before (last
+    // cycle's), then the buffer entry or SRAM word. The choice, the three
+    // sequence compares and the slot's valid bit after this cycle's clear and
+    // insert are registered here. The compares are kept apart from the choice
+    // because the insert comes late from req_out_tready.
+    logic        ahead_newest;
+    logic        ahead_older;
+    logic [31:0] ahead_time;
+    logic        ahead_cleared;
+    logic        ahead_slot_valid;
+
+    assign ahead_newest = ins_valid && ins_stream == read_stream && ins_seq[3:0] == read_slot;
+    assign ahead_older = forward_valid && forward_stream == read_stream && forward_seq[3:0] == read_slot;
+
+    always_comb begin
+        if (ahead_newest) begin
+            ahead_time = ins_time;
+        end else if (ahead_older) begin
+            ahead_time = forward_time;
+        end else begin
+            ahead_time = stored_time;
+        end
+    end
+
+    assign ahead_cleared = slot_clear && commit_stream == read_stream && commit_slot == read_slot;
+    assign ahead_slot_valid = ahead_newest || (slot_valid[read_stream][read_slot] && !ahead_cleared);
 
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
@@ -267,66 +333,31 @@ module otable (
         commit_lookup <= read_lookup;
         commit_stream <= read_stream;
         commit_slot <= read_slot;
-        commit_seq <= read_seq;
-        commit_seq_equal <= stored_seq == read_seq;
-        commit_time <= stored_time;
+        commit_slot_valid <= ahead_slot_valid;
+        newest_hit <= ahead_newest;
+        older_hit <= ahead_older;
+        newest_seq_equal <= ins_seq == read_seq;
+        older_seq_equal <= forward_seq == read_seq;
+        stored_seq_equal <= stored_seq == read_seq;
+        judged_time <= ahead_time;
         commit_age <= now - stored_time;
         commit_stale <= read_stale;
         commit_timeout <= read_timeout;
     end
 
-    // inserts of the two previous cycles, newest first
-    logic        forward_valid [2];
-    logic [5:0]  forward_stream [2];
-    logic [23:0] forward_seq [2];
-    logic [31:0] forward_time [2];
-
-    always_ff @(posedge core_ck) begin
-        if (core_rst) begin
-            forward_valid[0] <= 1'b0;
-            forward_valid[1] <= 1'b0;
-        end else begin
-            forward_valid[0] <= ins_valid;
-            forward_valid[1] <= forward_valid[0];
-        end
-    end
-
-    always_ff @(posedge core_ck) begin
-        forward_stream[0] <= ins_stream;
-        forward_seq[0] <= ins_seq;
-        forward_time[0] <= ins_time;
-        forward_stream[1] <= forward_stream[0];
-        forward_seq[1] <= forward_seq[0];
-        forward_time[1] <= forward_time[0];
-    end
-
-    // commit: judge the newest data of the slot
-    logic        newest_hit;
-    logic        older_hit;
-    logic        judged_seq_equal;
-    logic [31:0] judged_time;
-    logic        commit_slot_valid;
-    logic        lookup_match;
-    logic        retire;
-    logic        slot_clear;
-
-    assign newest_hit = forward_valid[0] && forward_stream[0] == commit_stream && forward_seq[0][3:0] == commit_slot;
-    assign older_hit = forward_valid[1] && forward_stream[1] == commit_stream && forward_seq[1][3:0] == commit_slot;
+    // commit
+    logic lookup_match;
+    logic retire;
 
     always_comb begin
         if (newest_hit) begin
-            judged_seq_equal = forward_seq[0] == commit_seq;
-            judged_time = forward_time[0];
+            judged_seq_equal = newest_seq_equal;
         end else if (older_hit) begin
-            judged_seq_equal = forward_seq[1] == commit_seq;
-            judged_time = forward_time[1];
+            judged_seq_equal = older_seq_equal;
         end else begin
-            judged_seq_equal = commit_seq_equal;
-            judged_time = commit_time;
+            judged_seq_equal = stored_seq_equal;
         end
     end
-
-    assign commit_slot_valid = slot_valid[commit_stream][commit_slot];
 
     assign lookup_match = commit_valid && commit_lookup && commit_slot_valid && judged_seq_equal && !commit_stale;
 
@@ -384,9 +415,13 @@ module otable (
         end
     end
 
-    // write buffer update: an insert takes its slot's entry or the lowest free one
+    // Write buffer update: an insert takes its slot's entry or the lowest free
+    // one. Every bank's entries are compared with the insert's row at once,
+    // and the insert's bank picks its result afterwards.
     logic [1:0] insert_bank;
     logic [7:0] insert_row;
+    logic [3:0] bank_hit [4];
+    logic [3:0] bank_free [4];
     logic [3:0] insert_hit;
     logic [3:0] insert_free;
     logic [3:0] insert_entry;
@@ -399,10 +434,14 @@ module otable (
     assign insert_row = {ins_stream, ins_seq[3:2]};
 
     always_comb begin
-        for (int e = 0; e < 4; e++) begin
-            insert_hit[e] = entry_used[insert_bank][e] && entry_row[insert_bank][e] == insert_row;
+        for (int b = 0; b < 4; b++) begin
+            for (int e = 0; e < 4; e++) begin
+                bank_hit[b][e] = entry_used[b][e] && entry_row[b][e] == insert_row;
+            end
+            bank_free[b] = ~entry_used[b] & (entry_used[b] + 4'd1);
         end
-        insert_free = ~entry_used[insert_bank] & (entry_used[insert_bank] + 4'd1);
+        insert_hit = bank_hit[insert_bank];
+        insert_free = bank_free[insert_bank];
         insert_entry = insert_hit != '0 ? insert_hit : insert_free;
     end
 
@@ -440,15 +479,30 @@ module otable (
         end
     end
 
-    always_ff @(posedge core_ck) begin
-        for (int b = 0; b < 4; b++) begin
-            for (int e = 0; e < 4; e++) begin
-                if (entry_write[b][e]) begin
-                    entry_row[b][e] <= insert_row;
-                    entry_seq[b][e] <= ins_seq;
-                    entry_time[b][e] <= ins_time;
-                end
+    // entry registers, each on its own gated clock
+    for (genvar b = 0; b < 4; b++) begin : g_buffer
+        for (genvar e = 0; e < 4; e++) begin : g_entry
+            logic        entry_clock;
+            logic [7:0]  row;
+            logic [23:0] seq;
+            logic [31:0] stamp;
+
+            clock_gate u_gate (
+                .clk     (core_ck),
+                .en      (entry_write[b][e]),
+                .test_en (scan_en),
+                .gclk    (entry_clock)
+            );
+
+            always_ff @(posedge entry_clock) begin
+                row <= insert_row;
+                seq <= ins_seq;
+                stamp <= ins_time;
             end
+
+            assign entry_row[b][e] = row;
+            assign entry_seq[b][e] = seq;
+            assign entry_time[b][e] = stamp;
         end
     end
 

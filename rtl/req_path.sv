@@ -174,41 +174,73 @@ module req_path (
         .gclk    (stamp_clock)
     );
 
-    always_ff @(posedge stamp_clock) begin
-        stamp_beat <= feed_beat;
-    end
-
     // sequence counters
     logic [23:0] seq_count [64];
     logic        stamp_header;
     logic [23:0] stamp_seq;
+    logic [23:0] stamp_seq_next;
+    logic [23:0] feed_seq;
     logic [1:0]  stamp_bank;
 
+    // A beat takes its stream's count as it enters the stamp stage, so the
+    // lookup of 64 counters stays out of the stamp decision. The count must
+    // include a header of the same stream that leaves in that cycle, and the
+    // counter write still pending from the cycle before. That write starts
+    // at a register, because its value goes to all 64 counters.
+    logic        seq_write_valid;
+    logic [5:0]  seq_write_stream;
+    logic [23:0] seq_write_value;
+
     assign stamp_header = stamp_beat.first && configured[stamp_beat.tid];
-    assign stamp_seq = seq_count[stamp_beat.tid];
+    assign stamp_seq_next = stamp_seq + 24'd1;
     assign stamp_bank = stamp_seq[1:0] + stamp_beat.tid[1:0];
 
-    // one incrementer for all counters; only the stamped stream's clock runs
-    logic [23:0] seq_next;
+    always_comb begin
+        if (stamp_leave && stamp_header && stamp_beat.tid == feed_beat.tid) begin
+            feed_seq = stamp_seq_next;
+        end else if (seq_write_valid && seq_write_stream == feed_beat.tid) begin
+            feed_seq = seq_write_value;
+        end else begin
+            feed_seq = seq_count[feed_beat.tid];
+        end
+    end
 
-    assign seq_next = core_rst ? 24'd0 : stamp_seq + 24'd1;
+    always_ff @(posedge stamp_clock) begin
+        stamp_beat <= feed_beat;
+        stamp_seq <= feed_seq;
+    end
+
+    always_ff @(posedge core_ck) begin
+        if (core_rst) begin
+            seq_write_valid <= 1'b0;
+        end else begin
+            seq_write_valid <= stamp_leave && stamp_header;
+        end
+    end
+
+    always_ff @(posedge core_ck) begin
+        seq_write_stream <= stamp_beat.tid;
+        seq_write_value <= stamp_seq_next;
+    end
+
+    // only the written stream's clock runs
+    logic [23:0] seq_load;
+
+    assign seq_load = core_rst ? 24'd0 : seq_write_value;
 
     for (genvar s = 0; s < 64; s++) begin : g_sequence
-        logic        step;
         logic        count_clock;
         logic [23:0] count;
 
-        assign step = stamp_leave && stamp_header && stamp_beat.tid == 6'(s);
-
         clock_gate u_gate (
             .clk     (core_ck),
-            .en      (step || core_rst),
+            .en      ((seq_write_valid && seq_write_stream == 6'(s)) || core_rst),
             .test_en (scan_en),
             .gclk    (count_clock)
         );
 
         always_ff @(posedge count_clock) begin
-            count <= seq_next;
+            count <= seq_load;
         end
 
         assign seq_count[s] = count;

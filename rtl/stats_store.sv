@@ -90,20 +90,27 @@ module stats_store (
     logic [3:0] pend [64];
 
     for (genvar s = 0; s < 64; s++) begin : g_pend
-        logic [1:0] arrivals;
+        logic       loss_a_hit;
+        logic       loss_b_hit;
         logic       folded;
+        logic [3:0] with_retire;
 
-        assign arrivals = 2'(loss_a_valid && loss_a_stream == 6'(s)) + 2'(loss_b_valid && loss_b_stream == 6'(s));
+        assign loss_a_hit = loss_a_valid && loss_a_stream == 6'(s);
+        assign loss_b_hit = loss_b_valid && loss_b_stream == 6'(s);
         assign folded = read_valid && read_row == 6'(s);
 
-        // a fold takes the whole count, and this cycle's losses stay pending
+        // A fold takes the whole count, and this cycle's losses stay pending.
+        // An eviction is known last, since it comes from the insert at the
+        // req_out_ handshake, so it only picks one of two sums at the end.
+        assign with_retire = (folded ? 4'd0 : pend[s]) + 4'(loss_a_hit);
+
         always_ff @(posedge core_ck) begin
             if (core_rst) begin
                 pend[s] <= '0;
-            end else if (folded) begin
-                pend[s] <= 4'(arrivals);
+            end else if (loss_b_hit) begin
+                pend[s] <= with_retire + 4'd1;
             end else begin
-                pend[s] <= pend[s] + 4'(arrivals);
+                pend[s] <= with_retire;
             end
         end
 

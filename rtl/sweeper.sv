@@ -2,7 +2,8 @@
 // timeout from the context store, and then probe every slot of the stream whose
 // valid bit is set, one probe in flight at a time. The table judges the probe
 // and retires the entry at commit if it has expired. A timeout of 0 skips the
-// stream.
+// stream. The work is not urgent, so after a gap forced for either kind of
+// access we ask for the next one no sooner than 64 cycles later.
 module sweeper (
     input  logic         core_ck,
     input  logic         core_rst,
@@ -49,6 +50,8 @@ module sweeper (
     logic [3:0]  armed_slot;
     logic        busy;
     logic [4:0]  refused;
+    logic [4:0]  read_wait;
+    logic [5:0]  hold;
 
     logic        running;
     logic [3:0]  stream_pend;
@@ -99,10 +102,13 @@ module sweeper (
             case (phase)
                 STREAM_CHECK: begin
                     if (running) begin
-                        if (configured[stream]) begin
-                            phase <= TIMEOUT_REQUEST;
-                        end else begin
+                        if (!configured[stream]) begin
                             stream <= stream + 6'd1;
+                        end else if (hold <= 6'd18) begin
+                            // The read starts with at most 17 cycles of the
+                            // hold left, since the context store asks for its
+                            // gap 17 cycles after our request at the earliest.
+                            phase <= TIMEOUT_REQUEST;
                         end
                     end
                 end
@@ -123,10 +129,12 @@ module sweeper (
                     end
                 end
                 SLOT_WALK: begin
-                    if (probe_take) begin
-                        armed <= 1'b0;
-                        slot_next <= 5'(armed_slot) + 5'd1;
-                    end else if (!armed && running) begin
+                    if (armed) begin
+                        if (probe_take) begin
+                            armed <= 1'b0;
+                            slot_next <= 5'(armed_slot) + 5'd1;
+                        end
+                    end else if (running) begin
                         if (slot_candidates != '0) begin
                             armed <= 1'b1;
                         end else begin
@@ -162,15 +170,37 @@ module sweeper (
         end
     end
 
-    // gap request after 16 refused cycles
+    // Forced gaps. A probe taken after 16 refusals had one, and so had a
+    // timeout read granted 17 or more cycles after its request, because the
+    // context store asks for a gap once our read has waited 16 cycles in its
+    // slot. Each starts a hold of 64 cycles before we ask again. The table
+    // restarts its copy of the hold only on the probe event, so its copy is
+    // never the longer one, and a gap that we asked for goes to the probe
+    // rather than to a drain that has not starved.
+    logic forced;
+
+    assign forced = (probe_take && refused[4]) || (phase == TIMEOUT_WAIT && ctx_valid && read_wait == 5'd17);
+
     always_ff @(posedge core_ck) begin
         if (core_rst || !pr_valid || pr_ready) begin
             refused <= '0;
         end else if (!refused[4]) begin
             refused <= refused + 5'd1;
         end
+        if (core_rst || phase == STREAM_CHECK) begin
+            read_wait <= '0;
+        end else if (phase == TIMEOUT_REQUEST && !ctx_gnt && read_wait != 5'd17) begin
+            read_wait <= read_wait + 5'd1;
+        end
+        if (core_rst) begin
+            hold <= '0;
+        end else if (forced) begin
+            hold <= 6'd63;
+        end else if (hold != '0) begin
+            hold <= hold - 6'd1;
+        end
     end
 
-    assign hole_req = refused[4];
+    assign hole_req = refused[4] && hold == '0;
 
 endmodule

@@ -74,10 +74,8 @@ module verdict_track (
     // commit result
     logic        matched;
     logic [3:0]  bin;
-    logic [15:0] latency_ticks;
 
     assign matched = hdr2_valid && hdr2_configured && cm_valid && cm_match;
-    assign latency_ticks = cm_latency[31:16] != '0 ? '1 : cm_latency[15:0];
 
     latency_bin u_latency_bin (
         .latency (cm_latency),
@@ -131,16 +129,43 @@ module verdict_track (
             end
             entry_stream[tail] <= hdr2_stream;
             entry_seq[tail] <= hdr2_seq;
-            entry_latency[tail] <= matched ? latency_ticks : '0;
+        end
+    end
+
+    // The latency follows a cycle later from a register, so the commit result
+    // drives 17 flops rather than the whole queue, and saturates on the way
+    // in. It goes in whatever the match, and the record zeroes it for any
+    // other status.
+    logic        latency_valid;
+    logic [3:0]  latency_slot;
+    logic [15:0] latency_low;
+    logic        latency_over;
+
+    always_ff @(posedge core_ck) begin
+        if (core_rst) begin
+            latency_valid <= 1'b0;
+        end else begin
+            latency_valid <= hdr2_valid;
+        end
+    end
+
+    always_ff @(posedge core_ck) begin
+        latency_slot <= tail;
+        latency_low <= cm_latency[15:0];
+        latency_over <= cm_latency[31:16] != '0;
+        if (latency_valid) begin
+            entry_latency[latency_slot] <= latency_over ? '1 : latency_low;
         end
     end
 
     // record
     logic [1:0]  status;
     logic [15:0] mismatch_bits;
+    logic [15:0] latency_field;
     logic        head_matched;
 
     assign head_matched = entry_status[head] == PASS;
+    assign latency_field = head_matched ? entry_latency[head] : '0;
 
     always_comb begin
         status = entry_status[head];
@@ -157,7 +182,7 @@ module verdict_track (
     end
 
     assign rec_valid = pkt_valid;
-    assign rec_data = {status, entry_stream[head], entry_seq[head], mismatch_bits, entry_latency[head]};
+    assign rec_data = {status, entry_stream[head], entry_seq[head], mismatch_bits, latency_field};
 
     // mismatch add, registered so that the SRAM address comes from flops
     always_ff @(posedge core_ck) begin

@@ -8,6 +8,7 @@ module tb_otable;
     always #5 core_ck = !core_ck;
 
     logic        core_rst;
+    logic        scan_en;
     logic [31:0] now;
     logic        epoch_start;
     logic        lk_valid;
@@ -93,6 +94,12 @@ module tb_otable;
     int drain_rewrite = 0;
     int probes = 0;
 
+    // probe urgency as the sweeper keeps it
+    int probe_refused_model = 0;
+    int probe_hold_model = 0;
+    int probe_take_cycle = 0;
+    int probe_forced_cycle = 0;
+
     task automatic fail(input string what);
         errors++;
         $display("ERROR cycle %0d: %s", cycle, what);
@@ -121,6 +128,8 @@ module tb_otable;
             model_epoch = '0;
             read_access.valid = 1'b0;
             commit_access.valid = 1'b0;
+            probe_refused_model = 0;
+            probe_hold_model = 0;
         end else begin
             // registered outputs against the model before this edge
             if (overrun !== model_overrun) begin
@@ -241,6 +250,27 @@ module tb_otable;
             end
             if (ins_valid && dut.insert_hit != '0) begin
                 buffer_replace++;
+            end
+
+            // A probe is urgent after 16 refusals, but no sooner than 64
+            // cycles after the last probe taken that way.
+            if (dut.probe_urgent !== (probe_refused_model >= 16 && probe_hold_model == 0)) begin
+                fail($sformatf("probe urgency %b after %0d refusals with %0d cycles of hold left",
+                               dut.probe_urgent, probe_refused_model, probe_hold_model));
+            end
+            if (pr_valid && pr_ready && probe_refused_model >= 16) begin
+                probe_hold_model = 63;
+                probe_forced_cycle = cycle;
+            end else if (probe_hold_model > 0) begin
+                probe_hold_model--;
+            end
+            if (pr_valid && pr_ready) begin
+                probe_take_cycle = cycle;
+            end
+            if (!pr_valid || pr_ready) begin
+                probe_refused_model = 0;
+            end else if (probe_refused_model < 16) begin
+                probe_refused_model++;
             end
 
             // access pipeline
@@ -538,7 +568,29 @@ module tb_otable;
         end
         idle(3);
 
-        // a probe waits behind drains of its bank until refused 16 times
+        // The starved probe above started a hold, so a probe beside waiting
+        // drains of its bank is taken 64 cycles after it, though refused 16
+        // times long before.
+        begin
+            int forced_before;
+
+            forced_before = probe_forced_cycle;
+            for (int i = 0; i < 80; i++) begin
+                set_insert(11, 24'(4 * i + 2));
+                if (i == 2) begin
+                    set_probe(9, 0, 32'd1000);
+                end
+                tick();
+            end
+            if (pr_valid || probe_take_cycle - forced_before != 64) begin
+                fail($sformatf("probe beside waiting drains taken %0d cycles after the last forced probe, expected 64",
+                               probe_take_cycle - forced_before));
+            end
+        end
+        idle(70);
+
+        // with the hold over, a probe waits behind drains of its bank until
+        // refused 16 times
         for (int i = 0; i < 24; i++) begin
             set_insert(11, 24'(4 * i + 2));
             if (i == 2) begin
@@ -685,6 +737,7 @@ module tb_otable;
         end
 
         core_rst = 1'b1;
+        scan_en = 1'b0;
         now = 32'd1000;
         epoch_start = 1'b0;
         lk_valid = 1'b0;

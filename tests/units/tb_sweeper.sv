@@ -1,4 +1,4 @@
-// Unit bench for the sweeper: walk order, handshakes, pauses, pending-loss room and gap requests
+// Unit bench for the sweeper: walk order, handshakes, pauses, pending-loss room, gap requests and their spacing
 `timescale 1ns / 1ps
 
 module tb_sweeper;
@@ -36,6 +36,7 @@ module tb_sweeper;
     bit          ready_random;
     bit          bits_static;
     bit          ready_force_low;
+    bit          full_load = 1'b0;
 
     assign sw_valid_bits = valid_bits[sw_stream];
 
@@ -61,9 +62,12 @@ module tb_sweeper;
             ctx_valid <= ctx_gnt;
             ctx_timeout <= timeouts[ctx_stream];
             ctx_gnt <= 1'b0;
+            // Under a full response load the store's slot is refused 16
+            // times, asks for a gap 17 cycles after the request and grants
+            // in the gap.
             if (ctx_req && !ctx_gnt && !grant_pending) begin
                 grant_pending = 1'b1;
-                grant_wait = $urandom_range(0, 3);
+                grant_wait = full_load ? 17 : $urandom_range(0, 3);
             end
             if (grant_pending && !grant_block) begin
                 if (grant_wait == 0) begin
@@ -89,8 +93,19 @@ module tb_sweeper;
 
     assign pr_done = done_pipe[1];
 
+    // under a full response load a probe gets only the gap that it asked for
+    logic gap_next;
+
+    always @(posedge core_ck) begin
+        gap_next <= hole_req;
+    end
+
     always @(negedge core_ck) begin
-        pr_ready <= !ready_force_low && (!ready_random || $urandom_range(0, 3) != 0);
+        if (full_load) begin
+            pr_ready <= gap_next;
+        end else begin
+            pr_ready <= !ready_force_low && (!ready_random || $urandom_range(0, 3) != 0);
+        end
     end
 
     // protocol checks and the list of probes
@@ -102,6 +117,13 @@ module tb_sweeper;
     probe_t taken [$];
     int     in_flight = 0;
     int     refused_run = 0;
+    int     hold_left = 0;
+    int     read_wait = 0;
+    bit     hole_before = 1'b0;
+    bit     read_forced = 1'b0;
+    int     last_ask = -1000;
+    int     asks = 0;
+    int     ask_gap_min = 1000000;
     int     context_reads = 0;
     bit     held_valid = 1'b0;
     logic [5:0]  held_stream;
@@ -150,8 +172,13 @@ module tb_sweeper;
             if (ctx_req && !configured[ctx_stream]) begin
                 fail($sformatf("timeout read of unconfigured stream %0d", ctx_stream));
             end
-            if (hole_req !== (refused_run >= 16)) begin
-                fail($sformatf("hole_req %b after %0d refused cycles", hole_req, refused_run));
+            // a gap request needs 16 refusals and 64 cycles since the last forced gap
+            if (hole_req !== (refused_run >= 16 && hold_left == 0)) begin
+                fail($sformatf("hole_req %b after %0d refused cycles, %0d cycles of hold left", hole_req, refused_run, hold_left));
+            end
+            // the context store would ask 17 cycles after a new timeout read
+            if (ctx_req && !request_before && hold_left > 17) begin
+                fail($sformatf("timeout read started with %0d cycles of hold left", hold_left));
             end
 
             if (pr_valid && pr_ready) begin
@@ -161,6 +188,34 @@ module tb_sweeper;
             if (pr_done) begin
                 in_flight--;
             end
+            // forced gaps: a probe taken after 16 refusals, a timeout read
+            // granted after 17 cycles (counted when its data returns)
+            if ((pr_valid && pr_ready && refused_run >= 16) || (ctx_valid && read_forced)) begin
+                hold_left = 63;
+            end else if (hold_left > 0) begin
+                hold_left--;
+            end
+            if (ctx_valid) begin
+                read_forced = 1'b0;
+            end
+            if (ctx_gnt) begin
+                read_forced = read_wait >= 17;
+            end
+
+            // gap requests of both kinds, spaced by at least 64 cycles
+            if ((hole_req && !hole_before) || (full_load && ctx_req && read_wait == 17)) begin
+                if (cycle - last_ask < ask_gap_min) begin
+                    ask_gap_min = cycle - last_ask;
+                end
+                if (cycle - last_ask < 64) begin
+                    fail($sformatf("gap requests %0d cycles apart", cycle - last_ask));
+                end
+                last_ask = cycle;
+                asks++;
+            end
+            hole_before = hole_req;
+            read_wait = (ctx_req && !ctx_gnt) ? read_wait + 1 : 0;
+
             refused_run = (pr_valid && !pr_ready) ? refused_run + 1 : 0;
             held_valid = pr_valid && !pr_ready;
             held_stream = pr_stream;
@@ -312,6 +367,27 @@ module tb_sweeper;
         time_valid = 1'b1;
         grant_block = 1'b0;
         idle(10);
+
+        // Full response load: every timeout read and probe needs a gap of
+        // its own. The sweep goes on at one access per 64 cycles or so.
+        begin
+            int asks_before;
+            int probes_start;
+
+            pend_count = '0;
+            idle(100);
+            asks_before = asks;
+            probes_start = taken.size();
+            full_load = 1'b1;
+            idle(8000);
+            full_load = 1'b0;
+            $display("full load: %0d gap requests and %0d probes in 8000 cycles, closest %0d cycles apart",
+                     asks - asks_before, taken.size() - probes_start, ask_gap_min);
+            if (asks - asks_before < 8000 / 70 || taken.size() - probes_start < 8000 / 140) begin
+                fail("sweep stalled under a full response load");
+            end
+        end
+        idle(200);
 
         // random table and back pressure
         ready_random = 1'b1;
