@@ -1,7 +1,5 @@
 # Synthesis
 
-BLOCK_BUILD := build/$(TOP)
-BLOCK_SETUP := flow/$(TOP)/setup.tcl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := design.json $(BLOCK_SETUP) flow/lib/synth.tcl $(RTL_FILES)
 
