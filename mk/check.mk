@@ -1,6 +1,6 @@
 # Floorplan and scan check of the globally placed block
 
-FLOORPLAN_DB ?= build/$(TOP)/3_1_gplace.odb
+FLOORPLAN_DB ?= build/$(TOP)/3_2_scan.odb
 FLOORPLAN_BAD_DIR ?= build/$(TOP)/floorplan_bad
 CHECK_OPENROAD := openroad -exit -no_init
 

@@ -5,15 +5,14 @@ PNR_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/reports.tcl
 FLOORPLAN_INPUTS := $(BLOCK_SETUP) flow/$(TOP)/floorplan.tcl flow/$(TOP)/floorplan_settings.tcl \
 	flow/$(TOP)/pdn.tcl $(PNR_LIB)
 GPLACE_INPUTS := constraints/func.sdc flow/$(TOP)/global_place.tcl flow/$(TOP)/place_settings.tcl $(PNR_LIB)
+SCAN_INPUTS := flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/setup.tcl flow/lib/kit.tcl
 PLACE_INPUTS := constraints/func.sdc flow/$(TOP)/place.tcl flow/$(TOP)/place_settings.tcl $(PNR_LIB)
-KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	$(foreach m,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 
-.PHONY: floorplan gplace place picture
+.PHONY: floorplan gplace scan place picture
 
 floorplan: $(BLOCK_BUILD)/2_floorplan.odb
 gplace: $(BLOCK_BUILD)/3_1_gplace.odb
+scan: $(BLOCK_BUILD)/3_2_scan.odb
 place: $(BLOCK_BUILD)/3_place.odb
 
 # Each stage reruns when the content of its inputs (scripts and the previous
@@ -41,21 +40,33 @@ $(BLOCK_BUILD)/3_1_gplace.odb: $(BLOCK_BUILD)/gplace.stamp
 		|| (tail -20 $(BLOCK_BUILD)/logs/3_1_gplace.log; exit 1)
 	@head -1 $(BLOCK_BUILD)/reports/global_place.timing.txt
 
-$(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/3_1_gplace.odb FORCE
-	@sha256sum $(PLACE_INPUTS) $(BLOCK_BUILD)/3_1_gplace.odb > $@.new
+$(BLOCK_BUILD)/scan.stamp: $(BLOCK_BUILD)/3_1_gplace.odb FORCE
+	@sha256sum $(SCAN_INPUTS) $(BLOCK_BUILD)/3_1_gplace.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/3_2_scan.odb: $(BLOCK_BUILD)/scan.stamp
+	@mkdir -p $(BLOCK_BUILD)/logs $(BLOCK_BUILD)/reports
+	INPUT=$(BLOCK_BUILD)/3_1_gplace.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		$(OPENROAD) flow/$(TOP)/scan_stitch.tcl > $(BLOCK_BUILD)/logs/3_2_scan.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/3_2_scan.log; exit 1)
+	@head -1 $(BLOCK_BUILD)/reports/scan_chains.txt
+
+$(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/3_2_scan.odb FORCE
+	@sha256sum $(PLACE_INPUTS) $(BLOCK_BUILD)/3_2_scan.odb > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BLOCK_BUILD)/3_place.odb: $(BLOCK_BUILD)/place.stamp
 	@mkdir -p $(BLOCK_BUILD)/logs $(BLOCK_BUILD)/reports
-	INPUT=$(BLOCK_BUILD)/3_1_gplace.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+	INPUT=$(BLOCK_BUILD)/3_2_scan.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
 		$(OPENROAD) flow/$(TOP)/place.tcl > $(BLOCK_BUILD)/logs/3_place.log 2>&1 \
 		|| (tail -20 $(BLOCK_BUILD)/logs/3_place.log; exit 1)
 	@cat $(BLOCK_BUILD)/reports/place.utilization.txt
 	@head -1 $(BLOCK_BUILD)/reports/place.timing.txt
 	@grep -A14 'GRT-0096' $(BLOCK_BUILD)/logs/3_place.log | tail -13
 
-# layout picture of the placed block
+# layout picture of the placed block, cells coloured by unit
 picture: $(BLOCK_BUILD)/3_place.odb
-	echo 'read_db $(BLOCK_BUILD)/3_place.odb; write_def $(BLOCK_BUILD)/3_place.def' > $(BLOCK_BUILD)/write_def.tcl
-	$(OPENROAD) $(BLOCK_BUILD)/write_def.tcl > /dev/null
-	$(PYTHON_EXE) flow/lib/picture.py $(BLOCK_BUILD)/3_place.def $(BLOCK_BUILD)/reports/place.png 480 $(KIT_LEFS)
+	echo 'source flow/lib/kit.tcl; read_db $(BLOCK_BUILD)/3_place.odb; source flow/lib/dump_boxes.tcl' \
+		> $(BLOCK_BUILD)/dump_boxes.tcl
+	BOXES=$(BLOCK_BUILD)/reports/place.boxes $(OPENROAD) $(BLOCK_BUILD)/dump_boxes.tcl > /dev/null
+	$(PYTHON_EXE) flow/lib/picture.py $(BLOCK_BUILD)/reports/place.boxes $(BLOCK_BUILD)/reports/place.png 480

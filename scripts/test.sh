@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and top-level benches, sign-off's
-# function checks, and the flow through global placement with its checks.
+# function checks, and the flow through global placement and scan stitching
+# with its checks.
 # The checks on the RTL and the flow run side by side; each step's log is in
 # build/test/.
 set -uo pipefail
@@ -61,8 +62,9 @@ flow_checks() {
     step synth make synth
     after synth floorplan make floorplan
     after floorplan gplace make gplace
-    after gplace early signoff_only early --early build/callanish_rv/3_1_gplace.odb
-    after gplace floorplan-targets make check-floorplan
+    after gplace scan make scan
+    after scan early signoff_only early --early build/callanish_rv/3_2_scan.odb
+    after scan floorplan-targets make check-floorplan
 }
 
 rtl_checks > "$logs/rtl.out" 2>&1 &
