@@ -21,6 +21,7 @@ class request_info;
     real t_ins_lo;
     real t_ins_hi;
     int epoch;
+    int out_cycle;
 endclass
 
 class verdict_expect;
@@ -70,6 +71,22 @@ typedef struct {
     real t_in;
 } out_beat_t;
 
+typedef struct {
+    int stream;
+    int seq;
+    int status;
+    int mismatch;
+    int latency;
+    int hs_cycle;
+    int cycle;
+} record_t;
+
+// a response packet, or a one-cycle gap when nbeats is 0, due at a cycle
+typedef struct {
+    int at;
+    stream_packet packet;
+} timed_packet_t;
+
 // request source
 stream_packet req_q [$];
 stream_packet req_cur;
@@ -86,6 +103,17 @@ int req_out_ready_pct = 100;
 bit req_out_block = 0;
 int unsigned req_out_beats = 0;
 
+// While req_out_block is set, tready still rises for req_out_credit beats
+// and in cycle req_out_pulse_at. With req_out_stepped, tready drops at the
+// start of every 7 cycles for 0, 1, 2 and 3 cycles in turn.
+int req_out_credit = 0;
+int req_out_pulse_at = -1;
+bit req_out_stepped = 0;
+
+// longest run of cycles with req_in_tvalid high and req_in_tready low
+int req_in_low_run = 0;
+int req_in_low_max = 0;
+
 // response source
 stream_packet rsp_q [$];
 stream_packet rsp_cur;
@@ -101,6 +129,22 @@ int unsigned responses_sent = 0;
 verdict_expect rsp_exp;
 bit exp_have = 0;
 
+// directed packets and gaps, in order of their cycle
+timed_packet_t rsp_timed_q [$];
+
+// one-beat headers of a stream that find no entry, on one table bank,
+// whenever the source has nothing else to send
+int fill_stream = -1;
+int fill_bank = 0;
+int unsigned fill_count = 0;
+
+// rsp_in_tready while gap_logging is set: forced gaps, low runs, handshakes
+bit gap_logging = 0;
+int gap_log [$];
+int rsp_low_run = 0;
+int rsp_low_max = 0;
+int unsigned rsp_open_cycles = 0;
+
 // verdict sink
 verdict_expect vrd_exp_q [$];
 int vrd_ready_pct = 100;
@@ -108,6 +152,7 @@ bit vrd_block = 0;
 bit vrd_clean = 0;
 int unsigned records_checked = 0;
 int record_delay_max = 0;
+record_t record_log [$];
 
 // AXI4-Lite master
 axi_txn axi_q [$];
@@ -167,6 +212,14 @@ endtask
 
 task automatic req_in_sample();
     out_beat_t b;
+    if (req_in_tvalid && !req_in_tready) begin
+        req_in_low_run++;
+        if (req_in_low_run > req_in_low_max) begin
+            req_in_low_max = req_in_low_run;
+        end
+    end else begin
+        req_in_low_run = 0;
+    end
     if (req_in_tvalid && req_in_tready) begin
         if (!req_busy) begin
             fail("request source: handshake without a beat");
@@ -206,7 +259,15 @@ endtask
 bit judged = 0;
 
 task automatic req_out_drive();
-    req_out_tready <= judged && !req_out_block && chance(req_out_ready_pct);
+    bit open;
+    open = judged && !req_out_block && chance(req_out_ready_pct);
+    if (req_out_stepped) begin
+        open = judged && (cyc % 7) >= ((cyc / 7) % 4);
+    end
+    if (judged && req_out_block && (req_out_credit > 0 || int'(cyc) == req_out_pulse_at)) begin
+        open = 1;
+    end
+    req_out_tready <= open;
 endtask
 
 task automatic req_out_sample();
@@ -214,6 +275,9 @@ task automatic req_out_sample();
     logic [511:0] got;
     if (req_out_tvalid && req_out_tready) begin
         req_out_beats++;
+        if (req_out_block && req_out_credit > 0) begin
+            req_out_credit--;
+        end
         if (out_exp_q.size() == 0) begin
             fail($sformatf("req_out: beat of stream %0d with nothing sent", req_out_tid));
             return;
@@ -240,12 +304,29 @@ endtask
 // ---------------------------------------------------------------- response source
 
 task automatic rsp_in_drive();
-    if (!rsp_busy && !rsp_have && rsp_q.size() > 0 && !core_pin_low && !rsp_hold) begin
-        rsp_cur = rsp_q.pop_front();
-        rsp_have = 1;
-        rsp_beat = 0;
+    bit gap;
+    gap = 0;
+    if (!rsp_busy && !rsp_have && !core_pin_low && !rsp_hold) begin
+        if (rsp_timed_q.size() > 0 && rsp_timed_q[0].at <= int'(cyc)) begin
+            rsp_cur = rsp_timed_q[0].packet;
+            void'(rsp_timed_q.pop_front());
+            if (rsp_cur.nbeats == 0) begin
+                gap = 1;
+            end else begin
+                rsp_have = 1;
+                rsp_beat = 0;
+            end
+        end else if (rsp_q.size() > 0) begin
+            rsp_cur = rsp_q.pop_front();
+            rsp_have = 1;
+            rsp_beat = 0;
+        end else if (fill_stream >= 0) begin
+            rsp_cur = fill_packet();
+            rsp_have = 1;
+            rsp_beat = 0;
+        end
     end
-    if (!rsp_busy && rsp_have && !chance(rsp_gap_pct)) begin
+    if (!rsp_busy && rsp_have && !gap && !chance(rsp_gap_pct)) begin
         rsp_busy = 1;
     end
     rsp_in_tvalid <= rsp_busy;
@@ -263,6 +344,20 @@ endtask
 task automatic rsp_in_sample();
     rsp_idle_cycles += !rsp_in_tvalid;
     rsp_stall_cycles += rsp_in_tvalid && !rsp_in_tready;
+    if (gap_logging) begin
+        if (!rsp_in_tready) begin
+            rsp_low_run++;
+            if (rsp_low_run > rsp_low_max) begin
+                rsp_low_max = rsp_low_run;
+            end
+        end else begin
+            rsp_low_run = 0;
+        end
+        if (rsp_in_tvalid && !rsp_in_tready) begin
+            gap_log.push_back(int'(cyc));
+        end
+        rsp_open_cycles += rsp_in_tvalid && rsp_in_tready;
+    end
     if (rsp_in_tvalid && rsp_in_tready) begin
         if (!rsp_busy) begin
             fail("response source: handshake without a beat");
@@ -318,6 +413,22 @@ task automatic vrd_sample();
         e = vrd_exp_q.pop_front();
         check_record(e, vrd_data, next_edge_ns(), int'(cyc));
         records_checked++;
+        log_record(e, vrd_data);
+    end
+endtask
+
+task automatic log_record(verdict_expect e, logic [63:0] rec);
+    record_t r;
+    r.stream = e.stream;
+    r.seq = e.seq;
+    r.status = int'(rec[63:62]);
+    r.mismatch = int'(rec[31:16]);
+    r.latency = int'(rec[15:0]);
+    r.hs_cycle = e.hs_cycle;
+    r.cycle = int'(cyc);
+    record_log.push_back(r);
+    if (record_log.size() > 256) begin
+        void'(record_log.pop_front());
     end
 endtask
 

@@ -235,7 +235,7 @@ module callanish_rv_tb;
     initial begin
         real limit_ns;
         if (!$value$plusargs("limit_us=%f", limit_ns)) begin
-            limit_ns = 60.0;
+            limit_ns = 200.0;
         end
         limit_ns = limit_ns * 1000.0;
         #(limit_ns);

@@ -79,6 +79,7 @@ int auto_drop_pct = 0;
 int auto_dup_pct = 0;
 int auto_late_pct = 0;
 int auto_late_cycles = 200;
+bit [63:0] auto_skip = '0;
 
 typedef struct {
     stream_packet packet;
@@ -171,6 +172,16 @@ function automatic stream_packet make_response(int s, int seq, logic [31:0] hdr_
         p.data[b][bit_index] = ~p.data[b][bit_index];
     end
     return p;
+endfunction
+
+function automatic stream_packet fill_packet();
+    int s;
+    int seq;
+    s = fill_stream;
+    // far ahead of the stream's counter, so no entry can hold it
+    seq = ((seq_next[s] + 8192) & ~3) + ((fill_bank - s) & 3) + 4 * int'(fill_count % 1024);
+    fill_count++;
+    return make_response(s, seq & 24'hFF_FFFF, ts_at($realtime) - 32'd2, epoch, key_now[s], 1, 0, 0);
 endfunction
 
 function automatic int count_mismatch(stream_packet p, logic [127:0] key);
@@ -309,6 +320,7 @@ task automatic stamp_check(out_beat_t e, logic [63:0] hdr);
     r = new;
     r.stream = s;
     r.seq = seq;
+    r.out_cycle = int'(cyc);
     r.hdr_time = stamp;
     r.epoch = epoch;
     r.t_ins_hi = t_out;
@@ -521,7 +533,7 @@ task automatic respond_auto(request_info r);
     int nbeats;
     int flips;
     int style;
-    if (chance(auto_drop_pct)) begin
+    if (chance(auto_drop_pct) || auto_skip[r.stream]) begin
         return;
     end
     nbeats = 1 + rnd(auto_beats_max);
@@ -618,7 +630,7 @@ endtask
 task automatic wait_quiet(int limit = 20000);
     int n;
     n = 0;
-    while (req_q.size() > 0 || req_have || out_exp_q.size() > 0 || rsp_q.size() > 0 || rsp_have || vrd_exp_q.size() > 0 || late_q.size() > 0) begin
+    while (req_q.size() > 0 || req_have || out_exp_q.size() > 0 || rsp_q.size() > 0 || rsp_timed_q.size() > 0 || rsp_have || vrd_exp_q.size() > 0 || late_q.size() > 0) begin
         tick(1);
         n++;
         if (n > limit) begin

@@ -156,6 +156,129 @@ task automatic wait_sweep(int limit = 40000);
     end
 endtask
 
+// ---------------------------------------------------------------- directed helpers
+
+function automatic int bank_of(int s, int seq);
+    return ((seq & 3) + (s & 3)) & 3;
+endfunction
+
+function automatic int ticks_to_cycles(real ticks);
+    return int'($ceil(ticks * tick_ns / period_ns));
+endfunction
+
+function automatic stream_packet gap_packet();
+    stream_packet p = new;
+    p.nbeats = 0;
+    return p;
+endfunction
+
+task automatic rsp_at(stream_packet p, int at);
+    timed_packet_t t;
+    t.at = at;
+    t.packet = p;
+    rsp_timed_q.push_back(t);
+endtask
+
+task automatic fill_on(int s, int bank);
+    fill_bank = bank;
+    fill_stream = s;
+endtask
+
+task automatic fill_off();
+    fill_stream = -1;
+endtask
+
+task automatic answer_issued(int s);
+    while (issued[s].size() > 0) begin
+        rsp_q.push_back(response_to(issued[s].pop_front()));
+    end
+endtask
+
+// answered requests until the stream's next sequence is residue modulo m
+task automatic align_stream(int s, int m, int residue);
+    int n;
+    n = (((residue - seq_next[s]) % m) + m) % m;
+    for (int i = 0; i < n; i++) begin
+        send_request(s, 1);
+    end
+    wait_issued(s, n);
+    answer_issued(s);
+    wait_quiet();
+endtask
+
+task automatic wait_out_valid(int limit = 200);
+    int n;
+    n = 0;
+    while (!req_out_tvalid && n < limit) begin
+        tick(1);
+        n++;
+    end
+    if (!req_out_tvalid) begin
+        fail("req_out_tvalid stayed low with a request waiting");
+    end
+endtask
+
+function automatic bit find_record(int s, int seq, output record_t r);
+    for (int i = record_log.size() - 1; i >= 0; i--) begin
+        if (record_log[i].stream == s && record_log[i].seq == seq) begin
+            r = record_log[i];
+            return 1;
+        end
+    end
+    return 0;
+endfunction
+
+task automatic wait_record(int s, int seq, output record_t r, input int limit = 400);
+    int n;
+    n = 0;
+    while (!find_record(s, seq, r) && n < limit) begin
+        tick(1);
+        n++;
+    end
+    if (n >= limit) begin
+        fail($sformatf("no record of stream %0d seq %0d", s, seq));
+        r.status = -1;
+        r.hs_cycle = 0;
+    end
+endtask
+
+task automatic read_loss(int s, output longint unsigned v);
+    logic [31:0] word;
+    reg_read(loss_addr(s), word);
+    v = longint'(word);
+endtask
+
+task automatic read_overrun(int s, output bit v);
+    logic [31:0] word;
+    reg_read((s < 32) ? REG_OVERRUN_LO : REG_OVERRUN_HI, word);
+    v = word[s % 32];
+endtask
+
+task automatic clear_overrun(int s);
+    reg_write((s < 32) ? REG_OVERRUN_LO : REG_OVERRUN_HI, 32'd1 << (s % 32));
+    overrun_model[s] = 0;
+    overrun_maybe[s] = 0;
+endtask
+
+task automatic clear_loss(int s);
+    reg_write(loss_addr(s), 0);
+    loss_model[s] = 0;
+endtask
+
+// both ready outputs high after a reset
+task automatic wait_open(output int at, input int limit = 2000);
+    int n;
+    n = 0;
+    while (!(req_in_tready && rsp_in_tready) && n < limit) begin
+        tick(1);
+        n++;
+    end
+    if (n >= limit) begin
+        fail("req_in_tready and rsp_in_tready not high after the reset");
+    end
+    at = int'(cyc);
+endtask
+
 // ---------------------------------------------------------------- 1. workload
 
 task automatic measure_window(int min_cycles, output real req_gbps, output real rsp_gbps);
@@ -276,6 +399,385 @@ task automatic test_backpressure();
     check_overrun();
 endtask
 
+// ---------------------------------------------------------------- counterexample scenarios 1, 2 and 4
+
+// Scenario 1. A (seq 16k) is answered, and B (seq 16k + 16, same slot)
+// leaves req_out_ d cycles after A's header handshake. placed is clear when
+// the handshakes did not land d cycles apart.
+task automatic insert_beside_lookup(int s, int d, output bit lookup_first, output bit placed);
+    request_info a;
+    request_info b;
+    request_info rest [$];
+    record_t ra;
+    record_t rb;
+    longint unsigned loss;
+    bit overrun;
+    int base;
+    align_stream(s, 16, 0);
+    clear_loss(s);
+    clear_overrun(s);
+    for (int i = 0; i < 16; i++) begin
+        send_request(s, 1);
+    end
+    wait_issued(s, 16);
+    a = take_issued(s);
+    rest.delete();
+    for (int i = 0; i < 15; i++) begin
+        rest.push_back(take_issued(s));
+    end
+
+    // B waits in the req_out_ register for its one cycle
+    req_out_block = 1;
+    send_request(s, 1);
+    wait_out_valid();
+    tick(4);
+    base = int'(cyc) + 4 + ((d < 0) ? -d : 0);
+    rsp_at(response_to(a), base);
+    req_out_pulse_at = base + d;
+    while (issued[s].size() == 0 && int'(cyc) <= base + d + 2) begin
+        tick(1);
+    end
+    req_out_block = 0;
+    req_out_pulse_at = -1;
+    wait_issued(s, 1);
+    b = take_issued(s);
+    wait_record(s, a.seq, ra);
+    rsp_q.push_back(response_to(b));
+    wait_quiet();
+    wait_record(s, b.seq, rb);
+    read_loss(s, loss);
+    read_overrun(s, overrun);
+    placed = (b.out_cycle - ra.hs_cycle == d);
+    lookup_first = (ra.status == PASS);
+    if (rb.status != PASS) begin
+        fail($sformatf("scenario 1, d = %0d: B (seq %0d) got %s, expected PASS", b.out_cycle - ra.hs_cycle, b.seq, status_name(rb.status)));
+    end
+    if (ra.status == PASS && (loss != 0 || overrun)) begin
+        fail($sformatf("scenario 1, d = %0d: A got PASS with LOSS(%0d) %0d and overrun flag %0d, expected 0 and 0", b.out_cycle - ra.hs_cycle, s, loss, overrun));
+    end else if (ra.status == UNKNOWN && (loss != 1 || !overrun)) begin
+        fail($sformatf("scenario 1, d = %0d: A got UNKNOWN with LOSS(%0d) %0d and overrun flag %0d, expected 1 and 1", b.out_cycle - ra.hs_cycle, s, loss, overrun));
+    end else if (ra.status != PASS && ra.status != UNKNOWN) begin
+        fail($sformatf("scenario 1, d = %0d: A got %s", b.out_cycle - ra.hs_cycle, status_name(ra.status)));
+    end
+    if (ra.status == UNKNOWN && ra.latency != 0) begin
+        fail($sformatf("scenario 1: A got UNKNOWN with latency %0d", ra.latency));
+    end
+    if (overrun) begin
+        clear_overrun(s);
+    end
+    foreach (rest[i]) begin
+        rsp_q.push_back(response_to(rest[i]));
+    end
+    wait_quiet();
+endtask
+
+task automatic scenario_insert_beside_lookup();
+    bit first [int];
+    bit lookup_first;
+    bit placed;
+    int changes;
+    int change_at;
+    string row;
+    for (int d = -2; d <= 8; d++) begin
+        for (int attempt = 0; attempt < 3 && !first.exists(d); attempt++) begin
+            insert_beside_lookup(5, d, lookup_first, placed);
+            if (placed) begin
+                first[d] = lookup_first;
+            end
+        end
+        if (!first.exists(d)) begin
+            fail($sformatf("scenario 1: B's handshake could not be placed %0d cycles after A's header", d));
+            first[d] = (d > 2);
+        end
+    end
+
+    // insert first up to d = 1, then the lookup, with one change only
+    changes = 0;
+    change_at = 99;
+    row = "";
+    for (int d = -2; d <= 8; d++) begin
+        row = {row, first[d] ? "L" : "I"};
+        if (d > -2 && first[d] != first[d - 1]) begin
+            changes++;
+            change_at = d;
+        end
+        if (d <= 1 && first[d]) begin
+            fail($sformatf("scenario 1: the lookup went before an insert whose handshake came %0d cycles after its header", d));
+        end
+    end
+    if (changes != 1 || !first[8]) begin
+        fail($sformatf("scenario 1: order over d = -2..8 is %s, expected one change from insert first (I) to lookup first (L)", row));
+    end else if (change_at != 2 && change_at != 3) begin
+        fail($sformatf("scenario 1: order over d = -2..8 is %s, changing at d = %0d, expected 2 or 3", row, change_at));
+    end
+    note($sformatf("scenario 1: order over d = -2..8 is %s", row));
+endtask
+
+// Scenario 2. A is never answered and expires after 8 ticks, and B takes
+// its slot d cycles after that, or never when d is negative. Gives the
+// cycle of the first LOSS read that saw A's retire, relative to expiry.
+task automatic retire_beside_insert(int s, int d, output int retire_at, output bit evicted);
+    request_info a;
+    request_info b;
+    int expire_at;
+    int seen_at;
+    bit stop;
+    bit have_b;
+    longint unsigned loss;
+    bit overrun;
+    clear_loss(s);
+    clear_overrun(s);
+    send_request(s, 1);
+    wait_issued(s, 1);
+    a = take_issued(s);
+    for (int i = 0; i < 15; i++) begin
+        send_request(s, 1);
+    end
+    wait_issued(s, 15);
+    answer_issued(s);
+    if (d >= 0) begin
+        req_out_block = 1;
+        send_request(s, 1);
+    end
+    expire_at = a.out_cycle + ticks_to_cycles(9.0) + 1;
+    seen_at = -1;
+    stop = 0;
+    have_b = 0;
+    fork
+        while (!stop) begin
+            axi_txn t;
+            t = axi_new(0, loss_addr(s), 0);
+            axi_start(t);
+            axi_wait(t);
+            if (t.resp == 2'b00 && t.rdata != 0 && seen_at < 0) begin
+                seen_at = t.done_cycle;
+            end
+        end
+        begin
+            if (d >= 0) begin
+                if (int'(cyc) >= expire_at + d) begin
+                    fail($sformatf("scenario 2: cycle %0d for B already past", expire_at + d));
+                end
+                req_out_pulse_at = expire_at + d;
+                while (issued[s].size() == 0 && int'(cyc) <= expire_at + d + 2) begin
+                    tick(1);
+                end
+                req_out_block = 0;
+                req_out_pulse_at = -1;
+                wait_issued(s, 1);
+                b = take_issued(s);
+                have_b = 1;
+                if (b.out_cycle != expire_at + d) begin
+                    fail($sformatf("scenario 2: B left in cycle %0d, planned %0d", b.out_cycle, expire_at + d));
+                end
+                push_late(response_to(b), ticks_to_cycles(2.0));
+            end else begin
+                for (int n = 0; n < 4000 && seen_at < 0; n++) begin
+                    tick(1);
+                end
+            end
+            stop = 1;
+        end
+    join
+    go_quiet();
+    read_loss(s, loss);
+    read_overrun(s, overrun);
+    evicted = overrun;
+    retire_at = seen_at - expire_at;
+    if (loss != 1) begin
+        fail($sformatf("scenario 2, d = %0d: LOSS(%0d) reads %0d, expected 1", d, s, loss));
+    end
+    if (d < 0 && overrun) begin
+        fail($sformatf("scenario 2: overrun flag of stream %0d set with no eviction", s));
+    end
+    if (have_b && overrun && seen_at >= 0 && seen_at < b.out_cycle) begin
+        fail($sformatf("scenario 2, d = %0d: overrun flag set, but a LOSS read returned in cycle %0d, before B's insert in cycle %0d, had seen the retire", d, seen_at, b.out_cycle));
+    end
+    if (overrun) begin
+        clear_overrun(s);
+    end
+    if (slot_valid[s][a.seq & 15] && slot_seq[s][a.seq & 15] == a.seq) begin
+        slot_valid[s][a.seq & 15] = 0;
+    end
+    loss_model[s] = loss;
+    go_busy();
+endtask
+
+task automatic scenario_retire_beside_insert();
+    int retire_at;
+    int unused;
+    bit evicted;
+    int evictions;
+    int retires;
+    int step;
+    write_context(7, key_plan[7], 8);
+    retire_beside_insert(7, -1, retire_at, evicted);
+    if (retire_at < 0) begin
+        fail("scenario 2: A was not retired");
+        retire_at = 100;
+    end
+
+    // every d near expiry and near R, and a sample of a long stretch between
+    step = 1 + retire_at / 100;
+    evictions = 0;
+    retires = 0;
+    for (int d = 0; d <= retire_at + 20; d++) begin
+        if (d <= 40 || d >= retire_at - 20 || d % step == 0) begin
+            retire_beside_insert(7, d, unused, evicted);
+            evictions += evicted;
+            retires += !evicted;
+        end
+    end
+    note($sformatf("scenario 2: retire seen %0d cycles after expiry; over %0d runs B evicted A %0d times, the sweeper retired A first %0d times", retire_at, evictions + retires, evictions, retires));
+endtask
+
+// Scenario 4, lookup. Lookups of another stream hold bank 0 every cycle,
+// and A's response comes d cycles after its insert, while A may still sit
+// in the write buffer.
+task automatic scenario_buffered_lookup();
+    request_info a;
+    record_t ra;
+    longint unsigned loss;
+    int placed;
+    int lag;
+    clear_loss(4);
+    placed = 0;
+    for (int d = 1; d <= 20; d++) begin
+        lag = 0;
+        for (int attempt = 0; attempt < 3 && lag != d; attempt++) begin
+            align_stream(4, 4, 0);
+            go_busy();
+            fill_on(15, 0);
+            tick(8);
+            send_request(4, 1);
+            wait_issued(4, 1);
+            a = take_issued(4);
+            rsp_at(response_to(a), a.out_cycle + d);
+            wait_record(4, a.seq, ra);
+            fill_off();
+            if (ra.status != PASS) begin
+                fail($sformatf("scenario 4, lookup %0d cycles after the insert: A got %s, expected PASS", ra.hs_cycle - a.out_cycle, status_name(ra.status)));
+            end
+            lag = ra.hs_cycle - a.out_cycle;
+            wait_quiet();
+        end
+        placed += (lag == d);
+    end
+    read_loss(4, loss);
+    if (loss != 0) begin
+        fail($sformatf("scenario 4: LOSS(4) reads %0d after the buffered lookups, expected 0", loss));
+    end
+    note($sformatf("scenario 4: %0d of 20 lookups placed as planned", placed));
+endtask
+
+// Scenario 4, probe. After a core reset the run is the same cycle for
+// cycle, so the forced gaps of a first run without B show where the
+// sweeper's probe of A takes bank 0. B then leaves d cycles before one
+// of them and is answered a tick later.
+task automatic buffered_probe_run(int pulse, int window, output int gaps [$], output int expire_rel);
+    int ready;
+    request_info a;
+    request_info b;
+    longint unsigned loss;
+    drain_issued();
+    pulse_core_reset(8);
+    wait_open(ready);
+    gap_log.delete();
+    gap_logging = 1;
+    fill_on(15, 0);
+    for (int i = 0; i < 16; i++) begin
+        send_request(4, 1);
+    end
+    if (pulse >= 0) begin
+        req_out_block = 1;
+        req_out_credit = 16;
+        send_request(4, 1);
+    end
+    wait_issued(4, 16);
+    a = take_issued(4);
+    answer_issued(4);
+    expire_rel = a.out_cycle - ready + ticks_to_cycles(3.0) + 1;
+    if (pulse >= 0) begin
+        req_out_pulse_at = ready + pulse;
+        while (issued[4].size() == 0 && int'(cyc) <= ready + pulse + 2) begin
+            tick(1);
+        end
+        req_out_block = 0;
+        req_out_pulse_at = -1;
+        wait_issued(4, 1);
+        b = take_issued(4);
+        if (b.out_cycle != ready + pulse) begin
+            note($sformatf("scenario 4: B left in cycle %0d after the reset, planned %0d", b.out_cycle - ready, pulse));
+        end
+        rsp_at(response_to(b), b.out_cycle + ticks_to_cycles(1.0));
+    end
+    while (int'(cyc) < ready + window) begin
+        tick(1);
+    end
+    fill_off();
+    gap_logging = 0;
+    gaps.delete();
+    foreach (gap_log[i]) begin
+        gaps.push_back(gap_log[i] - ready);
+    end
+    go_quiet();
+    wait_sweep();
+    read_loss(4, loss);
+    if (loss != 1) begin
+        fail($sformatf("scenario 4, B %0d cycles after the reset: LOSS(4) reads %0d, expected 1", pulse, loss));
+    end
+    settle_expiry($realtime);
+    loss_model[4] = loss;
+    go_busy();
+endtask
+
+task automatic scenario_buffered_probe();
+    int base_gaps [$];
+    int gaps [$];
+    int expire_rel;
+    int unused;
+    int candidates [$];
+    int same;
+    int runs;
+    string at;
+    write_context(4, key_plan[4], 2);
+    set_configured(64'h0000_0000_0000_8010);
+    buffered_probe_run(-1, 500, base_gaps, expire_rel);
+    foreach (base_gaps[i]) begin
+        if (base_gaps[i] > expire_rel && candidates.size() < 3) begin
+            candidates.push_back(base_gaps[i]);
+        end
+    end
+    if (candidates.size() == 0) begin
+        fail("scenario 4: no forced gap after A expired");
+    end
+    same = 0;
+    runs = 0;
+    foreach (candidates[c]) begin
+        for (int d = 1; d <= 15; d++) begin
+            buffered_probe_run(candidates[c] - d, 500, gaps, unused);
+            runs++;
+            // the replay holds up to B's handshake
+            begin
+                bit match;
+                match = 1;
+                foreach (base_gaps[i]) begin
+                    if (base_gaps[i] < candidates[c] - d && (i >= gaps.size() || gaps[i] != base_gaps[i])) begin
+                        match = 0;
+                    end
+                end
+                same += match;
+            end
+        end
+    end
+    at = "";
+    foreach (candidates[c]) begin
+        at = {at, $sformatf(" %0d", candidates[c])};
+    end
+    note($sformatf("scenario 4: A expires %0d cycles after the reset, forced gaps at%s, %0d of %0d runs repeated them up to B", expire_rel, at, same, runs));
+    set_configured(64'h0000_0000_0000_FFFF);
+endtask
+
 // ---------------------------------------------------------------- 4. table races
 
 task automatic test_table_races();
@@ -380,6 +882,14 @@ task automatic test_table_races();
     reg_write(REG_OVERRUN_LO, 32'hFFFF_FFFF);
     overrun_model[31:0] = '0;
     check_overrun();
+
+    // counterexample scenarios 1, 2 and 4
+    go_busy();
+    scenario_insert_beside_lookup();
+    scenario_retire_beside_insert();
+    scenario_buffered_lookup();
+    scenario_buffered_probe();
+    check_overrun();
 endtask
 
 // ---------------------------------------------------------------- 5. req_out held
@@ -435,6 +945,56 @@ task automatic test_req_out_hold();
     end
 endtask
 
+// ---------------------------------------------------------------- counterexample scenario 5
+
+// Stream 9 (timeout 4 ticks, every slot live and unanswered) loses an entry
+// at nearly every insert. Its requests come in groups of 24 at full rate
+// while the sixteen one-beat CORRUPT responses of the stream 10 group before
+// hold the statistics port, so its pending losses wait for a forced gap.
+// Strict alternation of the two streams would leave the port idle every
+// other cycle, and the count would never fill.
+task automatic scenario_losses_beside_probe();
+    int start;
+    int holds;
+    int groups;
+    write_context(9, key_plan[9], 4);
+    write_context(10, key_plan[10], 0);
+    set_configured(cfg_on | 64'h400);
+    go_busy();
+    req_out_stepped = 1;
+    holds = 0;
+    groups = 0;
+    start = int'(cyc);
+    while (int'(cyc) - start < 20000) begin
+        for (int i = 0; i < 16; i++) begin
+            send_request(10, 1);
+        end
+        wait_issued(10, 16);
+        while (issued[10].size() > 0) begin
+            rsp_q.push_back(response_to(take_issued(10), 1, 0, 1 + rnd(40)));
+        end
+        for (int i = 0; i < 24; i++) begin
+            send_request(9, 1);
+        end
+        while (req_q.size() > 0 || req_have || rsp_q.size() > 0) begin
+            holds += req_in_tvalid && !req_in_tready && !req_out_tvalid;
+            tick(1);
+        end
+        groups++;
+    end
+    req_out_stepped = 0;
+    drain_issued();
+    go_quiet();
+    wait_sweep();
+    note($sformatf("scenario 5: %0d groups, %0d cycles with req_in_tready low and req_out_ empty", groups, holds));
+    if (holds == 0) begin
+        fail("scenario 5: the stamp stage never held a header, so the pending-loss count never filled");
+    end
+    check_counters(9, 1);
+    check_counters(10, 1);
+    check_overrun();
+endtask
+
 // ---------------------------------------------------------------- 6. eviction storm
 
 task automatic test_eviction_storm();
@@ -474,6 +1034,10 @@ task automatic test_eviction_storm();
     check_counters(a, 1);
     check_counters(b, 1);
     check_overrun();
+
+    // counterexample scenario 5
+    drain_issued();
+    scenario_losses_beside_probe();
 endtask
 
 // ---------------------------------------------------------------- 7. resets
@@ -557,10 +1121,20 @@ task automatic test_resets();
         send_request(i, 1);
     end
     tick(150 + rnd(60));
+    for (int i = 0; i < 4; i++) begin
+        wait_issued(i, 1);
+    end
+
+    // the reset cuts a packet on each input
+    req_q.push_front(make_request(4 + rnd(4), 24));
+    rsp_q.push_front(stray_response(4 + rnd(4), 24, 0));
     n = 0;
-    while ((!req_busy || req_beat == 0) && n < 400) begin
+    while ((!req_have || req_beat == 0 || !rsp_have || rsp_beat == 0) && n < 2000) begin
         tick(1);
         n++;
+    end
+    if (n >= 2000) begin
+        fail("core reset: no cycle found with both sources inside a packet");
     end
     s = rnd(4);
     old = issued[s][0];
@@ -891,6 +1465,122 @@ task automatic expect_slverr(bit write, logic [13:0] addr);
     end
 endtask
 
+// ---------------------------------------------------------------- counterexample scenario 8, review case S1
+
+// A CTX_WRITE whose B response is taken in this step; headers from the
+// next cycle on must use the new key.
+task automatic write_key_now(int s, logic [127:0] key, output int aw_cycle, output int b_cycle);
+    axi_txn t;
+    for (int i = 0; i < 4; i++) begin
+        if (staged_key[32*i +: 32] != key[32*i +: 32]) begin
+            reg_write(14'(REG_KEY0 + 4 * i), key[32*i +: 32]);
+            staged_key[32*i +: 32] = key[32*i +: 32];
+        end
+    end
+    if (staged_timeout != timeout_now[s]) begin
+        reg_write(REG_TIMEOUT, timeout_now[s]);
+        staged_timeout = timeout_now[s];
+    end
+    key_alt[s] = key;
+    key_unsure[s] = 1;
+    t = axi_new(1, REG_CTX_WRITE, 32'(s));
+    axi_start(t);
+    axi_wait(t);
+    aw_cycle = t.addr_cycle;
+    b_cycle = t.done_cycle;
+    if (t.resp != 2'b00) begin
+        fail($sformatf("scenario 8: CTX_WRITE of stream %0d under load: BRESP %0d", s, t.resp));
+    end else begin
+        key_alt[s] = key_now[s];
+        key_now[s] = key;
+    end
+    key_unsure[s] = 0;
+endtask
+
+// Scenario 8. Stream 20 gets a one-beat response every cycle while its key
+// is written, and requests made after the write response use the new key.
+task automatic scenario_key_under_load();
+    int aw_cycle;
+    int b_cycle;
+    int gaps;
+    request_info r;
+    write_context(20, key_plan[20], 0);
+    set_configured(cfg_on | (64'd1 << 20));
+    go_busy();
+    for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 12; i++) begin
+            send_request(20, 1);
+        end
+        wait_issued(20, 12);
+        fill_on(20, round);
+        tick(8);
+        while (issued[20].size() > 0) begin
+            push_late(response_to(take_issued(20)), rnd(60));
+        end
+        gap_log.delete();
+        gap_logging = 1;
+        write_key_now(20, rnd128(), aw_cycle, b_cycle);
+        gap_logging = 0;
+        gaps = 0;
+        foreach (gap_log[i]) begin
+            gaps += (gap_log[i] >= aw_cycle && gap_log[i] <= b_cycle);
+        end
+        for (int i = 0; i < 12; i++) begin
+            send_request(20, 1);
+        end
+        for (int i = 0; i < 12; i++) begin
+            wait_issued(20, 1);
+            r = take_issued(20);
+            rsp_q.push_back(response_to(r));
+        end
+        tick(40);
+        fill_off();
+        go_quiet();
+        note($sformatf("scenario 8: CTX_WRITE under load took %0d cycles from its address to its response, with %0d forced gaps", b_cycle - aw_cycle, gaps));
+        go_busy();
+    end
+    check_counters(20);
+endtask
+
+// S1. Responses of streams 0 to 5 come one a cycle, matched and half of
+// them corrupt, so the histogram and statistics ports are busy, while
+// stream 6 (never answered) loses entries and counters are read.
+task automatic counters_under_load();
+    go_busy();
+    auto_respond = 1;
+    auto_corrupt_pct = 50;
+    auto_skip = 64'h40;
+    for (int i = 0; i < 16; i++) begin
+        send_request(6, 1);
+    end
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+        rsp_hold = 1;
+        for (int i = 0; i < 72; i++) begin
+            send_request(i % 6, 1);
+        end
+        while (req_q.size() > 0 || req_have || out_exp_q.size() > 0) begin
+            tick(1);
+        end
+        rsp_hold = 0;
+        for (int i = 0; i < 10; i++) begin
+            send_request(6, 1);
+        end
+        racing_read(loss_addr(6));
+        racing_read(hist_addr(round, 0));
+        racing_read(mismatch_addr(round + 1));
+        go_quiet();
+        go_busy();
+    end
+    auto_respond = 0;
+    auto_corrupt_pct = 0;
+    auto_skip = '0;
+    drain_issued();
+    for (int s = 0; s < 7; s++) begin
+        check_counters(s);
+    end
+endtask
+
 task automatic test_axil();
     logic [31:0] v;
     logic [127:0] k;
@@ -1056,6 +1746,210 @@ task automatic test_axil();
     join
     go_quiet();
     check_counters(7);
+
+    // review case S1 and counterexample scenario 8
+    counters_under_load();
+    scenario_key_under_load();
+endtask
+
+// ---------------------------------------------------------------- counterexample scenarios 3, 6 and 7
+
+// Scenario 3. Lookups of stream 0 hold table bank 2 every cycle but in the
+// gaps that we leave. A (stream 2, seq 16k) stays buffered while seq 16k + 4,
+// + 8 and + 12 pass through the buffer, and B (seq 16k + 16) leaves
+// `offset` cycles after the gap in which A's entry drains.
+task automatic drain_reuse_run(int offset);
+    request_info a;
+    request_info b;
+    record_t ra;
+    record_t rb;
+    longint unsigned loss;
+    bit overrun;
+    int gap_at;
+    align_stream(3, 4, 3);
+    align_stream(2, 16, 0);
+    clear_loss(2);
+    clear_overrun(2);
+    go_busy();
+    fill_on(0, 2);
+    tick(6);
+    req_out_block = 1;
+    req_out_credit = 0;
+    send_request(3, 1);
+    for (int i = 0; i < 17; i++) begin
+        send_request(2, 1);
+    end
+
+    // the insert of stream 3, then A, then one gap
+    req_out_credit = 2;
+    wait_issued(2, 1);
+    rsp_at(gap_packet(), int'(cyc) + 2);
+
+    // seq 4, 8 and 12 of stream 2, each followed by a gap
+    for (int k = 1; k <= 3; k++) begin
+        tick(3);
+        req_out_credit = 4;
+        wait_issued(2, 1 + 4 * k);
+        rsp_at(gap_packet(), int'(cyc) + 2);
+    end
+
+    // B waits in req_out_ for the next gap
+    tick(3);
+    req_out_credit = 3;
+    wait_issued(2, 16);
+    wait_out_valid();
+    gap_at = int'(cyc) + 3 + ((offset < 0) ? -offset : 0);
+    rsp_at(gap_packet(), gap_at);
+    req_out_pulse_at = gap_at + offset;
+    while (issued[2].size() < 17 && int'(cyc) <= gap_at + offset + 2) begin
+        tick(1);
+    end
+    req_out_block = 0;
+    req_out_pulse_at = -1;
+    wait_issued(2, 17);
+    tick(4);
+    fill_off();
+    a = issued[2][0];
+    b = issued[2][16];
+    if (b.out_cycle != gap_at + offset) begin
+        fail($sformatf("scenario 3: B left %0d cycles after the gap, planned %0d", b.out_cycle - gap_at, offset));
+    end
+
+    // A and B answered, then the rest
+    rsp_q.push_back(response_to(a));
+    rsp_q.push_back(response_to(b));
+    wait_quiet();
+    wait_record(2, a.seq, ra);
+    wait_record(2, b.seq, rb);
+    read_loss(2, loss);
+    read_overrun(2, overrun);
+    if (ra.status != UNKNOWN || rb.status != PASS || loss != 1 || !overrun) begin
+        fail($sformatf("scenario 3, B %0d cycles after the gap: A %s, B %s, LOSS(2) %0d, overrun flag %0d; expected UNKNOWN, PASS, 1, 1", offset, status_name(ra.status), status_name(rb.status), loss, overrun));
+    end
+    clear_overrun(2);
+    for (int i = 1; i < 16; i++) begin
+        rsp_q.push_back(response_to(issued[2][i]));
+    end
+    issued[2].delete();
+    answer_issued(3);
+    wait_quiet();
+endtask
+
+task automatic scenario_drain_reuse();
+    for (int offset = -4; offset <= 6; offset++) begin
+        drain_reuse_run(offset);
+    end
+endtask
+
+// Scenario 6. Bank 0 gets a lookup every cycle for 5,000 cycles while
+// stream 12 (timeout 2 ticks) keeps inserting there, so the drains and the
+// sweeper's probes of bank 0 both live on forced gaps.
+task automatic scenario_starved_drain();
+    int start;
+    request_info r;
+    write_context(12, key_plan[12], 2);
+    go_busy();
+    fill_on(1, 0);
+    tick(8);
+    req_in_low_run = 0;
+    req_in_low_max = 0;
+    gap_log.delete();
+    rsp_low_run = 0;
+    rsp_low_max = 0;
+    gap_logging = 1;
+    start = int'(cyc);
+    fork
+        while (int'(cyc) - start < 5000) begin
+            if (req_q.size() < 4) begin
+                send_request(12, 1);
+            end
+            tick(1);
+        end
+        while (int'(cyc) - start < 5000 || issued[12].size() > 0) begin
+            while (issued[12].size() > 0) begin
+                r = issued[12].pop_front();
+                if (bank_of(12, r.seq) == 0 && r.seq[2] == 1'b0) begin
+                    rsp_q.push_back(response_to(r));
+                end
+            end
+            tick(1);
+        end
+    join
+    fill_off();
+    gap_logging = 0;
+    note($sformatf("scenario 6: %0d forced gaps in 5,000 cycles, req_in_tready low at most %0d cycles in a row, rsp_in_tready at most %0d", gap_log.size(), req_in_low_max, rsp_low_max));
+    if (req_in_low_max > 40) begin
+        fail($sformatf("scenario 6: req_in_tready low %0d cycles in a row, bound 40", req_in_low_max));
+    end
+    if (rsp_low_max > 1) begin
+        fail($sformatf("scenario 6: rsp_in_tready low %0d cycles in a row, expected one cycle a gap", rsp_low_max));
+    end
+    if (gap_log.size() == 0) begin
+        fail("scenario 6: no forced gap in 5,000 cycles of lookups");
+    end
+    go_quiet();
+    wait_sweep();
+    check_counters(12);
+    go_busy();
+endtask
+
+// Scenario 7. After a core reset the first requests of streams 0, 4, .. 60
+// all go to table bank 0 while lookups hold it, so no more than four
+// inserts can pass the buffer before a gap lets one drain.
+task automatic scenario_one_bank_buffer();
+    bit [63:0] mask;
+    int start;
+    int out;
+    int idle;
+    bit held;
+    mask = cfg_on;
+    for (int s = 32; s < 64; s += 4) begin
+        write_context(s, key_plan[s], 0);
+        mask[s] = 1;
+    end
+    set_configured(mask);
+    wait_quiet();
+    drain_issued();
+    pulse_core_reset(8);
+    wait_ready();
+    fill_on(1, 0);
+    tick(8);
+    gap_log.delete();
+    rsp_open_cycles = 0;
+    gap_logging = 1;
+    start = int'(cyc);
+    held = 0;
+    for (int k = 0; k < 16; k++) begin
+        send_request(4 * k, 1);
+    end
+    out = 0;
+    while (out < 16 && int'(cyc) - start < 2000) begin
+        tick(1);
+        out = 0;
+        for (int k = 0; k < 16; k++) begin
+            out += issued[4 * k].size();
+        end
+        idle = (int'(cyc) - start) - int'(rsp_open_cycles);
+        if (out > 4 + idle) begin
+            fail($sformatf("scenario 7: %0d bank-0 inserts left with %0d idle lookup cycles, at most 4 can be buffered", out, idle));
+        end
+        held |= req_in_tvalid && !req_in_tready;
+    end
+    fill_off();
+    gap_logging = 0;
+    if (!held) begin
+        fail("scenario 7: req_in_tready never fell with sixteen headers for one full bank");
+    end
+    for (int k = 0; k < 16; k++) begin
+        answer_issued(4 * k);
+    end
+    go_quiet();
+    for (int k = 0; k < 16; k += 5) begin
+        check_counters(4 * k);
+    end
+    check_overrun();
+    note($sformatf("scenario 7: sixteen bank-0 inserts in %0d cycles, %0d forced gaps", int'(cyc) - start, gap_log.size()));
+    go_busy();
 endtask
 
 // ---------------------------------------------------------------- 9. one bank
@@ -1131,6 +2025,13 @@ task automatic test_one_bank();
         check_counters(s);
     end
     check_overrun();
+
+    // counterexample scenarios 3, 6 and 7
+    drain_issued();
+    go_busy();
+    scenario_drain_reuse();
+    scenario_starved_drain();
+    scenario_one_bank_buffer();
 endtask
 
 // ---------------------------------------------------------------- 10. losses and timeouts
