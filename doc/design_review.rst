@@ -9,7 +9,9 @@ second time, which gave S1 to S6. Each row below gives the
 failing case, the fix now in the specification, and the run that covers
 it. A bench run is named by its ``+test`` argument, and the bound
 assertion on the verdict latency runs in every bench run. A row stays
-planned until its run exists and passes.
+planned until its run exists and passes; "passes" names runs that pass on the
+current RTL (twelve bench runs at 8 lanes, the lane sweep at 6, 7 and 8, and
+the two table models).
 
 Findings
 --------
@@ -33,7 +35,7 @@ Findings
      - Bank ``(seq[1:0] + stream[1:0]) mod 4``, row ``{stream, seq[3:2]}``,
        so streams in step spread over the four banks.
      - ``+test=workload`` with aligned round-robin one-beat streams
-     - planned
+     - passes (576 and 567.3 Gb/s)
    * - R2
      - A ready input registered at its pin cannot both hold a beat that
        was not taken and move on after one that was, so each stream
@@ -42,7 +44,7 @@ Findings
      - Each ready input drives its output register enable and a two-entry
        skid buffer directly.
      - ``+test=backpressure``, ``+test=workload``
-     - planned
+     - passes
    * - R3
      - Two ARX rounds a stage need 790 to 1,000 ps of logic at SS against
        about 750 ps, and the two spare cycles could not absorb one round
@@ -51,7 +53,7 @@ Findings
      - One round a stage over four lane stages, the seed round in the
        context read cycle, and the verdict at the pins in cycle 10 of 13.
      - placed timing at trial synthesis, bound assertion
-     - planned
+     - bound passes (10 of 13 cycles); placed timing in the README
    * - R4
      - Commits used reads one or two cycles old. A duplicate one cycle
        behind its original saw the valid bit still set and passed too, a
@@ -61,8 +63,8 @@ Findings
      - Lookups, retires and inserts read and write the valid flops only in
        the commit stage, with a two-deep forwarding register of inserts. A
        retire needs the slot still valid with the sequence it judged.
-     - ``make model``, ``+test=races``
-     - model passes, bench planned
+     - ``make model``, ``+test=table_races``
+     - passes
    * - R5
      - The unit estimates added up to 56,100 cells, not 52,000, so the
        sizing rule would have picked six lanes under a floorplan drawn
@@ -75,7 +77,7 @@ Findings
        keystream. The compare is sliced by word position, so the floorplan
        does not depend on ``LANES``.
      - cell count at trial synthesis, ``make bench-lanes``
-     - planned
+     - lane sweep passes; 95,006 cells at 8 lanes, fewer lanes gave more
    * - R6
      - Headers were inserted when stamped. A transport pause longer than a
        stream's timeout turned the waiting requests into losses, and
@@ -83,8 +85,8 @@ Findings
      - medium
      - The insert enters the table at the ``req_out_`` handshake with that
        cycle's time.
-     - ``+test=holdout``
-     - planned
+     - ``+test=req_out_hold``
+     - passes
    * - R7
      - The statistics SRAM takes one read-modify-write a cycle. CORRUPT
        one-beat responses on one stream beside an eviction storm on
@@ -94,8 +96,8 @@ Findings
      - A 4-bit pending-loss count a stream in flops, folded into every
        read-modify-write of its row. Inserts reserve room in it and the
        sweeper waits for room, so it never overflows.
-     - ``+test=storm``, ``make model``
-     - model passes, bench planned
+     - ``+test=eviction_storm``, ``make model``
+     - passes
    * - R8
      - With core and ts resets released together, requests were stamped
        with the reset value of the time and the first sweep retired them
@@ -105,7 +107,7 @@ Findings
      - A time-valid flag gates ``req_in_tready``, which rises only with
        valid time and the walk done.
      - ``+test=resets``
-     - planned
+     - passes
    * - R9
      - At 280 ps mean insertion, a capture register 120 ps late arrives at
        about 420 ps with derate, over the 350 ps cap. An SRAM 120 ps early
@@ -116,7 +118,7 @@ Findings
        offsets stay within about 50 ps, and the mean insertion target is
        about 260 ps.
      - the skew schedule script at SS and FF
-     - planned
+     - planned (no clock tree yet)
    * - R10
      - The locked limits let throughput fall to 400 Gb/s against one beat
        a cycle, and the size bar with its factor of 1.5 allowed 150,000
@@ -128,7 +130,7 @@ Findings
        by setting ``LANES`` at trial synthesis.
      - ``+test=workload`` figures against the goals, cell count at trial
        synthesis
-     - planned
+     - passes (567.3, 70.9 and 576 Gb/s; 95,006 cells)
    * - S1
      - A forced AXI4-Lite counter access or pending-loss flush took the
        counter port from a response already in the pipeline, and that
@@ -136,8 +138,8 @@ Findings
      - high
      - A starved background user gets an empty issue slot, which reaches
        its port idle. No access of a response is displaced.
-     - ``+test=axil``, ``+test=storm``, ``make model`` (table banks)
-     - model passes, bench planned
+     - ``+test=axil``, ``+test=eviction_storm``, ``make model`` (table banks)
+     - passes
    * - S2
      - Lowering ``req_in_tready`` came too late. Headers already past the
        stamp stage still inserted and overflowed the write buffer and the
@@ -146,8 +148,8 @@ Findings
      - Before it enters the ``req_out_`` register, a stamped header
        reserves a write-buffer entry and room for one loss, counting the
        headers in flight and the sweeper's probe.
-     - ``make model``, ``+test=onebank``, ``+test=storm``
-     - model passes, bench planned
+     - ``make model``, ``+test=one_bank``, ``+test=eviction_storm``
+     - passes
    * - S3
      - When a buffered insert takes effect was left open, and both
        readings failed. Taking effect at the drain, a response to a
@@ -156,8 +158,8 @@ Findings
      - high
      - An insert takes effect when it enters the buffer, a drain only
        writes the SRAM, and lookups and sweeper probes search the buffer.
-     - ``make model``, ``+test=races``, ``+test=onebank``
-     - model passes, bench planned
+     - ``make model``, ``+test=table_races``, ``+test=one_bank``
+     - passes
    * - S4
      - A ts reset alone reset the Gray register while the core still took
        its value as time, so the sweeper retired live requests and
@@ -167,7 +169,7 @@ Findings
        The sweeper and both paths pause, and time-valid rises again 64
        core cycles after the synchronized reset is released.
      - ``+test=resets``
-     - planned
+     - passes
    * - S5
      - After a core reset the sequence counters restart, and a late
        response to a request sent before the reset matched a new request
@@ -177,7 +179,7 @@ Findings
        response whose header time lies before the epoch start gets
        UNKNOWN.
      - ``+test=resets``
-     - planned
+     - passes
    * - S6
      - A core reset in the middle of a packet made the next payload beat
        a header.
@@ -186,7 +188,7 @@ Findings
        beat after a core reset, and the ``req_out_`` sink to discard a
        packet that ended without ``tlast``.
      - ``+test=resets``
-     - planned
+     - passes
 
 Power feed
 ----------

@@ -1,0 +1,33 @@
+Function checks in CI
+=====================
+
+A dry run of ``.ci/run`` from a clean clone of 9529b8c with an empty HOME,
+in the CI's way (``make test``), took 19 minutes 39 seconds, with the RTL
+checks and the flow side by side. All ten steps passed: the reference
+model's tests, the unit benches, the four-state reset check, sign-off's
+function checks, synthesis, floorplan, global placement, scan stitching,
+``signoff run --early`` on the stitched database, and the floorplan and scan
+target check (20 of 20).
+
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     lines 99.4% (996 of 1002), branches 98.2% (448 of 456)
+    PASS  mutants      28 of 30 caught, 18 of 20 in control logic
+    figures: bench_response_gbps=567.3 bench_request_gbps=576 bench_lanes=8
+
+The four surviving mutants still want better tests:
+
+* ``rtl/sweeper.sv:138``: ``armed`` inverted where the sweeper looks for a
+  valid slot of its stream; the sweep still finds every expired entry within
+  the bench's time allowance.
+* ``rtl/hist_bank.sv:68``: ``inc_valid`` stuck at 1 in the forwarding hit of
+  bank 2; only a read of a counter right after an idle write would show it.
+* ``rtl/otable.sv:409``: the valid bits' reset value inverted; the clearing
+  walk and the epoch guard hide stale entries from the ports.
+* ``rtl/stats_store.sv:109``: the pending-loss counts held in reset; the
+  bench's resets leave no pending loss behind them.
+
+The uncovered lines are mostly counter saturation (``rtl/compare.sv``) and
+two AXI4-Lite response branches.

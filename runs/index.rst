@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run that decided something has its record here. Slack is at the slow
+corner (SS, 0.63 V, 100 C) in the functional mode with ideal clocks until the
+clock tree exists; hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial synthesis, LANES 8, 7, 6
+     - 94b7918
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,926 / 16,729 / 15,634
+     - trial-synthesis.rst
+   * - first placement
+     - parent of 67d955a
+     - detailed placement
+     - -52.6
+     - -36.1
+     - -14.0
+     - 0
+     - n/a
+     - 15,981
+     - place-1.rst
+   * - scan stitching and shift simulation
+     - 9529b8c (RTL before the timing fixes)
+     - scan stage, placement
+     - -98.1
+     - n/a
+     - -10.7
+     - 0
+     - n/a
+     - n/a
+     - scan.rst
+   * - placement after the RTL timing fixes
+     - bb5d2d6
+     - detailed placement
+     - -13.0
+     - -0.28
+     - -14.0
+     - 0
+     - n/a
+     - 14,754
+     - place-2.rst
+   * - CI dry run (make test, clean clone)
+     - 9529b8c
+     - scan stage, function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - function.rst
