@@ -3,7 +3,9 @@ Function checks in CI
 
 A dry run of ``.ci/run`` from a clean clone of 9529b8c with an empty HOME,
 in the CI's way (``make test``), took 19 minutes 39 seconds, with the RTL
-checks and the flow side by side. All ten steps passed: the reference
+checks and the flow side by side; a second one at cc2d46a, with the model
+scenarios in the bench, took 20 minutes 26 seconds and gave the same
+figures. All ten steps passed: the reference
 model's tests, the unit benches, the four-state reset check, sign-off's
 function checks, synthesis, floorplan, global placement, scan stitching,
 ``signoff run --early`` on the stitched database, and the floorplan and scan

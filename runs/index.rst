@@ -68,3 +68,23 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - function.rst
+   * - placement with scan chains
+     - cc2d46a
+     - scan stage, detailed placement
+     - -15.1
+     - -0.21
+     - -10.3
+     - 0
+     - n/a
+     - 14,766
+     - place-3.rst
+   * - CI dry run (make test, clean clone)
+     - cc2d46a
+     - scan stage, function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - function.rst

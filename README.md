@@ -35,22 +35,22 @@ have typical views only, so every figure that rests on them is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup WNS -13.0 ps, TNS -0.28 ns at detailed placement (ideal clocks) | place-2, bb5d2d6 |
-| Hold at FF | no violation, 8 ps uncertainty | -14.0 ps at SRAM input pins before hold repair | place-2, bb5d2d6 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 on cfg_clk | in the SDC; `signoff --early` sdc and constrained checks pass | CI dry run, 9529b8c |
+| Clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup WNS -15.1 ps, TNS -0.21 ns at detailed placement with scan chains (ideal clocks) | place-3, cc2d46a |
+| Hold at FF | no violation, 8 ps uncertainty | -10.3 ps at SRAM input pins before hold repair | place-3, cc2d46a |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 on cfg_clk | in the SDC; `signoff --early` sdc and constrained checks pass | CI dry run, cc2d46a |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | not measured (no clock tree yet) | open |
 | Skew | 80 ps among ordinary sinks; offsets up to 120 ps at SRAM pins | not measured (no clock tree yet) | open |
 | Hold buffers | under 8% of cell area | not measured (no hold repair yet) | open |
-| Vt mix | SLVT at most 25% of cells | 2.4% (2,263 of 93,134) | place-2, bb5d2d6 |
-| Outline | 54% utilization, about 1:1.3 | 52.0% at placement; core 174.5 x 227.3 um (1:1.30) | place-2, bb5d2d6 |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 PASS | CI dry run, 9529b8c |
+| Vt mix | SLVT at most 25% of cells | 2.7% (2,471 of 93,236) | place-3, cc2d46a |
+| Outline | 54% utilization, about 1:1.3 | 52.0% at placement; core 174.5 x 227.3 um (1:1.30) | place-3, cc2d46a |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 PASS, 16 chains 14/1/1 | CI dry run, cc2d46a |
 | IR drop | 3% static per rail | not measured (no routed layout yet) | open |
-| Congestion | no overflow before routing | 0 overflow, 14.6% of resources used | place-2, bb5d2d6 |
+| Congestion | no overflow before routing | 0 overflow, 15.5% of resources used | place-3, cc2d46a |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | bench workload, 684a2ce onward |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 13 at 6 and 7 | bench, `make bench-lanes`, dbe2f00 |
-| Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 93,134 placed, LANES 8 | place-2, bb5d2d6 |
-| Bench | twelve runs, self-checking | all pass in 3.2 s; coverage 99.4% of lines, 98.2% of branches | CI dry run, 9529b8c |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; four survivors listed in runs/function.rst | CI dry run, 9529b8c |
+| Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 93,236 placed, LANES 8 | place-3, cc2d46a |
+| Bench | twelve runs, self-checking | all pass (1.9 s of simulation); coverage 99.4% of lines, 98.2% of branches | CI dry run, cc2d46a |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; four survivors listed in runs/function.rst | CI dry run, cc2d46a |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not run in full; the layout stops at placement | open |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
