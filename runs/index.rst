@@ -88,3 +88,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - function.rst
+   * - first clock tree (stock builder)
+     - a087966 with the clock tree stage
+     - clock tree, setup and hold repair
+     - -40.4
+     - -0.67
+     - -31.0
+     - n/a
+     - n/a
+     - 16,410
+     - cts-1.rst

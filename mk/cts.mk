@@ -1,0 +1,39 @@
+# Clock tree synthesis and the clock tree report
+
+CTS_INPUTS = constraints/func.sdc $(BLOCK_SETUP) flow/$(TOP)/cts.tcl flow/$(TOP)/cts_settings.tcl \
+	flow/$(TOP)/place_settings.tcl $(PNR_LIB)
+CLOCK_DB ?= $(BLOCK_BUILD)/4_cts.odb
+CLOCK_REPORT_DIR ?= $(BLOCK_BUILD)/reports
+
+.PHONY: cts clock-report clock-report-selftest
+
+cts: $(BLOCK_BUILD)/4_cts.odb
+
+$(BLOCK_BUILD)/cts.stamp: $(BLOCK_BUILD)/3_place.odb FORCE
+	@sha256sum $(CTS_INPUTS) $(BLOCK_BUILD)/3_place.odb > $@.new
+	@openroad -version >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/4_cts.odb: $(BLOCK_BUILD)/cts.stamp
+	@mkdir -p $(BLOCK_BUILD)/logs $(BLOCK_BUILD)/reports
+	INPUT=$(BLOCK_BUILD)/3_place.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		openroad -exit -no_init flow/$(TOP)/cts.tcl > $(BLOCK_BUILD)/logs/4_cts.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/4_cts.log; exit 1)
+	@cat $(BLOCK_BUILD)/reports/cts.utilization.txt
+	@head -1 $(BLOCK_BUILD)/reports/cts_built.timing.txt
+	@head -1 $(BLOCK_BUILD)/reports/cts.timing.txt
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@DB=$(CLOCK_DB) openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; \
+		status=$$?; grep -E 'PASS$$|FAIL$$|^clock report' $(CLOCK_REPORT_DIR)/clock_report.log; exit $$status
+
+# The skew target tightened to 1 ps must fail the report on its skew lines.
+clock-report-selftest: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@if CLOCK_SKEW_PS=1 DB=$(CLOCK_DB) openroad -exit -no_init scripts/clock_report.tcl \
+		> $(CLOCK_REPORT_DIR)/clock_report_tight.log 2>&1; then \
+		echo "clock report passed a 1 ps skew target"; exit 1; fi
+	@grep -Eq '^skew core_clk SS .*FAIL$$' $(CLOCK_REPORT_DIR)/clock_report_tight.log \
+		|| (echo "the skew line did not fail on its figure"; exit 1)
+	@grep -E '^skew .*FAIL$$' $(CLOCK_REPORT_DIR)/clock_report_tight.log
