@@ -22,10 +22,11 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 The design is **not signed off**. The RTL, its testbench, the table models,
 the reference model and the constraints are complete at full size, and the
 flow reaches scan stitching and detailed placement with timing inside 2% of
-the period. The clock tree, routing, GDS, the hand-off views and the full
-`signoff run` are the next work; until then every check that needs them is
-listed in `signoff/pending`, with the project's own targets that need a clock
-tree (insertion, skew, the skew schedule, the hold-buffer share).
+the period. A first clock tree with the stock builder misses the insertion
+and skew targets, so the planned trunk and H-tree come next, then routing,
+GDS, the hand-off views and the full `signoff run`. Until then every check
+that needs them is listed in `signoff/pending`, with the project's own
+clock-tree targets and their figures.
 
 ## Targets and results
 
@@ -38,9 +39,9 @@ have typical views only, so every figure that rests on them is an estimate.
 | Clock | 1.125 GHz (888.9 ps) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup WNS -15.1 ps, TNS -0.21 ns at detailed placement with scan chains (ideal clocks) | place-3, cc2d46a |
 | Hold at FF | no violation, 8 ps uncertainty | -10.3 ps at SRAM input pins before hold repair | place-3, cc2d46a |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 on cfg_clk | in the SDC; `signoff --early` sdc and constrained checks pass | CI dry run, cc2d46a |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | not measured (no clock tree yet) | open |
-| Skew | 80 ps among ordinary sinks; offsets up to 120 ps at SRAM pins | not measured (no clock tree yet) | open |
-| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | open |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | first stock tree: core_clk 397.3 ps at SS (miss), cfg_clk 290.1 ps; 234.4 and 156.7 ps at FF | cts-1, open |
+| Skew | 80 ps among ordinary sinks; offsets up to 120 ps at SRAM pins | core_clk 97.4 ps at SS (miss), 62.7 ps at FF; SRAM pins +10 to +98 ps late, not the planned early offsets | cts-1, open |
+| Hold buffers | under 8% of cell area | 7.03% after the first tree, with hold at FF still -31.0 ps | cts-1, open |
 | Vt mix | SLVT at most 25% of cells | 2.7% (2,471 of 93,236) | place-3, cc2d46a |
 | Outline | 54% utilization, about 1:1.3 | 52.0% at placement; core 174.5 x 227.3 um (1:1.30) | place-3, cc2d46a |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 PASS, 16 chains 14/1/1 | CI dry run, cc2d46a |
@@ -74,7 +75,9 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make place` | flow stages, each saving its database under `build/callanish_rv/` |
+| `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts` | flow stages, each saving its database under `build/callanish_rv/` |
+| `make clock-report` | insertion, skew, SRAM pin offsets and hold-buffer share at SS and FF |
+| `make scan-sim` | the shift simulation through all sixteen chains |
 | `make picture` | a PNG of the placed block |
 | `make bench` | the top-level bench through the sign-off command |
 | `make bench-lanes` | the workload run at 6, 7 and 8 lanes |
