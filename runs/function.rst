@@ -19,17 +19,17 @@ Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)::
     PASS  mutants      28 of 30 caught, 18 of 20 in control logic
     figures: bench_response_gbps=567.3 bench_request_gbps=576 bench_lanes=8
 
-The four surviving mutants still want better tests:
+New checks in the axil, eviction_storm, resets and losses runs (counter
+accesses 1 to 4 cycles apart on one histogram bank, losses across a core
+reset, counters from power-on, sweep order) catch the histogram forwarding
+mutant; the mutant check then read 29 of 30 and 18 of 20. Three survivors
+remain, and the ports show no difference for them, cycle for cycle:
 
 * ``rtl/sweeper.sv:138``: ``armed`` inverted where the sweeper looks for a
-  valid slot of its stream; the sweep still finds every expired entry within
-  the bench's time allowance.
-* ``rtl/hist_bank.sv:68``: ``inc_valid`` stuck at 1 in the forwarding hit of
-  bank 2; only a read of a counter right after an idle write would show it.
+  valid slot of its stream.
 * ``rtl/otable.sv:409``: the valid bits' reset value inverted; the clearing
   walk and the epoch guard hide stale entries from the ports.
-* ``rtl/stats_store.sv:109``: the pending-loss counts held in reset; the
-  bench's resets leave no pending loss behind them.
+* ``rtl/stats_store.sv:109``: the pending-loss counts held in reset.
 
 The uncovered lines are mostly counter saturation (``rtl/compare.sv``) and
 two AXI4-Lite response branches.

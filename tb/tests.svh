@@ -265,6 +265,24 @@ task automatic clear_loss(int s);
     loss_model[s] = 0;
 endtask
 
+// a stream's loss counter alone, exact but for entries still open to the sweeper
+task automatic check_loss(int s);
+    logic [31:0] value;
+    int open;
+    settle_expiry($realtime);
+    open = 0;
+    for (int q = 0; q < slot_count; q++) begin
+        if (slot_valid[s][q] && expiry_state(s, q, $realtime) == 1) begin
+            open++;
+        end
+    end
+    reg_read(loss_addr(s), value);
+    if (longint'(value) < sat32(loss_model[s]) || longint'(value) > sat32(loss_model[s] + longint'(open))) begin
+        fail($sformatf("loss counter of stream %0d reads %0d, expected %0d%s", s, value, loss_model[s], open > 0 ? $sformatf(" to %0d", loss_model[s] + open) : ""));
+        loss_model[s] = longint'(value);
+    end
+endtask
+
 // both ready outputs high after a reset
 task automatic wait_open(output int at, input int limit = 2000);
     int n;
@@ -1038,6 +1056,74 @@ task automatic test_eviction_storm();
     // counterexample scenario 5
     drain_issued();
     scenario_losses_beside_probe();
+
+    losses_across_reset();
+endtask
+
+// Stream 9 evicts on every insert while corrupt responses of streams 0 to 3
+// hold the statistics port, so some of its losses are likely still pending
+// when the core reset comes. After the walk its loss counter must read 0 and
+// count new losses exactly, and the first inserts of streams 0 to 7 must
+// find every slot free.
+task automatic losses_across_reset();
+    bit [63:0] mask;
+    mask = cfg_on | 64'h2FF;
+    for (int s = 0; s < 8; s++) begin
+        write_context(s, key_plan[s], 0);
+    end
+    write_context(9, key_plan[9], 0);
+    set_configured(mask);
+    for (int round = 0; round < 6; round++) begin
+        go_busy();
+        drain_issued();
+        for (int s = 0; s < 4; s++) begin
+            for (int i = 0; i < 16; i++) begin
+                send_request(s, 1);
+            end
+        end
+        for (int i = 0; i < 16; i++) begin
+            send_request(9, 1);
+        end
+        for (int s = 0; s < 4; s++) begin
+            wait_issued(s, 16);
+        end
+        wait_issued(9, 16);
+        for (int s = 0; s < 4; s++) begin
+            for (int i = 0; i < 16; i++) begin
+                rsp_q.push_back(response_to(take_issued(s), 1, 0, 1 + rnd(8)));
+            end
+        end
+        for (int i = 0; i < 40; i++) begin
+            send_request(9, 1);
+        end
+        tick(12 + 5 * round);
+        pulse_core_reset(8);
+        wait_ready();
+        drain_issued();
+        check_loss(9);
+
+        // first inserts after the reset, every slot of streams 0 to 7
+        for (int i = 0; i < 16; i++) begin
+            for (int s = 0; s < 8; s++) begin
+                send_request(s, 1);
+            end
+        end
+        wait_quiet();
+        check_overrun();
+        for (int s = 0; s < 8; s++) begin
+            check_loss(s);
+        end
+
+        // three new evictions on stream 9
+        for (int i = 0; i < 19; i++) begin
+            send_request(9, 1);
+        end
+        wait_quiet();
+        check_loss(9);
+        check_overrun();
+        clear_overrun(9);
+    end
+    drain_issued();
 endtask
 
 // ---------------------------------------------------------------- 7. resets
@@ -1100,6 +1186,31 @@ task automatic test_resets();
     int n;
     mask = 64'h0000_00FF_0000_00FF;
     start_run(mask, 0);
+
+    // from power-on, every loss counter at 0 and every slot free
+    for (int i = 0; i < stream_count; i++) begin
+        check_loss(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+        for (int k = 0; k < stream_count; k++) begin
+            if (mask[k]) begin
+                send_request(k, 1);
+            end
+        end
+    end
+    for (int k = 0; k < stream_count; k++) begin
+        if (mask[k]) begin
+            wait_issued(k, 16);
+            answer_issued(k);
+        end
+    end
+    wait_quiet();
+    check_overrun();
+    for (int k = 0; k < stream_count; k++) begin
+        if (mask[k]) begin
+            check_loss(k);
+        end
+    end
     for (int i = 0; i < 8; i++) begin
         write_context(32 + i, key_plan[32 + i], 400);
     end
@@ -1581,6 +1692,45 @@ task automatic counters_under_load();
     end
 endtask
 
+// One histogram bank (stream s & 3): updates of one counter one to four
+// cycles apart, reads just after an update, and clears between an update
+// and the next update or read, each with no other access of the bank.
+task automatic hist_bank_access(int s);
+    for (int gap = 1; gap <= 4; gap++) begin
+        for (int i = 0; i < 3; i++) begin
+            send_request(s, 1);
+        end
+        wait_issued(s, 3);
+        for (int i = 0; i < 3; i++) begin
+            rsp_at(response_to(take_issued(s)), int'(cyc) + 4 + i * gap);
+        end
+        wait_quiet();
+        check_counters(s);
+    end
+
+    for (int d = 0; d < 8; d++) begin
+        send_request(s, 1);
+        wait_issued(s, 1);
+        rsp_q.push_back(response_to(take_issued(s)));
+        while (vrd_exp_q.size() == 0) begin
+            tick(1);
+        end
+        tick(d);
+        racing_read(hist_addr(s, 0));
+        wait_quiet();
+    end
+    check_counters(s);
+
+    for (int k = 0; k < 4; k++) begin
+        round_trip(s);
+        clear_counters(s);
+        if (k % 2 == 1) begin
+            round_trip(s);
+        end
+        check_counters(s, 1);
+    end
+endtask
+
 task automatic test_axil();
     logic [31:0] v;
     logic [127:0] k;
@@ -1666,6 +1816,7 @@ task automatic test_axil();
     end
     clear_counters(6);
     check_counters(6, 1);
+    hist_bank_access(6);
 
     // an eviction, and a W1C with no strobes
     for (int i = 0; i < 17; i++) begin
@@ -2149,6 +2300,89 @@ task automatic test_losses();
         go_quiet();
         auto_respond = 0;
     end
+
+    sweep_every_stream();
+    for (int i = 0; i < 3; i++) begin
+        sweep_next_stream(10 + 21 * i);
+    end
+endtask
+
+// Streams are swept in order. Stream a holds one expired entry, in slot 15,
+// and stream a + 1 four, in slots 0 to 3, so once a's entry is retired
+// those four follow within the visit of a + 1. We allow 4 cycles for the
+// visit and 8 a probe, as for an idle sweep.
+task automatic sweep_next_stream(int a);
+    int b;
+    int n;
+    logic [31:0] v;
+    b = a + 1;
+
+    // every slot of both streams free, then a at slot 15 and b at slot 0
+    write_context(a, key_plan[a], 0);
+    write_context(b, key_plan[b], 0);
+    go_busy();
+    for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 16; i++) begin
+            send_request(a + k, 1);
+        end
+        wait_issued(a + k, 16);
+        answer_issued(a + k);
+    end
+    wait_quiet();
+    align_stream(a, 16, 15);
+    align_stream(b, 16, 0);
+    write_context(a, key_plan[a], 1);
+    write_context(b, key_plan[b], 1);
+    clear_loss(a);
+    clear_loss(b);
+
+    for (int i = 0; i < 4; i++) begin
+        send_request(b, 1);
+    end
+    wait_issued(b, 4);
+    send_request(a, 1);
+    wait_issued(a, 1);
+    drain_issued();
+    go_quiet();
+    tick(ticks_to_cycles(4.0));
+    n = 0;
+    do begin
+        reg_read(loss_addr(a), v);
+        n++;
+    end while (v == 0 && n < 400);
+    tick(4 + 4 * 8);
+    reg_read(loss_addr(b), v);
+    if (v != 4) begin
+        fail($sformatf("sweep: stream %0d reads %0d losses after stream %0d's entry was retired, expected its 4 expired entries", b, v, a));
+    end
+    wait_sweep();
+    check_loss(a);
+    check_loss(b);
+endtask
+
+// Every expired entry is retired, whatever the pattern of live slots. Each
+// stream gets a random timeout, 0 for some, and a random number of requests
+// that are never answered, so streams with and without live slots, timed or
+// not, follow each other in the sweeper's walk in many orders.
+task automatic sweep_every_stream();
+    drain_issued();
+    for (int s = 0; s < stream_count; s++) begin
+        write_context(s, key_plan[s], chance(25) ? 0 : 1 + rnd(8));
+    end
+    set_configured('1);
+    for (int round = 0; round < 3; round++) begin
+        go_busy();
+        for (int i = 0; i < 160; i++) begin
+            send_request(rnd(64), 1);
+        end
+        go_quiet();
+        wait_sweep();
+        for (int s = 0; s < stream_count; s++) begin
+            check_loss(s);
+        end
+        drain_issued();
+    end
+    check_overrun();
 endtask
 
 // ---------------------------------------------------------------- 11, 12. random
