@@ -67,9 +67,11 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make test
 
 It runs the reference model's tests, the unit benches, the four-state reset
-check, `signoff run --only lock,design,bench,mutants`, synthesis, floorplan,
-global placement, `signoff run --early` on the placed database and the
-floorplan and scan target check, and ends with a line of passes and failures.
+check and `signoff run --only lock,design,bench,coverage,mutants`, and beside
+them synthesis, floorplan, global placement, scan stitching,
+`signoff run --early` on the stitched database and the floorplan and scan
+target check; it ends with a line of passes and failures (about 20 minutes on
+15 cores).
 
 Other targets:
 
