@@ -5,7 +5,9 @@ A dry run of ``.ci/run`` from a clean clone of 9529b8c with an empty HOME,
 in the CI's way (``make test``), took 19 minutes 39 seconds, with the RTL
 checks and the flow side by side; a second one at cc2d46a, with the model
 scenarios in the bench, took 20 minutes 26 seconds and gave the same
-figures. All ten steps passed: the reference
+figures. A third at 9cd09c9, after the new checks below, passed all ten steps
+in 25 minutes 49 seconds, the mutant check taking most of it: coverage 99.4%
+of lines and 98.0% of branches, mutants 29 of 30 and 18 of 20. All ten steps passed: the reference
 model's tests, the unit benches, the four-state reset check, sign-off's
 function checks, synthesis, floorplan, global placement, scan stitching,
 ``signoff run --early`` on the stitched database, and the floorplan and scan

@@ -98,3 +98,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,410
      - cts-1.rst
+   * - CI dry run after the new bench checks
+     - 9cd09c9
+     - scan stage, function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - function.rst

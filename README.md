@@ -50,8 +50,8 @@ have typical views only, so every figure that rests on them is an estimate.
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | bench workload in the CI dry run, cc2d46a |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 13 at 6 and 7; the workload passes at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, a087966 |
 | Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 93,236 placed, LANES 8 | place-3, cc2d46a |
-| Bench | twelve runs, self-checking | all pass (1.9 s of simulation); coverage 99.4% of lines, 98.2% of branches | CI dry run, cc2d46a |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; three survivors, listed in runs/function.rst | mutant run after the new checks |
+| Bench | twelve runs, self-checking | all pass; coverage 99.4% of lines, 98.0% of branches | CI dry run, 9cd09c9 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; three survivors, listed in runs/function.rst | CI dry run, 9cd09c9 |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not run in full; the layout stops at placement | open |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
