@@ -75,11 +75,19 @@ wait $rtl
 wait $flow
 cat "$logs/rtl.out" "$logs/flow.out"
 
+# Every step must have left its result; a missing one counts as a failure.
+steps="model units xcheck function synth floorplan gplace scan early floorplan-targets"
 echo
-passed=$(grep -l "^PASS" "$logs"/*.result | wc -l)
-failed=$(grep -l "^FAIL" "$logs"/*.result | wc -l)
-for result in "$logs"/*.result; do
-    cat "$result"
+passed=0
+failed=0
+for name in $steps; do
+    if grep -q "^PASS" "$logs/$name.result" 2>/dev/null; then
+        passed=$((passed + 1))
+        cat "$logs/$name.result"
+    else
+        failed=$((failed + 1))
+        cat "$logs/$name.result" 2>/dev/null || echo "FAIL $name (no result)"
+    fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -19,10 +19,9 @@ set_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
 # scan_en is held constant in the functional mode, which hides its 21,000
-# loads from repair, so its buffer tree is built with the hold lifted
+# loads from repair, so electrical repair runs with the hold lifted and builds
+# its buffer tree with the rest
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
