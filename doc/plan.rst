@@ -546,9 +546,11 @@ Power grid and routing
 ----------------------
 
 VDD and VSS run on M1 and M2 rails under the cells. Above them, M9 straps
-1.2 um wide stand every 8 um for each net, and an M8 rail 0.2 um wide doubles
+2 um wide stand every 8 um for each net, and an M8 rail 0.2 um wide doubles
 each M2 rail, so that M8 and M9 form the mesh that spreads current from the
-bumps. Via stacks two cuts wide join the rails to the M9 straps, and the
+bumps. No rows run over the macros, so no M8 does either, and the macro row
+takes its current through the M9 straps alone. That is why they have the
+deck's largest width. Via stacks two cuts wide join the rails to the M9 straps, and the
 macros' M4 supply pins reach M9 through stacks of their own. M3 to M7 carry
 only the landings of those stacks, and signals use M2 to M7.
 

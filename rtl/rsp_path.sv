@@ -114,6 +114,16 @@ module rsp_path (
         end
     end
 
+    // The configured bits are copied next to the pins, so the 64-way lookup
+    // of the header's stream reads local flops. The copy is one core cycle
+    // behind the register file, well inside the B handshake that publishes a
+    // change.
+    logic [63:0] configured_copy;
+
+    always_ff @(posedge core_ck) begin
+        configured_copy <= configured;
+    end
+
     // Header fields are held for the whole packet, so they load only when a
     // header may issue. Without a beat they take don't-care values while the
     // stage is empty.
@@ -121,7 +131,7 @@ module rsp_path (
         if (core_rst) begin
             iss_configured <= 1'b0;
         end else if (may_issue && head_first) begin
-            iss_configured <= configured[head_header[61:56]];
+            iss_configured <= configured_copy[head_header[61:56]];
         end
     end
 

@@ -50,12 +50,13 @@ for {set word 0} {$word < 8} {incr word} {
 }
 lappend pins_east_lower rsp_in_tlast rsp_in_tvalid rsp_in_tready
 
-# Power straps. M9 straps of each net are 8 um apart and 1.2 um wide, so
-# every macro of the row (8.36 um and wider) lies under at least 0.5 um of a
-# strap of each net. M8 rails are 0.2 um wide over the 0.27 um rail pitch,
-# which leaves the 0.04 um spacing the deck asks of them.
-set m9_width 1.2
-set m9_spacing 2.8
+# Power straps. M9 straps of each net are 8 um apart and 2 um wide, the
+# widest the deck allows, because the macro row draws its current through
+# them. Every macro of the row (8.36 um and wider) lies under at least 0.5 um
+# of a strap of each net. M8 rails are 0.2 um wide over the 0.27 um rail
+# pitch, which leaves the 0.04 um spacing the deck asks of them.
+set m9_width 2.0
+set m9_spacing 2.0
 set m9_pitch 8.0
 set m9_offset 1.0
 set m8_width 0.2

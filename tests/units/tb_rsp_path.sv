@@ -131,6 +131,7 @@ module tb_rsp_path;
     logic  expect_ready = 1'b0;
     logic  expect_first;
     logic  expect_configured;
+    logic  [63:0] configured_before;
     int    errors = 0;
     int    issued = 0;
     int    headers = 0;
@@ -196,7 +197,8 @@ module tb_rsp_path;
             end
             should_issue <= waiting > 0 && allow;
             expect_first <= !in_packet;
-            expect_configured <= accepted.size() != 0 ? configured[accepted[0].data[61:56]] : 1'b0;
+            expect_configured <= accepted.size() != 0 ? configured_before[accepted[0].data[61:56]] : 1'b0;
+            configured_before <= configured;
 
             // one beat may wait, so ready is high only while none is left
             expect_ready <= path_open && waiting - int'(waiting > 0 && allow) == 0;
