@@ -55,10 +55,13 @@ lappend pins_east_lower rsp_in_tlast rsp_in_tvalid rsp_in_tready
 # them. Every macro of the row (8.36 um and wider) lies under at least 0.5 um
 # of a strap of each net. M8 rails are 0.2 um wide over the 0.27 um rail
 # pitch, which leaves the 0.04 um spacing the deck asks of them.
+# The offset keeps every strap edge off the ends of the channel rails in the
+# macro band: a strap that overlaps a rail end by less than a via stack
+# leaves that channel's rails without a via and without pdngen's repair.
 set m9_width 2.0
 set m9_spacing 2.0
 set m9_pitch 8.0
-set m9_offset 1.0
+set m9_offset 2.0
 set m8_width 0.2
 set stack_cut_pitch 0.34
 set stack_columns 2
