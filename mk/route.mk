@@ -55,12 +55,10 @@ $(BLOCK_BUILD)/5_2_eco.odb: $(BLOCK_BUILD)/eco.stamp
 	INPUT=$(BLOCK_BUILD)/5_route.odb SPEF=$(BLOCK_BUILD)/5_route.spef OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
 		$(OPENROAD) flow/$(TOP)/eco.tcl > $(BLOCK_BUILD)/logs/5_2_eco.log 2>&1 \
 		|| (tail -20 $(BLOCK_BUILD)/logs/5_2_eco.log; exit 1)
-	@head -1 $(BLOCK_BUILD)/reports/eco_before.timing.txt
-	@grep -E '^ECO:|Total number of violations' $(BLOCK_BUILD)/logs/5_2_eco.log | tail -2
+	@grep -E '^(eco_before|eco_after|ECO):' $(BLOCK_BUILD)/logs/5_2_eco.log
 
-# The final database comes from the router until the ECO stage runs through
-# (its repair stops with RSZ-0074 on the routed block, runs/eco-1.rst).
-FINAL_SOURCE ?= $(BLOCK_BUILD)/5_route.odb
+# The final database takes the routed block after its timing ECO.
+FINAL_SOURCE ?= $(BLOCK_BUILD)/5_2_eco.odb
 
 $(BLOCK_BUILD)/final.stamp: $(FINAL_SOURCE) FORCE
 	@sha256sum $(FINAL_INPUTS) $(FINAL_SOURCE) > $@.new

@@ -1,5 +1,6 @@
-# Timing ECO on the routed block: repair on extracted parasitics, then route
-# only the nets that changed
+# Timing ECO on the routed block: setup repair on extracted parasitics by
+# threshold-flavour swaps and same-footprint sizing only, so that every pin
+# stays where the router left it and no wire changes
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -27,60 +28,49 @@ foreach corner {slow fast} {
 }
 report_stage_timing $reports eco_before
 
-# Cells that are not changed are held in place while the new ones are legalised.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [$inst getMaster]
 }
 
-remove_fillers
+# Buffering, cloning, buffer removal and pin swaps would change nets, and a
+# detailed route of the changed nets reroutes the whole block here
+# (runs/eco-2.rst). Sizing changes a cell's width, since the kit's Liberty
+# names no footprints. Threshold-flavour swaps alone keep every wire.
+# The resizer crashes in its setup repair on a routed database unless an
+# incremental global route is open (runs/eco-1.rst).
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
-    -repair_tns $repair_tns -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement -max_displacement $eco_displacement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns \
+    -sequence vt_swap
 
-# Wires of every net on a new, resized or moved cell are routed again.
-set touched {}
+# Each changed cell keeps its size and its pins.
+proc box_of {mterm} {
+    set box [$mterm getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set swapped 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set old [dict get $before [$inst getName]]
+    set new [$inst getMaster]
+    if {$old eq $new} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        error "ECO: [$inst getName] went from [$old getName] to [$new getName], another size"
+    }
+    foreach mterm [$old getMTerms] {
+        set twin [$new findMTerm [$mterm getName]]
+        if {$twin eq "NULL" || [box_of $twin] ne [box_of $mterm]} {
+            error "ECO: pin [$mterm getName] of [$inst getName] moved from [$old getName] to [$new getName]"
         }
     }
+    incr swapped
 }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+if {[llength [$block getInsts]] != [dict size $before]} {
+    error "ECO: the cell count changed"
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file [file join $reports eco.congestion.rpt]
-detailed_route -output_drc [file join $reports eco.drc.rpt] -droute_end_iter $droute_end_iteration -verbose 1
+puts "ECO: $swapped cells changed master, no wire changed"
 
-report_utilization $reports eco
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+report_stage_timing $reports eco_after
 save_stage $output
