@@ -52,13 +52,34 @@ With the sequence:
      - -0.02 ns
      - -3.2 ps
      - 0
-   * - after the ECO
+   * - after the setup swaps
      - +5.0 ps
      - 0
      - -3.2 ps
      - 15 swaps
+   * - after the hold swaps
+     - +5.0 ps
+     - 0
+     - -2.6 ps
+     - 32 swaps
+
+Every hold fix in the resizer adds a buffer and so a route. The stage
+therefore also swaps cells on the data path of each hold miss at FF, the
+launching register included, one flavour slower (SLVT to LVT, LVT to RVT),
+and keeps a swap only where the setup slack through the cell stays above the
+5 ps margin. On route-1 after the setup swaps:
+
+::
+
+    ECO: 17 swaps to slower flavours for hold
+    ECO: 32 cells changed master, no wire changed
+    eco_after: setup WNS 5.0 ps TNS 0.0 ps (slow), hold WNS -2.6 ps (fast)
+
+The worst hold miss is a scan path from a register's output straight into
+the next register's scan input, with no cell between them; once the
+launching register is RVT, nothing is left to swap there, and only a buffer
+would mend it.
 
 The stage is now in the chain: the final database takes the ECO's output.
 The figures after it come from the same SPEF, since no wire changed; the
-sign-off run extracts afresh. Hold is not repaired by the ECO, because every
-hold fix in the resizer adds a buffer and so a route.
+sign-off run extracts afresh.

@@ -1,6 +1,6 @@
-# Timing ECO on the routed block: setup repair on extracted parasitics by
-# threshold-flavour swaps and same-footprint sizing only, so that every pin
-# stays where the router left it and no wire changes
+# Timing ECO on the routed block: setup and hold repair on extracted
+# parasitics by threshold-flavour swaps only, so that every pin stays where
+# the router left it and no wire changes
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -43,6 +43,79 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns \
     -sequence vt_swap
+
+# Threshold flavours one step slower: SLVT to LVT, LVT to RVT
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# a name with its bus brackets escaped, so that a pattern matches it alone
+proc literal {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Hold misses at FF get slower flavours on their data path, the launching
+# register included, wherever setup keeps its margin after the swap.
+proc repair_hold_by_flavour {setup_margin} {
+    set swaps 0
+    set tried {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+            -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            break
+        }
+        # Path objects go stale once a cell changes, so the data paths are
+        # read first, as driver pin names from each endpoint back to its
+        # launching register.
+        set drivers {}
+        foreach path_end $ends {
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                lappend drivers [get_full_name $pin]
+                if {[regexp {^(SDFH|DFF|ICG|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    break
+                }
+            }
+        }
+        set changed 0
+        foreach pin_name $drivers {
+            set pin [get_pins [literal $pin_name]]
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set slower [slower_master $master]
+            if {$slower eq "" || [dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] <= $setup_margin} {
+                continue
+            }
+            replace_cell $cell $slower
+            if {[get_property [get_pins [literal $pin_name]] slack_max] < $setup_margin} {
+                replace_cell [get_cells [literal $name]] $master
+            } else {
+                incr swaps
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
+set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
+puts "ECO: $hold_swaps swaps to slower flavours for hold"
 
 # Each changed cell keeps its size and its pins.
 proc box_of {mterm} {
