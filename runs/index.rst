@@ -168,3 +168,33 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - eco-1.rst
+   * - power grid estimate for the macro row (VDD only, scratch session)
+     - 0b1921c global-route database, grids of d03f62c
+     - drop estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid-1.rst
+   * - timing ECO by threshold-flavour swaps
+     - c5dfec5 on route-1
+     - ECO, setup and hold swaps, no wire changed
+     - +5.0
+     - 0
+     - -2.6
+     - n/a
+     - n/a
+     - n/a
+     - eco-2.rst
+   * - planned tree with the configured copy and 2 um M9 straps
+     - 969f8bb
+     - global route and repair
+     - -43.4
+     - -0.21
+     - 3.9
+     - 0
+     - n/a
+     - 16,250
+     - route-2.rst
