@@ -1,0 +1,61 @@
+Second routed layout: planned tree, configured copy, 2 um M9 straps
+===================================================================
+
+Commit 969f8bb: the planned clock tree of cts-2.rst at the fixed outline,
+the response path's local copy of the configured bits (d03f62c), and M9
+straps 2 um wide (grid-1.rst), moved 1 um east so that no strap edge lands
+on a channel's rail ends. Every stage ran from synthesis in a clean clone
+on 8 threads.
+
+The first try of this floorplan, with the straps at the old offset, stopped
+in placement's grid check: a VSS strap overlapped the rails of the channel
+east of the table banks by 0.3 um, pdngen placed no via there (PDN-0110)
+and did not repair the channel either::
+
+    [WARNING PDN-0110] No via inserted between M2 and M9 at (139.8600, 193.3120) - (140.1600, 193.3280) on VSS
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Floorplans at offsets of 0, 0.5, 1.0, 1.5 and 2.0 um gave two channels that
+pdngen could not repair, 77 and 87 rail ends without a via, and at 2.0 um
+none, with both nets passing check_power_grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS
+     - Hold at FF
+     - Utilization
+   * - placement (ideal clocks)
+     - -11.9 ps / -0.25 ns
+     - -10.3 ps
+     - 49.6%
+   * - clock tree, after repair in both modes
+     - -46.4 ps / -12.10 ns
+     - +2.6 ps
+     - 53.1%
+   * - global route, after repair
+     - -43.4 ps / -0.21 ns
+     - +3.9 ps
+     - 53.2%
+
+Global routing used 24.1% of the resources with no overflow (M2 44.8%, M3
+43.1%, M4 32.2%). The clock-tree stage's setup repair stopped after 1,200
+moves with 643 endpoints still failing (cts-2 made 3,600), and global
+route's repair took them to seven. The worst is still the configured lookup
+on the response header's stream bits::
+
+    -43.4 ps  rsp_in_tdata[57] to u_rsp_path.iss_configured_reg
+    -10.6 ps  u_req_path.stamp_beat[1]_reg to u_req_path.g_in_skid[1].u_gate.u_icg_723
+
+The local copy took the configured flops out of the path but not the
+select's fan-out and the 64-way select, about 400 ps from the pin, and the
+register is clocked early: 234.8 ps at SS early against a mean of 313.5 ps
+late at the port registers. Its output feeds the table and context SRAM
+addresses in the next cycle, which are clocked 80 ps early, so no clock
+offset helps both sides. The lookup has to leave the pin path.
+
+On the clock-tree database, the port registers of core_clk arrive at SS
+between 281.6 and 342.9 ps against a mean of 312.7 ps (3,783 registers), so
+none is further than 31 ps from the mean, inside the 5% of the period that
+sign-off allows.
