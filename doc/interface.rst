@@ -363,7 +363,7 @@ cycles for a packet of N beats. The FIFO behind ``vrd_`` holds 16 records.
      - nothing, though the record carries the mismatch count
    * - 3
      - UNCONFIGURED
-     - the stream was not configured when the header issued
+     - the stream was not configured in the cycle after the header issued
      - nothing, and the table is untouched. Mismatch and latency are 0
 
 A lookup matches when slot ``(stream, seq[3:0])`` is valid, holds the whole
@@ -634,10 +634,12 @@ insert. Between these the order is free.
        the new timeout from its next read of the stream's row, which is not
        fixed.
    * - A CONFIGURED write and headers of that stream
-     - The bit is sampled when a request header is stamped and when a
-       response header issues. Headers whose handshake follows the write's B
-       handshake see the new bit, those before its AW handshake the old one,
-       and between these it is free.
+     - The bit is sampled when a request header is stamped and in the cycle
+       after a response header issues. Headers whose handshake follows the
+       write's B handshake see the new bit. Headers whose handshake comes
+       before its AW handshake see the old one, unless a response header is
+       still held at the input when the register changes. Between these it
+       is free.
    * - A response of an unconfigured stream and the table
      - UNCONFIGURED. No slot or counter is touched, and the stream's entries
        stay valid. The sweeper skips the stream while it is unconfigured.

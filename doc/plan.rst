@@ -257,18 +257,18 @@ Background users and port priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The response path has priority on every SRAM port it uses: the table banks and
-the context SRAM for a header at issue, a histogram bank three cycles later,
-and the statistics SRAM at the verdict. Background users (write buffer
-drains, sweeper reads, context writes from AXI4-Lite, counter accesses from
-AXI4-Lite and pending-loss flushes) take a port cycle that the response path
-leaves idle. A background user refused 16 cycles in a row asks for a gap: the
-response path then issues nothing for one cycle at its issue stage, and the
-user takes the port when that empty slot
-reaches it. ``rsp_in_tready`` may fall for a cycle as a result. No response's
-access is ever displaced, so every update counts. The sweeper's work is not
-urgent, so after a forced gap it asks for the next one no sooner than 64
-cycles later; under a full response load a sweep then takes about 70,000
-cycles (62 us), and the response path keeps over 98% of its beat rate.
+the context SRAM for every header at issue (configured or not), a histogram
+bank three cycles later, and the statistics SRAM at the verdict. Background
+users (write buffer drains, sweeper reads, context writes from AXI4-Lite,
+counter accesses from AXI4-Lite and pending-loss flushes) take a port cycle
+that the response path leaves idle. A background user refused 16 cycles in a
+row asks for a gap: the response path then issues nothing for one cycle at its
+issue stage, and the user takes the port when that empty slot reaches it.
+``rsp_in_tready`` may fall for a cycle as a result. No response's access is
+ever displaced, so every update counts. The sweeper's work is not urgent, so
+after a forced gap it asks for the next one no sooner than 64 cycles later;
+under a full response load a sweep then takes about 70,000 cycles (62 us), and
+the response path keeps over 98% of its beat rate.
 
 Response path and payload
 -------------------------
@@ -350,9 +350,10 @@ Every response packet yields one 64-bit record on ``vrd_``:
    * - ``[15:0]``
      - latency in ticks, saturating at 65,535; 0 unless the lookup matched
 
-A response whose stream is not configured (sampled as its header issues) is
-UNCONFIGURED: its beats are consumed, nothing is compared or counted, the
-table is not touched and the mismatch field is 0. Otherwise the payload is
+A response whose stream is not configured (sampled in the cycle after its
+header issues) is UNCONFIGURED: its beats are consumed, nothing is compared or
+counted, no slot changes and the mismatch field is 0. Its header still reads
+the table and the context SRAM, which has no effect. Otherwise the payload is
 compared, and the status is PASS for a match with no mismatched bit, CORRUPT
 for a match with some, and UNKNOWN where the lookup did not match (no valid
 entry with that sequence: after a loss, a duplicate, an eviction or a core
@@ -427,8 +428,8 @@ straight into the issue registers; a beat that cannot issue waits there, and
    * - 1
      - issue: context and table addresses, write buffer search
    * - 2
-     - SRAMs read (218 ps). Seed round. Sequence check and
-       ``now - send time``
+     - SRAMs read (218 ps). Configured bit looked up, and an unconfigured
+       lookup dropped. Seed round. Sequence check and ``now - send time``
    * - 3
      - commit. Seed broadcast and lane round 1. Latency bin
    * - 4

@@ -46,8 +46,13 @@ Response path
      - ``rsp_path`` to all
      - I (register outputs)
      - one beat. ``iss_first`` marks a header, ``iss_word`` is ``8 x beat``,
-       ``iss_stream``, ``iss_seq``, ``iss_time`` and ``iss_configured`` are the
-       packet's header fields, held for every beat of the packet
+       ``iss_stream``, ``iss_seq`` and ``iss_time`` are the packet's header
+       fields, held for every beat of the packet
+   * - ``read_configured``
+     - ``rsp_path`` to ``otable``, ``lane_array``, ``verdict_track``
+     - I+1
+     - configured bit of the header issued in I, selected from a registered
+       copy of the configured bits by a registered copy of its stream
    * - ``hole_req[3:0]``
      - table, context, histogram, statistics to ``rsp_path``
      - any
@@ -104,7 +109,9 @@ Table and request path
      - Meaning
    * - ``lk_valid``
      - top to ``otable``, ``ctx_store``
-     - ``iss_valid && iss_first && iss_configured`` in I
+     - ``iss_valid && iss_first`` in I, a lookup for every header. The table
+       drops a lookup in I+1 when ``read_configured`` is low, so it does not
+       commit
    * - ``ins_*``
      - ``req_path`` to ``otable``
      - insert at the ``req_out_`` handshake of a stamped header, with that

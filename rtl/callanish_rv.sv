@@ -236,37 +236,38 @@ module callanish_rv #(
     logic [5:0]   iss_stream;
     logic [23:0]  iss_seq;
     logic [31:0]  iss_time;
-    logic         iss_configured;
+    logic         read_configured;
 
     rsp_path u_rsp_path (
-        .core_ck        (core_ck),
-        .core_rst       (core_rst),
-        .path_open      (path_open),
-        .configured     (configured),
-        .rsp_in_tdata   (rsp_in_tdata),
-        .rsp_in_tkeep   (rsp_in_tkeep),
-        .rsp_in_tlast   (rsp_in_tlast),
-        .rsp_in_tvalid  (rsp_in_tvalid),
-        .rsp_in_tready  (rsp_in_tready),
-        .hole_req       ({hole_req_stats, hole_req_hist, hole_req_ctx, hole_req_table}),
-        .verdict_credit (verdict_credit),
-        .lane_ready     (lane_ready),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_last       (iss_last),
-        .iss_data       (iss_data),
-        .iss_keep       (iss_keep),
-        .iss_word       (iss_word),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_time       (iss_time),
-        .iss_configured (iss_configured)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .path_open       (path_open),
+        .configured      (configured),
+        .rsp_in_tdata    (rsp_in_tdata),
+        .rsp_in_tkeep    (rsp_in_tkeep),
+        .rsp_in_tlast    (rsp_in_tlast),
+        .rsp_in_tvalid   (rsp_in_tvalid),
+        .rsp_in_tready   (rsp_in_tready),
+        .hole_req        ({hole_req_stats, hole_req_hist, hole_req_ctx, hole_req_table}),
+        .verdict_credit  (verdict_credit),
+        .lane_ready      (lane_ready),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_last        (iss_last),
+        .iss_data        (iss_data),
+        .iss_keep        (iss_keep),
+        .iss_word        (iss_word),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .iss_time        (iss_time),
+        .read_configured (read_configured)
     );
 
-    // lookup issue: a configured header
+    // Every header issues a lookup. Its configured bit comes a cycle later,
+    // and the table drops an unconfigured lookup before it commits.
     logic lk_valid;
 
-    assign lk_valid = iss_valid && iss_first && iss_configured;
+    assign lk_valid = iss_valid && iss_first;
 
     // context store
     logic         sw_ctx_req;
@@ -356,42 +357,43 @@ module callanish_rv #(
     assign hole_req_table = hole_req_sweep || hole_req_wb;
 
     otable u_otable (
-        .core_ck       (core_ck),
-        .core_rst      (core_rst),
-        .scan_en       (scan_en),
-        .now           (now),
-        .epoch_start   (epoch_start),
-        .lk_valid      (lk_valid),
-        .lk_stream     (iss_stream),
-        .lk_seq        (iss_seq),
-        .lk_time       (iss_time),
-        .pr_valid      (pr_valid),
-        .pr_ready      (pr_ready),
-        .pr_stream     (pr_stream),
-        .pr_slot       (pr_slot),
-        .pr_timeout    (pr_timeout),
-        .pr_done       (pr_done),
-        .ins_valid     (ins_valid),
-        .ins_stream    (ins_stream),
-        .ins_seq       (ins_seq),
-        .ins_time      (ins_time),
-        .wb_used       (wb_used),
-        .sw_stream     (sw_stream),
-        .sw_valid_bits (sw_valid_bits),
-        .hole_req      (hole_req_wb),
-        .cm_valid      (cm_valid),
-        .cm_match      (cm_match),
-        .cm_latency    (cm_latency),
-        .loss_a_valid  (loss_a_valid),
-        .loss_a_stream (loss_a_stream),
-        .loss_b_valid  (loss_b_valid),
-        .loss_b_stream (loss_b_stream),
-        .ovr_req       (ovr_req),
-        .ovr_op        (cnt_op),
-        .ovr_half      (cnt_stream[0]),
-        .ovr_mask      (cnt_wdata),
-        .ovr_ack       (ovr_ack),
-        .overrun       (overrun)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .scan_en         (scan_en),
+        .now             (now),
+        .epoch_start     (epoch_start),
+        .lk_valid        (lk_valid),
+        .lk_stream       (iss_stream),
+        .lk_seq          (iss_seq),
+        .lk_time         (iss_time),
+        .read_configured (read_configured),
+        .pr_valid        (pr_valid),
+        .pr_ready        (pr_ready),
+        .pr_stream       (pr_stream),
+        .pr_slot         (pr_slot),
+        .pr_timeout      (pr_timeout),
+        .pr_done         (pr_done),
+        .ins_valid       (ins_valid),
+        .ins_stream      (ins_stream),
+        .ins_seq         (ins_seq),
+        .ins_time        (ins_time),
+        .wb_used         (wb_used),
+        .sw_stream       (sw_stream),
+        .sw_valid_bits   (sw_valid_bits),
+        .hole_req        (hole_req_wb),
+        .cm_valid        (cm_valid),
+        .cm_match        (cm_match),
+        .cm_latency      (cm_latency),
+        .loss_a_valid    (loss_a_valid),
+        .loss_a_stream   (loss_a_stream),
+        .loss_b_valid    (loss_b_valid),
+        .loss_b_stream   (loss_b_stream),
+        .ovr_req         (ovr_req),
+        .ovr_op          (cnt_op),
+        .ovr_half        (cnt_stream[0]),
+        .ovr_mask        (cnt_wdata),
+        .ovr_ack         (ovr_ack),
+        .overrun         (overrun)
     );
 
     sweeper u_sweeper (
@@ -423,22 +425,22 @@ module callanish_rv #(
     logic [31:0] pkt_mismatch;
 
     lane_array #(.LANES(LANES)) u_lane_array (
-        .core_ck        (core_ck),
-        .core_rst       (core_rst),
-        .scan_en        (scan_en),
-        .lane_ready     (lane_ready),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_last       (iss_last),
-        .iss_data       (iss_data),
-        .iss_keep       (iss_keep),
-        .iss_word       (iss_word),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_configured (iss_configured),
-        .ctx_key        (ctx_key),
-        .pkt_valid      (pkt_valid),
-        .pkt_mismatch   (pkt_mismatch)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .scan_en         (scan_en),
+        .lane_ready      (lane_ready),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_last        (iss_last),
+        .iss_data        (iss_data),
+        .iss_keep        (iss_keep),
+        .iss_word        (iss_word),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .ctx_key         (ctx_key),
+        .read_configured (read_configured),
+        .pkt_valid       (pkt_valid),
+        .pkt_mismatch    (pkt_mismatch)
     );
 
     // header results, histogram and statistics, verdict
@@ -452,26 +454,26 @@ module callanish_rv #(
     logic [63:0] rec_data;
 
     verdict_track u_verdict_track (
-        .core_ck        (core_ck),
-        .core_rst       (core_rst),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_configured (iss_configured),
-        .cm_valid       (cm_valid),
-        .cm_match       (cm_match),
-        .cm_latency     (cm_latency),
-        .hist_valid     (hist_valid),
-        .hist_stream    (hist_stream),
-        .hist_bin       (hist_bin),
-        .pkt_valid      (pkt_valid),
-        .pkt_mismatch   (pkt_mismatch),
-        .stat_valid     (stat_valid),
-        .stat_stream    (stat_stream),
-        .stat_mismatch  (stat_mismatch),
-        .rec_valid      (rec_valid),
-        .rec_data       (rec_data)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .read_configured (read_configured),
+        .cm_valid        (cm_valid),
+        .cm_match        (cm_match),
+        .cm_latency      (cm_latency),
+        .hist_valid      (hist_valid),
+        .hist_stream     (hist_stream),
+        .hist_bin        (hist_bin),
+        .pkt_valid       (pkt_valid),
+        .pkt_mismatch    (pkt_mismatch),
+        .stat_valid      (stat_valid),
+        .stat_stream     (stat_stream),
+        .stat_mismatch   (stat_mismatch),
+        .rec_valid       (rec_valid),
+        .rec_data        (rec_data)
     );
 
     hist_store u_hist_store (

@@ -6,7 +6,9 @@
 // the same cycle as that cycle's insert. We forward the inserts of the two
 // cycles before the commit, since neither the buffer search nor the SRAM read
 // could see them, and decide the forwarding and the slot's valid bit in I+1
-// so that the commit works from registers.
+// so that the commit works from registers. Every response header issues a
+// lookup, and one of an unconfigured stream is dropped in I+1, when its
+// configured bit arrives, so it never commits.
 module otable (
     input  logic        core_ck,
     input  logic        core_rst,
@@ -14,11 +16,14 @@ module otable (
     input  logic [31:0] now,
     input  logic        epoch_start,
 
-    // lookup of a configured header, cycle I
+    // lookup of a header, cycle I
     input  logic        lk_valid,
     input  logic [5:0]  lk_stream,
     input  logic [23:0] lk_seq,
     input  logic [31:0] lk_time,
+
+    // configured bit of that header, I+1
+    input  logic        read_configured,
 
     // sweeper probe
     input  logic        pr_valid,
@@ -321,11 +326,13 @@ module otable (
     assign ahead_cleared = slot_clear && commit_stream == read_stream && commit_slot == read_slot;
     assign ahead_slot_valid = ahead_newest || (slot_valid[read_stream][read_slot] && !ahead_cleared);
 
+    // An unconfigured lookup is dropped whole here. Clearing only its lookup
+    // flag would commit it as a probe.
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
             commit_valid <= 1'b0;
         end else begin
-            commit_valid <= read_valid;
+            commit_valid <= read_valid && (read_configured || !read_lookup);
         end
     end
 

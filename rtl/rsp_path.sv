@@ -3,7 +3,8 @@
 // cannot issue stays in those registers with iss_valid low, which makes them
 // a one-entry skid buffer, and issues from there. A header needs a verdict
 // credit, every beat needs lane_ready, and a starved background user gets an
-// empty issue cycle after any cycle that issued a beat.
+// empty issue cycle after any cycle that issued a beat. A header's configured
+// bit follows a cycle after the header, from registers.
 module rsp_path (
     input  logic         core_ck,
     input  logic         core_rst,
@@ -32,15 +33,17 @@ module rsp_path (
     output logic [5:0]   iss_stream,
     output logic [23:0]  iss_seq,
     output logic [31:0]  iss_time,
-    output logic         iss_configured
+
+    // configured bit of the header issued in the previous cycle
+    output logic         read_configured
 );
 
     // issue decision
     //
     // may_issue is decoded from flops only. rsp_in_tvalid reaches just the
     // valid, held, framing and ready flops, and the wide registers load on
-    // flop-derived enables, so the data pins see no more than a 2:1 mux and
-    // the header decode inside their 400 ps input budget.
+    // flop-derived enables, so the data pins see no more than a 2:1 mux
+    // inside their 400 ps input budget.
     logic held;
     logic in_packet;
     logic head_first;
@@ -114,27 +117,9 @@ module rsp_path (
         end
     end
 
-    // The configured bits are copied next to the pins, so the 64-way lookup
-    // of the header's stream reads local flops. The copy is one core cycle
-    // behind the register file, well inside the B handshake that publishes a
-    // change.
-    logic [63:0] configured_copy;
-
-    always_ff @(posedge core_ck) begin
-        configured_copy <= configured;
-    end
-
     // Header fields are held for the whole packet, so they load only when a
     // header may issue. Without a beat they take don't-care values while the
     // stage is empty.
-    always_ff @(posedge core_ck) begin
-        if (core_rst) begin
-            iss_configured <= 1'b0;
-        end else if (may_issue && head_first) begin
-            iss_configured <= configured_copy[head_header[61:56]];
-        end
-    end
-
     always_ff @(posedge core_ck) begin
         if (may_issue && head_first) begin
             iss_stream <= head_header[61:56];
@@ -142,6 +127,23 @@ module rsp_path (
             iss_time <= head_header[31:0];
         end
     end
+
+    // Configured lookup, in the cycle after issue. The stream is registered
+    // again, because iss_stream may already hold the next header, and the bits
+    // are copied next to the stage, so the 64-way select starts from local
+    // flops and the pins never reach it. The register file changes a cfg_clk
+    // cycle after the AW handshake and before B, so a header that issues on
+    // arrival, whose bit is sampled one core cycle after its handshake, sees
+    // the old bit if that handshake came before AW and the new one after B.
+    logic [63:0] configured_copy;
+    logic [5:0]  read_stream;
+
+    always_ff @(posedge core_ck) begin
+        configured_copy <= configured;
+        read_stream <= iss_stream;
+    end
+
+    assign read_configured = configured_copy[read_stream];
 
     // Beat number of the packet. The register loads every cycle and steps only
     // after a cycle that issued, so while the stage is empty it already holds

@@ -11,7 +11,9 @@ module verdict_track (
     input  logic        iss_first,
     input  logic [5:0]  iss_stream,
     input  logic [23:0] iss_seq,
-    input  logic        iss_configured,
+
+    // configured bit of the header, I+1
+    input  logic        read_configured,
 
     // commit result, two cycles after issue
     input  logic        cm_valid,
@@ -46,7 +48,6 @@ module verdict_track (
     logic        hdr1_valid;
     logic [5:0]  hdr1_stream;
     logic [23:0] hdr1_seq;
-    logic        hdr1_configured;
     logic        hdr2_valid;
     logic [5:0]  hdr2_stream;
     logic [23:0] hdr2_seq;
@@ -65,10 +66,9 @@ module verdict_track (
     always_ff @(posedge core_ck) begin
         hdr1_stream <= iss_stream;
         hdr1_seq <= iss_seq;
-        hdr1_configured <= iss_configured;
         hdr2_stream <= hdr1_stream;
         hdr2_seq <= hdr1_seq;
-        hdr2_configured <= hdr1_configured;
+        hdr2_configured <= read_configured;
     end
 
     // commit result

@@ -22,28 +22,28 @@ module tb_lane_array;
     logic [15:0]  iss_word = '0;
     logic [5:0]   iss_stream = '0;
     logic [23:0]  iss_seq = '0;
-    logic         iss_configured = 1'b0;
     logic [127:0] ctx_key = '0;
+    logic         read_configured = 1'b0;
     logic         pkt_valid;
     logic [31:0]  pkt_mismatch;
 
     lane_array #(.LANES(LANES)) u_dut (
-        .core_ck        (core_ck),
-        .core_rst       (core_rst),
-        .scan_en        (1'b0),
-        .lane_ready     (lane_ready),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_last       (iss_last),
-        .iss_data       (iss_data),
-        .iss_keep       (iss_keep),
-        .iss_word       (iss_word),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_configured (iss_configured),
-        .ctx_key        (ctx_key),
-        .pkt_valid      (pkt_valid),
-        .pkt_mismatch   (pkt_mismatch)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .scan_en         (1'b0),
+        .lane_ready      (lane_ready),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_last        (iss_last),
+        .iss_data        (iss_data),
+        .iss_keep        (iss_keep),
+        .iss_word        (iss_word),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .ctx_key         (ctx_key),
+        .read_configured (read_configured),
+        .pkt_valid       (pkt_valid),
+        .pkt_mismatch    (pkt_mismatch)
     );
 
     always #(Period / 2) core_ck = !core_ck;
@@ -99,8 +99,10 @@ module tb_lane_array;
     int           beat_number = 0;
     logic [127:0] packet_seed;
     longint       packet_count = 0;
+    logic         packet_configured = 1'b0;
     logic         header_issued = 1'b0;
     logic [127:0] header_key;
+    logic         header_new = 1'b0;
 
     // results expected, in packet order; -1 for an unconfigured packet
     longint expected_count [$];
@@ -136,9 +138,11 @@ module tb_lane_array;
         logic [63:0]  mask;
         int           bits;
 
-        // the key of last cycle's header, otherwise noise
+        // the key and configured bit of last cycle's header, otherwise noise
         ctx_key = header_issued ? header_key : {$urandom, $urandom, $urandom, $urandom};
+        read_configured = header_new ? packet_configured : 1'($urandom);
         header_issued = 1'b0;
+        header_new = 1'b0;
 
         offer = (running || (draining && beats_left != 0)) && $urandom_range(99) < offer_percent;
         iss_valid = offer && ready_before;
@@ -158,11 +162,12 @@ module tb_lane_array;
         if (iss_first) begin
             iss_stream = 6'($urandom);
             iss_seq = 24'($urandom);
-            iss_configured = $urandom_range(9) != 0;
+            packet_configured = $urandom_range(9) != 0;
             if ($urandom_range(15) == 0) begin
                 keys[iss_stream] = {$urandom, $urandom, $urandom, $urandom};
             end
-            header_issued = iss_configured;
+            header_issued = packet_configured;
+            header_new = 1'b1;
             header_key = keys[iss_stream];
             packet_seed = model_seed(keys[iss_stream], iss_stream, iss_seq);
             beats_left = pick_length();
@@ -201,7 +206,7 @@ module tb_lane_array;
         end
         iss_data = data;
         iss_keep = keep;
-        if (iss_configured) begin
+        if (packet_configured) begin
             packet_count += longint'(bits);
         end
 
@@ -210,7 +215,7 @@ module tb_lane_array;
         beats_issued++;
         iss_last = beats_left == 0;
         if (iss_last) begin
-            if (!iss_configured) begin
+            if (!packet_configured) begin
                 expected_count.push_back(-1);
             end else if (packet_count > 64'hFFFF_FFFF) begin
                 expected_count.push_back(64'hFFFF_FFFF);
@@ -353,6 +358,7 @@ module tb_lane_array;
         running = 1'b0;
         beats_left = 0;
         header_issued = 1'b0;
+        header_new = 1'b0;
         repeat (8) @(negedge core_ck);
         expected_count.delete();
         expected_cycle.delete();

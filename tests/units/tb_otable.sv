@@ -15,6 +15,7 @@ module tb_otable;
     logic [5:0]  lk_stream;
     logic [23:0] lk_seq;
     logic [31:0] lk_time;
+    logic        read_configured;
     logic        pr_valid;
     logic        pr_ready;
     logic [5:0]  pr_stream;
@@ -82,6 +83,9 @@ module tb_otable;
     // coverage
     int match_count = 0;
     int miss_count = 0;
+    int dropped_count = 0;
+    int result_count = 0;
+    int probe_done_count = 0;
     int retires = 0;
     int evictions = 0;
     int path_buffer = 0;
@@ -174,6 +178,8 @@ module tb_otable;
             if (pr_done !== (commit_access.valid && !commit_access.lookup)) begin
                 fail($sformatf("pr_done %b", pr_done));
             end
+            result_count += int'(cm_valid === 1'b1);
+            probe_done_count += int'(pr_done === 1'b1);
             if (loss_a_valid !== expect_retire || (expect_retire && loss_a_stream !== 6'(s))) begin
                 fail($sformatf("loss_a %b stream %0d", loss_a_valid, loss_a_stream));
             end
@@ -286,9 +292,14 @@ module tb_otable;
             if (lk_valid && pr_valid && pr_ready) begin
                 fail("probe taken beside a lookup");
             end
+            // an unconfigured lookup ends in the read stage
             commit_access = read_access;
             commit_access.read_now = now;
             commit_access.buffered = dut.read_buffered;
+            if (read_access.valid && read_access.lookup && !read_configured) begin
+                commit_access.valid = 1'b0;
+                dropped_count++;
+            end
             read_access = issued;
 
             // epoch guard
@@ -303,13 +314,17 @@ module tb_otable;
     end
 
     // stimulus helpers
-    // a probe stays up until it is taken
+    // A probe stays up until it is taken. A lookup's configured bit follows
+    // in the next cycle, and is noise in any other.
+    bit lookup_configured = 1'b1;
+
     task automatic tick();
         bit taken;
 
         @(posedge core_ck);
         taken = pr_valid && pr_ready;
         #1;
+        read_configured = lk_valid ? lookup_configured : 1'($urandom);
         lk_valid = 1'b0;
         ins_valid = 1'b0;
         epoch_start = 1'b0;
@@ -324,11 +339,12 @@ module tb_otable;
         end
     endtask
 
-    task automatic set_lookup(input int stream, input logic [23:0] seq, input logic [31:0] time_stamp);
+    task automatic set_lookup(input int stream, input logic [23:0] seq, input logic [31:0] time_stamp, input bit configured = 1'b1);
         lk_valid = 1'b1;
         lk_stream = 6'(stream);
         lk_seq = seq;
         lk_time = time_stamp;
+        lookup_configured = configured;
     endtask
 
     task automatic set_insert(input int stream, input logic [23:0] seq);
@@ -621,6 +637,37 @@ module tb_otable;
         end
         idle(3);
 
+        // An unconfigured lookup of a valid, expired slot is dropped before
+        // its commit: no result, no clear, no loss. A probe would retire the
+        // slot here, so the lookup must not turn into one either.
+        set_insert(13, 24'h000d05);
+        sent = now;
+        idle(4);
+        now = now + 32'd100;
+        pr_timeout = '0;
+        losses = loss_a_total;
+        begin
+            int results_before;
+            int probes_before;
+            int dropped_before;
+
+            results_before = result_count;
+            probes_before = probe_done_count;
+            dropped_before = dropped_count;
+            set_lookup(13, 24'h000d05, sent, 1'b0);
+            idle(4);
+            if (result_count != results_before || probe_done_count != probes_before || dropped_count != dropped_before + 1) begin
+                fail($sformatf("unconfigured lookup: %0d results, %0d probe ends, %0d dropped",
+                               result_count - results_before, probe_done_count - probes_before, dropped_count - dropped_before));
+            end
+            if (loss_a_total != losses || !dut.slot_valid[13][5]) begin
+                fail("unconfigured lookup cleared or retired its slot");
+            end
+        end
+        set_lookup(13, 24'h000d05, sent);
+        idle(3);
+        expect_lookup("configured lookup after an unconfigured one", 1'b1, "");
+
         // epoch guard: a header stamped before the epoch start does not match
         now = now + 32'd1000;
         epoch_start = 1'b1;
@@ -696,7 +743,7 @@ module tb_otable;
                     seq = seq + (4 + focus_bank - bank_of(stream, seq)) % 4;
                 end
                 stamp = model_valid[stream][seq % 16] ? model_time[stream][seq % 16] : now;
-                set_lookup(stream, 24'(seq), stamp);
+                set_lookup(stream, 24'(seq), stamp, $urandom_range(0, 7) != 0);
             end
 
             // probes, one in flight
@@ -744,6 +791,7 @@ module tb_otable;
         lk_stream = '0;
         lk_seq = '0;
         lk_time = '0;
+        read_configured = 1'b0;
         pr_valid = 1'b0;
         pr_stream = '0;
         pr_slot = '0;
@@ -766,13 +814,13 @@ module tb_otable;
         random_traffic(20000, 45, 40, -1);
         random_traffic(5000, 95, 70, 2);
 
-        $display("match_count %0d, miss_count %0d, retires %0d, evictions %0d, probes %0d, hole cycles %0d",
-                 match_count, miss_count, retires, evictions, probes, holes);
+        $display("match_count %0d, miss_count %0d, unconfigured dropped %0d, retires %0d, evictions %0d, probes %0d, hole cycles %0d",
+                 match_count, miss_count, dropped_count, retires, evictions, probes, holes);
         $display("judged from: buffer %0d, newest forward %0d, older forward %0d, ram %0d",
                  path_buffer, path_newest, path_older, path_ram);
         $display("buffer full %0d cycles, entry replaced %0d, rewritten while draining %0d",
                  buffer_full, buffer_replace, drain_rewrite);
-        if (match_count < 100 || retires < 20 || evictions < 100 || path_buffer < 50 || path_newest < 5 || path_older < 5 || path_ram < 100
+        if (match_count < 100 || dropped_count < 100 || retires < 20 || evictions < 100 || path_buffer < 50 || path_newest < 5 || path_older < 5 || path_ram < 100
             || buffer_full < 10 || buffer_replace < 10 || drain_rewrite < 3 || holes < 20) begin
             fail("random traffic missed a case");
         end

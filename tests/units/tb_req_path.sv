@@ -35,7 +35,7 @@ module tb_req_path;
 
     req_path dut (.*);
 
-    // the table, with lookups played back from the inserts
+    // the table, with lookups of configured streams played back from the inserts
     logic        lk_valid;
     logic [5:0]  lk_stream;
     logic [23:0] lk_seq;
@@ -56,41 +56,42 @@ module tb_req_path;
     logic [63:0] overrun_unused;
 
     otable u_table (
-        .core_ck       (core_ck),
-        .core_rst      (core_rst),
-        .now           (now),
-        .epoch_start   (1'b0),
-        .lk_valid      (lk_valid),
-        .lk_stream     (lk_stream),
-        .lk_seq        (lk_seq),
-        .lk_time       (lk_time),
-        .pr_valid      (1'b0),
-        .pr_ready      (pr_ready_unused),
-        .pr_stream     (6'd0),
-        .pr_slot       (4'd0),
-        .pr_timeout    (32'd0),
-        .pr_done       (pr_done_unused),
-        .ins_valid     (ins_valid),
-        .ins_stream    (ins_stream),
-        .ins_seq       (ins_seq),
-        .ins_time      (ins_time),
-        .wb_used       (table_used),
-        .sw_stream     (6'd0),
-        .sw_valid_bits (sw_valid_bits_unused),
-        .hole_req      (hole_req),
-        .cm_valid      (cm_valid),
-        .cm_match      (cm_match),
-        .cm_latency    (cm_latency_unused),
-        .loss_a_valid  (loss_a_valid),
-        .loss_a_stream (loss_a_stream),
-        .loss_b_valid  (loss_b_valid),
-        .loss_b_stream (loss_b_stream),
-        .ovr_req       (1'b0),
-        .ovr_op        (3'd0),
-        .ovr_half      (1'b0),
-        .ovr_mask      (32'd0),
-        .ovr_ack       (ovr_ack_unused),
-        .overrun       (overrun_unused)
+        .core_ck         (core_ck),
+        .core_rst        (core_rst),
+        .now             (now),
+        .epoch_start     (1'b0),
+        .lk_valid        (lk_valid),
+        .lk_stream       (lk_stream),
+        .lk_seq          (lk_seq),
+        .lk_time         (lk_time),
+        .read_configured (1'b1),
+        .pr_valid        (1'b0),
+        .pr_ready        (pr_ready_unused),
+        .pr_stream       (6'd0),
+        .pr_slot         (4'd0),
+        .pr_timeout      (32'd0),
+        .pr_done         (pr_done_unused),
+        .ins_valid       (ins_valid),
+        .ins_stream      (ins_stream),
+        .ins_seq         (ins_seq),
+        .ins_time        (ins_time),
+        .wb_used         (table_used),
+        .sw_stream       (6'd0),
+        .sw_valid_bits   (sw_valid_bits_unused),
+        .hole_req        (hole_req),
+        .cm_valid        (cm_valid),
+        .cm_match        (cm_match),
+        .cm_latency      (cm_latency_unused),
+        .loss_a_valid    (loss_a_valid),
+        .loss_a_stream   (loss_a_stream),
+        .loss_b_valid    (loss_b_valid),
+        .loss_b_stream   (loss_b_stream),
+        .ovr_req         (1'b0),
+        .ovr_op          (3'd0),
+        .ovr_half        (1'b0),
+        .ovr_mask        (32'd0),
+        .ovr_ack         (ovr_ack_unused),
+        .overrun         (overrun_unused)
     );
 
     bit force_full [4];

@@ -28,7 +28,7 @@ module tb_response_chain;
     logic [5:0]   iss_stream;
     logic [23:0]  iss_seq;
     logic [31:0]  iss_time;
-    logic         iss_configured;
+    logic         read_configured;
     logic         cm_valid;
     logic         cm_match;
     logic [31:0]  cm_latency;
@@ -48,51 +48,51 @@ module tb_response_chain;
     logic         lane_ready;
 
     rsp_path u_rsp_path (
-        .core_ck        (clk),
-        .core_rst       (rst),
-        .path_open      (!rst),
-        .configured     (configured),
-        .rsp_in_tdata   (rsp_in_tdata),
-        .rsp_in_tkeep   (rsp_in_tkeep),
-        .rsp_in_tlast   (rsp_in_tlast),
-        .rsp_in_tvalid  (rsp_in_tvalid),
-        .rsp_in_tready  (rsp_in_tready),
-        .hole_req       (4'd0),
-        .verdict_credit (verdict_credit),
-        .lane_ready     (lane_ready),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_last       (iss_last),
-        .iss_data       (iss_data),
-        .iss_keep       (iss_keep),
-        .iss_word       (iss_word),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_time       (iss_time),
-        .iss_configured (iss_configured)
+        .core_ck         (clk),
+        .core_rst        (rst),
+        .path_open       (!rst),
+        .configured      (configured),
+        .rsp_in_tdata    (rsp_in_tdata),
+        .rsp_in_tkeep    (rsp_in_tkeep),
+        .rsp_in_tlast    (rsp_in_tlast),
+        .rsp_in_tvalid   (rsp_in_tvalid),
+        .rsp_in_tready   (rsp_in_tready),
+        .hole_req        (4'd0),
+        .verdict_credit  (verdict_credit),
+        .lane_ready      (lane_ready),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_last        (iss_last),
+        .iss_data        (iss_data),
+        .iss_keep        (iss_keep),
+        .iss_word        (iss_word),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .iss_time        (iss_time),
+        .read_configured (read_configured)
     );
 
     verdict_track u_verdict_track (
-        .core_ck        (clk),
-        .core_rst       (rst),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_configured (iss_configured),
-        .cm_valid       (cm_valid),
-        .cm_match       (cm_match),
-        .cm_latency     (cm_latency),
-        .hist_valid     (hist_valid),
-        .hist_stream    (hist_stream),
-        .hist_bin       (hist_bin),
-        .pkt_valid      (pkt_valid),
-        .pkt_mismatch   (pkt_mismatch),
-        .stat_valid     (stat_valid),
-        .stat_stream    (stat_stream),
-        .stat_mismatch  (stat_mismatch),
-        .rec_valid      (rec_valid),
-        .rec_data       (rec_data)
+        .core_ck         (clk),
+        .core_rst        (rst),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .read_configured (read_configured),
+        .cm_valid        (cm_valid),
+        .cm_match        (cm_match),
+        .cm_latency      (cm_latency),
+        .hist_valid      (hist_valid),
+        .hist_stream     (hist_stream),
+        .hist_bin        (hist_bin),
+        .pkt_valid       (pkt_valid),
+        .pkt_mismatch    (pkt_mismatch),
+        .stat_valid      (stat_valid),
+        .stat_stream     (stat_stream),
+        .stat_mismatch   (stat_mismatch),
+        .rec_valid       (rec_valid),
+        .rec_data        (rec_data)
     );
 
     verdict_out u_verdict_out (
@@ -109,14 +109,15 @@ module tb_response_chain;
         .vrd_ready      (vrd_ready)
     );
 
-    // table stand-in: every configured header matches, latency from its send time field
+    // Table stand-in: every header looks up, an unconfigured one is dropped as its configured
+    // bit arrives, and every configured header matches with its send time field as latency.
     logic        lookup_issued;
     logic [31:0] lookup_time;
 
     always @(posedge clk) begin
-        lookup_issued <= iss_valid && iss_first && iss_configured;
+        lookup_issued <= iss_valid && iss_first;
         lookup_time <= iss_time;
-        cm_valid <= lookup_issued;
+        cm_valid <= lookup_issued && read_configured;
         cm_match <= 1'b1;
         cm_latency <= lookup_time & 32'h000F_FFFF;
     end

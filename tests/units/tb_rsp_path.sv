@@ -30,31 +30,31 @@ module tb_rsp_path;
     logic [5:0]   iss_stream;
     logic [23:0]  iss_seq;
     logic [31:0]  iss_time;
-    logic         iss_configured;
+    logic         read_configured;
 
     rsp_path u_dut (
-        .core_ck        (clk),
-        .core_rst       (rst),
-        .path_open      (path_open),
-        .configured     (configured),
-        .rsp_in_tdata   (rsp_in_tdata),
-        .rsp_in_tkeep   (rsp_in_tkeep),
-        .rsp_in_tlast   (rsp_in_tlast),
-        .rsp_in_tvalid  (rsp_in_tvalid),
-        .rsp_in_tready  (rsp_in_tready),
-        .hole_req       (hole_req),
-        .verdict_credit (verdict_credit),
-        .lane_ready     (lane_ready),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_last       (iss_last),
-        .iss_data       (iss_data),
-        .iss_keep       (iss_keep),
-        .iss_word       (iss_word),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_time       (iss_time),
-        .iss_configured (iss_configured)
+        .core_ck         (clk),
+        .core_rst        (rst),
+        .path_open       (path_open),
+        .configured      (configured),
+        .rsp_in_tdata    (rsp_in_tdata),
+        .rsp_in_tkeep    (rsp_in_tkeep),
+        .rsp_in_tlast    (rsp_in_tlast),
+        .rsp_in_tvalid   (rsp_in_tvalid),
+        .rsp_in_tready   (rsp_in_tready),
+        .hole_req        (hole_req),
+        .verdict_credit  (verdict_credit),
+        .lane_ready      (lane_ready),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_last        (iss_last),
+        .iss_data        (iss_data),
+        .iss_keep        (iss_keep),
+        .iss_word        (iss_word),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .iss_time        (iss_time),
+        .read_configured (read_configured)
     );
 
     // traffic settings
@@ -130,13 +130,15 @@ module tb_rsp_path;
     logic  should_issue = 1'b0;
     logic  expect_ready = 1'b0;
     logic  expect_first;
-    logic  expect_configured;
+    logic  check_read = 1'b0;
+    logic  [5:0] read_stream;
     logic  [63:0] configured_before;
     int    errors = 0;
     int    issued = 0;
     int    headers = 0;
     int    gaps = 0;
     int    window = 0;
+    int    configured_checks [2] = '{0, 0};
 
     always @(posedge clk) begin
         logic allow;
@@ -146,7 +148,18 @@ module tb_rsp_path;
             in_packet = 1'b0;
             should_issue <= 1'b0;
             expect_ready <= 1'b0;
+            check_read = 1'b0;
         end else begin
+            // configured bit of last cycle's header, from the bits of that cycle
+            if (check_read) begin
+                if (read_configured != configured_before[read_stream]) begin
+                    $display("ERROR read_configured of stream %0d", read_stream);
+                    errors++;
+                end
+                configured_checks[read_configured]++;
+            end
+            check_read = 1'b0;
+
             // issue stage output against the decision taken a cycle earlier
             if (iss_valid != should_issue) begin
                 $display("ERROR iss_valid %0d, expected %0d", iss_valid, should_issue);
@@ -161,10 +174,8 @@ module tb_rsp_path;
                     header_word = accepted[0].data[63:0];
                     word = 0;
                     headers++;
-                    if (iss_configured != expect_configured) begin
-                        $display("ERROR iss_configured");
-                        errors++;
-                    end
+                    check_read = 1'b1;
+                    read_stream = header_word[61:56];
                 end
                 if (iss_stream != header_word[61:56] || iss_seq != header_word[55:32] || iss_time != header_word[31:0] || int'(iss_word) != (word & 16'hFFFF)) begin
                     $display("ERROR header fields or word index of beat %0d", issued);
@@ -197,7 +208,6 @@ module tb_rsp_path;
             end
             should_issue <= waiting > 0 && allow;
             expect_first <= !in_packet;
-            expect_configured <= accepted.size() != 0 ? configured_before[accepted[0].data[61:56]] : 1'b0;
             configured_before <= configured;
 
             // one beat may wait, so ready is high only while none is left
@@ -269,10 +279,12 @@ module tb_rsp_path;
             end
         end
 
-        if (errors == 0 && headers > 1000 && gaps > 100) begin
-            $display("PASS tb_rsp_path: %0d beats, %0d headers, %0d gaps", issued, headers, gaps);
+        if (errors == 0 && headers > 1000 && gaps > 100 && configured_checks[0] > 200 && configured_checks[1] > 200) begin
+            $display("PASS tb_rsp_path: %0d beats, %0d headers (%0d configured, %0d not), %0d gaps",
+                     issued, headers, configured_checks[1], configured_checks[0], gaps);
         end else begin
-            $display("FAIL tb_rsp_path: %0d errors, %0d beats, %0d headers, %0d gaps", errors, issued, headers, gaps);
+            $display("FAIL tb_rsp_path: %0d errors, %0d beats, %0d headers (%0d configured, %0d not), %0d gaps",
+                     errors, issued, headers, configured_checks[1], configured_checks[0], gaps);
         end
         $finish;
     end

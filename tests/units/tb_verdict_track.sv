@@ -15,7 +15,7 @@ module tb_verdict_track;
     logic        iss_first;
     logic [5:0]  iss_stream;
     logic [23:0] iss_seq;
-    logic        iss_configured;
+    logic        read_configured;
     logic        cm_valid;
     logic        cm_match;
     logic [31:0] cm_latency;
@@ -31,26 +31,26 @@ module tb_verdict_track;
     logic [63:0] rec_data;
 
     verdict_track u_dut (
-        .core_ck        (clk),
-        .core_rst       (rst),
-        .iss_valid      (iss_valid),
-        .iss_first      (iss_first),
-        .iss_stream     (iss_stream),
-        .iss_seq        (iss_seq),
-        .iss_configured (iss_configured),
-        .cm_valid       (cm_valid),
-        .cm_match       (cm_match),
-        .cm_latency     (cm_latency),
-        .hist_valid     (hist_valid),
-        .hist_stream    (hist_stream),
-        .hist_bin       (hist_bin),
-        .pkt_valid      (pkt_valid),
-        .pkt_mismatch   (pkt_mismatch),
-        .stat_valid     (stat_valid),
-        .stat_stream    (stat_stream),
-        .stat_mismatch  (stat_mismatch),
-        .rec_valid      (rec_valid),
-        .rec_data       (rec_data)
+        .core_ck         (clk),
+        .core_rst        (rst),
+        .iss_valid       (iss_valid),
+        .iss_first       (iss_first),
+        .iss_stream      (iss_stream),
+        .iss_seq         (iss_seq),
+        .read_configured (read_configured),
+        .cm_valid        (cm_valid),
+        .cm_match        (cm_match),
+        .cm_latency      (cm_latency),
+        .hist_valid      (hist_valid),
+        .hist_stream     (hist_stream),
+        .hist_bin        (hist_bin),
+        .pkt_valid       (pkt_valid),
+        .pkt_mismatch    (pkt_mismatch),
+        .stat_valid      (stat_valid),
+        .stat_stream     (stat_stream),
+        .stat_mismatch   (stat_mismatch),
+        .rec_valid       (rec_valid),
+        .rec_data        (rec_data)
     );
 
     int errors = 0;
@@ -108,9 +108,11 @@ module tb_verdict_track;
     int beats_max = 3;
     int extra_max = 0;
 
-    // issue stage, with commit results two cycles after each header
+    // issue stage, the configured bit a cycle after each header and commit
+    // results two cycles after it
     int beats_left = 0;
     packet_t current;
+    logic    header_configured;
     packet_t commit_line [2];
     logic    commit_valid [2];
 
@@ -159,8 +161,10 @@ module tb_verdict_track;
         if (first) begin
             iss_stream <= 6'(current.stream);
             iss_seq <= 24'(current.seq);
-            iss_configured <= current.configured;
+            header_configured <= current.configured;
         end
+        // a don't-care value in any cycle but the one after a header
+        read_configured <= iss_valid && iss_first ? header_configured : 1'($urandom);
         commit_valid[0] <= first;
         commit_line[0] <= current;
         commit_valid[1] <= commit_valid[0];
