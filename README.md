@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout, signal layers M2 to M7](runs/route-1.png)
+![routed layout of route-1, signal layers M2 to M7](runs/route-1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -24,25 +24,29 @@ The design is **not signed off**. The flow runs from RTL to GDS, and the
 first full `signoff run` on a routed layout (with the stock clock tree, at
 the outline before it was fixed) passed every check but six: setup and hold,
 clock-pin slew, two electrical faults, one DRC rule, IR drop, and the
-gate-level runs ([runs/signoff-1.rst](runs/signoff-1.rst)). The bench
-fault behind the gate-level runs is fixed and those runs pass again; the
-tie-cell slew, the unbuffered scan input and the DRC rule are fixed in the
-flow, and the planned clock tree meets its insertion, skew and schedule
-targets at the clock-tree stage ([runs/cts-2.rst](runs/cts-2.rst)). Those
-fixes have not been through a routed run yet. IR drop in the macro row
-(19.5% against 3%) needs a stronger grid there. Every miss is listed in
-`signoff/pending` with its figure.
+gate-level runs ([runs/signoff-1.rst](runs/signoff-1.rst)). The gate-level
+runs pass again after a bench fix, and the tie-cell slew, the unbuffered scan
+input and the DRC rule are fixed in the flow. The planned clock tree, the
+2 um M9 straps and the response path's own copy of the configured bits went
+through global route together ([runs/route-2.rst](runs/route-2.rst)): no
+overflow, setup -43.4 ps on one port path and -10.6 ps next, hold +3.9 ps.
+The timing ECO stage now runs on the routed block, by threshold-flavour
+swaps that change no wire ([runs/eco-2.rst](runs/eco-2.rst)). IR drop in the
+macro row is the largest miss: the 2 um straps cut the estimated drop by
+about 30% ([runs/grid-1.rst](runs/grid-1.rst)), and the drop check counts
+each SRAM at its Liberty power plus the specification's estimate. Every
+miss is listed in `signoff/pending` with its figure.
 
-**RTL freeze** is not declared yet. The core outline is fixed: 178.848 x
-232.740 um (41,625 um2) with a die of 183.168 x 237.060 um (43,422 um2), west
-and east the long sides, from 16,515 um2 of cells and taps measured at global
-route and 5,723 um2 of macros at 54%, rounded up to the placement grid. The
-port path from `rsp_in_tdata[61:56]` to `u_rsp_path.iss_configured_reg`
-still misses by 62.7 ps at global route with the planned tree. An RTL change
-that gave the pins a configured lookup of their own (c75d7e1) did not close
-it (-53.1 ps before, -62.7 ps after) and was taken back, so the RTL is as it
-was before that change and may change once more before freeze
-([runs/cts-2.rst](runs/cts-2.rst)).
+**RTL freeze** is not declared yet. The port path from `rsp_in_tdata[61:56]`
+to the configured lookup missed at every global route so far, because the
+lookup sat between the pins and a register whose output selects the SRAM
+addresses. Commit ab79106 takes the lookup off the pins (every header reads
+the table and context, and an unconfigured lookup is dropped a cycle later);
+its benches pass, and it has not been through the flow yet. The core outline
+is fixed: 178.848 x 232.740 um (41,625 um2) with a die of 183.168 x 237.060
+um (43,422 um2), west and east the long sides, from 16,515 um2 of cells and
+taps measured at global route and 5,723 um2 of macros at 54%, rounded up to
+the placement grid.
 
 ## Targets and results
 
@@ -54,23 +58,23 @@ them, power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; planned tree at global route: -53.1 ps on one port path (0b1921c), every other endpoint within 3.4 ps | signoff-1 on route-1; cts-2, 0b1921c |
-| Hold at FF | no violation, 8 ps uncertainty | func -3.2 ps (FF), -1.2 ps (TT); shift -213.5 ps (not repaired by the stock tree) | signoff-1 on route-1 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained and exceptions checks pass; port skew 219.8 ps on the stock tree | signoff-1 on route-1 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; route-2 at global route: -43.4 ps on the configured lookup, -10.6 ps next, TNS -0.21 ns; the ECO's swaps took route-1 to +5.0 ps | signoff-1 on route-1; route-2, 969f8bb; eco-2 |
+| Hold at FF | no violation, 8 ps uncertainty | route-1: func -3.2 ps (FF), -1.2 ps (TT), -2.6 ps at FF after the ECO's swaps; shift -213.5 ps (not repaired by the stock tree); route-2 at global route +3.9 ps, shift repaired at the clock tree (+5.0 ps) | signoff-1 on route-1; eco-2; route-2 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained and exceptions checks pass; port registers within 40.7 ps of their mean on the stock tree (limit 44.4), within 31 ps on the planned tree at the clock-tree stage | signoff-1 on route-1; route-2 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | stock tree 380.5 ps at SS (miss); planned tree 317.3 / 310.1 ps at SS, 229.5 / 179.8 ps at FF | route-1; cts-2, 0b1921c |
 | Skew | 80 ps among ordinary sinks | stock tree 100.3 ps (miss); planned tree 47.0 ps at SS, 28.9 ps at FF, 68.8 ps with cfg_clk at FF | route-1; cts-2 |
 | Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | planned tree: table -94.0 to -76.2 ps and context -79.7 ps (intended -80), histogram and statistics +2.5 to +9.6 ps (intended 0), latest sink 344.5 ps | cts-2 |
 | Clock-pin slew | 60 ps at TT | 77.4 ps on the stock tree (miss); the planned tree is not routed yet | signoff-1 on route-1 |
 | Hold buffers | under 8% of cell area | 4.05% | cts-2 |
 | Vt mix | SLVT at most 25% of cells | 5.46% | cts-2 |
-| Outline | 54% utilization, about 1:1.3 | fixed core 178.8 x 232.7 um (1:1.30); 53.1% at global route; route-1 at the old outline 56.4% (miss) | cts-2; route-1 |
+| Outline | 54% utilization, about 1:1.3 | fixed core 178.8 x 232.7 um (1:1.30); 53.2% at global route; route-1 at the old outline 56.4% (miss) | route-2; route-1 |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the stitched database; routing check passes | place-4; signoff-1 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (24.0% of resources at the fixed outline); 0 router markers, 0 opens and shorts | cts-2; route-1 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (24.1% of resources at the fixed outline); route-1: 0 router markers, 0 opens and shorts | route-2; route-1 |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 25 markers of M7.W.2 (fixed since, not rerouted); LVS passes | signoff-1 on route-1 |
-| IR drop | 3% static per rail | 19.5% VSS, 17.5% VDD in the macro row (estimate, 110.2 mW at the workload) | signoff-1 on route-1 |
+| IR drop | 3% static per rail | 19.5% VSS, 17.5% VDD in the macro row (110.2 mW at the workload, 71.8 mW of it the SRAMs); with 2 um straps about 14.8% on VDD, and 3.4% with the SRAMs at the specification's power alone (estimates) | signoff-1 on route-1; grid-1 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-1 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 13 at 6 and 7 | `make bench-lanes`, a087966 |
-| Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 105,465 at global route (fixed outline) | signoff-1; cts-2 |
+| Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 106,082 at global route (fixed outline) | signoff-1; route-2 |
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 12 of 12 on RTL; 24 of 24 on the synthesised and routed netlists after the bench fix | signoff-1; 1c446eb |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor, listed in runs/function.rst | signoff-1 |
