@@ -190,7 +190,7 @@ clock tree exists; hold is at the fast corner.
      - eco-2.rst
    * - planned tree with the configured copy and 2 um M9 straps
      - 969f8bb
-     - global route and repair
+     - global route and repair; detailed route stopped at 40 markers
      - -43.4
      - -0.21
      - 3.9

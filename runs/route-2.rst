@@ -59,3 +59,25 @@ On the clock-tree database, the port registers of core_clk arrive at SS
 between 281.6 and 342.9 ps against a mean of 312.7 ps (3,783 registers), so
 none is further than 31 ps from the mean, inside the 5% of the period that
 sign-off allows.
+
+Detailed route (stopped)
+------------------------
+
+The detailed route ran 2 h 15 min on 8 threads (peak 42 GB) and came down
+to 40 markers by its 5th iteration, 39 of them "Rect Only" on M5 and one
+metal spacing on M3, then stayed between 40 and 65 through the 17th::
+
+    [INFO DRT-0199]   Number of violations = 40.
+    Viol/Layer          M3     M5
+    Metal Spacing        1      0
+    Rect Only            0     39
+
+route-1, with 1.2 um straps, reached 0 by its 17th iteration. It was
+stopped there, since the remaining 47 iterations would have taken about 90
+minutes and the RTL had changed since (ab79106), and the machine was needed
+for the flow of that change and the CI run. No routed database was saved.
+Every grid of the runs so far, this one, route-1's and the 1.6 um trial,
+draws its M4 to M9 stacks with M5 and M6 landings of two different via
+shapes at the same point (a cross, not a rectangle), so those landings alone
+do not explain the markers. The router writes its marker report only when it
+ends, so where they sit was not seen.
