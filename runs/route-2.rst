@@ -81,3 +81,37 @@ draws its M4 to M9 stacks with M5 and M6 landings of two different via
 shapes at the same point (a cross, not a rectangle), so those landings alone
 do not explain the markers. The router writes its marker report only when it
 ends, so where they sit was not seen.
+
+Clock tree
+----------
+
+The clock report on the clock-tree database (estimated parasitics,
+``scripts/clock_report.tcl``) gave 52 PASS and 0 FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - insertion, core_clk / cfg_clk
+     - 318.1 / 308.0 ps
+     - 230.2 / 180.1 ps
+   * - skew, core_clk / with cfg_clk
+     - 51.0 / 51.0 ps
+     - 31.9 / 70.5 ps
+   * - table SRAMs (intended -80 at SS)
+     - -94.9 to -76.9 ps
+     - -64.9 to -48.4 ps
+   * - context SRAM
+     - -81.2 ps
+     - -62.3 ps
+   * - histogram and statistics SRAMs (intended 0)
+     - +5.3 to +18.3 ps
+     - +7.5 to +11.7 ps
+   * - latest sink (cap 350 ps)
+     - 347.6 ps
+     - 248.8 ps
+
+SLVT cells are 5.82% of the cells and hold buffers 4.14% of the cell area.
+The latest sink is 2.4 ps under the cap, closer than cts-2's 5.5 ps.
