@@ -61,12 +61,12 @@ them, power and IR drop included, is an estimate.
 | Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; route-2 at global route: -43.4 ps on the configured lookup, -10.6 ps next, TNS -0.21 ns; the ECO's swaps took route-1 to +5.0 ps | signoff-1 on route-1; route-2, 969f8bb; eco-2 |
 | Hold at FF | no violation, 8 ps uncertainty | route-1: func -3.2 ps (FF), -1.2 ps (TT), -2.6 ps at FF after the ECO's swaps; shift -213.5 ps (not repaired by the stock tree); route-2 at global route +3.9 ps, shift repaired at the clock tree (+5.0 ps) | signoff-1 on route-1; eco-2; route-2 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained and exceptions checks pass; port registers within 40.7 ps of their mean on the stock tree (limit 44.4), within 31 ps on the planned tree at the clock-tree stage | signoff-1 on route-1; route-2 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | stock tree 380.5 ps at SS (miss); planned tree 317.3 / 310.1 ps at SS, 229.5 / 179.8 ps at FF | route-1; cts-2, 0b1921c |
-| Skew | 80 ps among ordinary sinks | stock tree 100.3 ps (miss); planned tree 47.0 ps at SS, 28.9 ps at FF, 68.8 ps with cfg_clk at FF | route-1; cts-2 |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | planned tree: table -94.0 to -76.2 ps and context -79.7 ps (intended -80), histogram and statistics +2.5 to +9.6 ps (intended 0), latest sink 344.5 ps | cts-2 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | stock tree 380.5 ps at SS (miss); planned tree 318.1 / 308.0 ps at SS, 230.2 / 180.1 ps at FF at the clock-tree stage | route-1; route-2, 969f8bb |
+| Skew | 80 ps among ordinary sinks | stock tree 100.3 ps (miss); planned tree 51.0 ps at SS, 31.9 ps at FF, 70.5 ps with cfg_clk at FF | route-1; route-2 |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | planned tree: table -94.9 to -76.9 ps and context -81.2 ps (intended -80), histogram and statistics +5.3 to +18.3 ps (intended 0), latest sink 347.6 ps | route-2 |
 | Clock-pin slew | 60 ps at TT | 77.4 ps on the stock tree (miss); the planned tree is not routed yet | signoff-1 on route-1 |
-| Hold buffers | under 8% of cell area | 4.05% | cts-2 |
-| Vt mix | SLVT at most 25% of cells | 5.46% | cts-2 |
+| Hold buffers | under 8% of cell area | 4.14% at the clock-tree stage; 7.49% on route-1 (stock tree) | route-2; route-1 |
+| Vt mix | SLVT at most 25% of cells | 5.82% at the clock-tree stage; 4.36% on route-1 | route-2; route-1 |
 | Outline | 54% utilization, about 1:1.3 | fixed core 178.8 x 232.7 um (1:1.30); 53.2% at global route; route-1 at the old outline 56.4% (miss) | route-2; route-1 |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the stitched database; routing check passes | place-4; signoff-1 |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (24.1% of resources at the fixed outline); route-1: 0 router markers, 0 opens and shorts | route-2; route-1 |
