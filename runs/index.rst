@@ -198,3 +198,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,250
      - route-2.rst
+   * - configured lookup off the pins
+     - ab79106
+     - clock tree; global route's repair unfinished
+     - -85.4
+     - -54.48
+     - -4.4
+     - n/a
+     - n/a
+     - 16,139
+     - route-3.rst
