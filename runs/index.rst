@@ -200,11 +200,11 @@ clock tree exists; hold is at the fast corner.
      - route-2.rst
    * - configured lookup off the pins
      - ab79106
-     - clock tree; global route's repair unfinished
-     - -85.4
-     - -54.48
-     - -4.4
+     - global route and repair
+     - -58.2
+     - -7.23
+     - 4.7
+     - 0
      - n/a
-     - n/a
-     - 16,139
+     - 16,176
      - route-3.rst

@@ -1,9 +1,9 @@
-Configured lookup off the pins, through the clock tree
-======================================================
+Configured lookup off the pins, through global route
+====================================================
 
 Commit ab79106 (every response header issues its table and context read,
 and the configured bit follows a cycle later from flops) through synthesis,
-placement and the clock tree in a clean clone, beside the CI run, to see
+placement, the clock tree and global route in a clean clone, beside the CI run, to see
 whether the port path of route-2 is gone.
 
 .. list-table::
@@ -24,9 +24,12 @@ whether the port path of route-2 is gone.
    * - global route, before its repair
      - -99.2 ps / -43.61 ns
      - -116.8 ps / -82.52 ns
-   * - cells, utilization at the clock tree
-     - 105,643, 53.1%
-     - 105,232, 52.9%
+   * - global route, after its repair
+     - -43.4 ps / -0.21 ns, hold +3.9 ps
+     - -58.2 ps / -7.23 ns, hold +4.7 ps
+   * - cells, utilization at global route
+     - 106,082, 53.2%
+     - 105,629, 53.0%
 
 The configured lookup is no longer among the failing paths. The worst after
 the clock tree's functional repair is the request stamp into the output
@@ -44,6 +47,14 @@ Before global route's repair the stamp path leads::
 
 The shift-mode hold repair (961 buffers) cost the functional setup 32 ps and
 41 ns of TNS here, against 5 ps in route-2, so the two modes' repairs pull
-against each other on the request path. Global route's repair of 2,107
-endpoints had not ended when the session's runs stopped, so this layout has
-no global-route figures.
+against each other on the request path. Global route's repair (about 40
+minutes for 2,107 endpoints) left 391 failing, all led by the stamp into
+the output skid buffer's clock gates, with no overflow (23.8% of the
+resources)::
+
+    -58.2 ps  u_req_path.stamp_beat[1]_reg to u_req_path.g_out_skid[0].u_gate.u_icg_576
+    -57.8 ps  u_req_path.stamp_beat[1]_reg to u_req_path.g_out_skid[0].u_gate.u_icg_584
+
+That path, from the stamp stage's beat register through the output handshake
+into some 64 clock-gate enables, is the next to fix before this layout is
+worth a detailed route.

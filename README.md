@@ -45,8 +45,7 @@ the table and context, and an unconfigured lookup is dropped a cycle later);
 its benches pass, and through the clock tree the configured path is gone
 ([runs/route-3.rst](runs/route-3.rst)). The request path now leads: the stamp
 into the output skid buffer's clock gates misses by 53.2 ps after the clock
-tree's repair, and req_out_tready into the table's write buffer by 85.4 ps
-after the shift-mode hold repair. The core outline
+tree's repair, and by 58.2 ps (TNS -7.2 ns) at global route. The core outline
 is fixed: 178.848 x 232.740 um (41,625 um2) with a die of 183.168 x 237.060
 um (43,422 um2), west and east the long sides, from 16,515 um2 of cells and
 taps measured at global route and 5,723 um2 of macros at 54%, rounded up to
