@@ -351,8 +351,8 @@ Every response packet yields one 64-bit record on ``vrd_``:
      - latency in ticks, saturating at 65,535; 0 unless the lookup matched
 
 A response whose stream is not configured (sampled in the cycle after its
-header issues) is UNCONFIGURED: its beats are consumed, nothing is compared or
-counted, no slot changes and the mismatch field is 0. Its header still reads
+header issues) is UNCONFIGURED: its beats are consumed, no counter or slot
+changes and the mismatch field is 0. Its header still reads
 the table and the context SRAM, which has no effect. Otherwise the payload is
 compared, and the status is PASS for a match with no mismatched bit, CORRUPT
 for a match with some, and UNKNOWN where the lookup did not match (no valid

@@ -49,7 +49,7 @@ Response path
        ``iss_stream``, ``iss_seq`` and ``iss_time`` are the packet's header
        fields, held for every beat of the packet
    * - ``read_configured``
-     - ``rsp_path`` to ``otable``, ``lane_array``, ``verdict_track``
+     - ``rsp_path`` to ``otable``, ``verdict_track``
      - I+1
      - configured bit of the header issued in I, selected from a registered
        copy of the configured bits by a registered copy of its stream
@@ -81,7 +81,8 @@ Response path
    * - ``pkt_valid``, ``pkt_mismatch``
      - ``lane_array`` to ``verdict_track``
      - L+8 at ``LANES = 8`` (L: cycle the last beat issued), later below 8
-     - one result a packet, in packet order; 0 for an unconfigured packet
+     - one result a packet, in packet order, configured or not.
+       ``verdict_track`` gives an unconfigured packet a mismatch field of 0
    * - ``stat_valid``, ``stat_stream``, ``stat_mismatch``
      - ``verdict_track`` to ``stats_store``
      - with the record

@@ -438,7 +438,6 @@ module callanish_rv #(
         .iss_stream      (iss_stream),
         .iss_seq         (iss_seq),
         .ctx_key         (ctx_key),
-        .read_configured (read_configured),
         .pkt_valid       (pkt_valid),
         .pkt_mismatch    (pkt_mismatch)
     );

@@ -22,9 +22,8 @@ module lane_array #(
     input  logic [5:0]   iss_stream,
     input  logic [23:0]  iss_seq,
 
-    // key and configured bit of the header issued in the previous cycle
+    // key of the header issued in the previous cycle
     input  logic [127:0] ctx_key,
-    input  logic         read_configured,
 
     // packet result
     output logic         pkt_valid,
@@ -77,8 +76,8 @@ module lane_array #(
     );
 
     // The header word is cleared from the byte mask as the beat is stored.
-    // An unconfigured packet's bytes are cleared at the compare, since its
-    // configured bit comes a cycle after the header.
+    // Every packet is compared, and the verdict tracker gives an unconfigured
+    // one a mismatch field of 0 and no counter update.
     logic [63:0]  keep_mask;
     logic         head_first;
     logic         head_last;
@@ -197,45 +196,6 @@ module lane_array #(
         end
     end
 
-    // Configured bit a packet, queued in the seed round cycle and read while
-    // the packet's beats leave the buffer. A packet in the queue has a beat in
-    // the buffer, or is the only one there, so the buffer's depth is enough.
-    logic                    configured_push;
-    logic                    configured_pop;
-    logic [BUFFER_DEPTH-1:0] configured_write;
-    logic [BUFFER_DEPTH-1:0] configured_read;
-    logic [BUFFER_DEPTH-1:0] packet_configured;
-    logic                    head_configured;
-    logic [63:0]             compare_keep;
-
-    assign configured_push = seed_valid && seed_first;
-    assign configured_pop = expected_valid && head_last;
-
-    always_ff @(posedge core_ck) begin
-        if (core_rst) begin
-            configured_write <= BUFFER_DEPTH'(1);
-            configured_read <= BUFFER_DEPTH'(1);
-        end else begin
-            if (configured_push) begin
-                configured_write <= {configured_write[BUFFER_DEPTH-2:0], configured_write[BUFFER_DEPTH-1]};
-            end
-            if (configured_pop) begin
-                configured_read <= {configured_read[BUFFER_DEPTH-2:0], configured_read[BUFFER_DEPTH-1]};
-            end
-        end
-    end
-
-    always_ff @(posedge core_ck) begin
-        for (int i = 0; i < BUFFER_DEPTH; i++) begin
-            if (configured_push && configured_write[i]) begin
-                packet_configured[i] <= read_configured;
-            end
-        end
-    end
-
-    assign head_configured = (packet_configured & configured_read) != '0;
-    assign compare_keep = head_keep & {64{head_configured}};
-
     // compare and packet count
     compare u_compare (
         .core_ck      (core_ck),
@@ -245,7 +205,7 @@ module lane_array #(
         .beat_first   (head_first),
         .beat_last    (head_last),
         .data         (head_data),
-        .keep         (compare_keep),
+        .keep         (head_keep),
         .expected     (expected),
         .pkt_valid    (pkt_valid),
         .pkt_mismatch (pkt_mismatch)

@@ -1,6 +1,6 @@
 // Payload generator and compare against a direct model of the payload
 // function: random keys, packets of 1 to 20 beats, random tkeep and flipped
-// bits, back-to-back and unconfigured packets, a word index wrap and a core
+// bits, back-to-back packets, a word index wrap and a core
 // reset in mid-traffic. Measures the beat rate with the source never idle.
 // Build with -GLANES=6, 7 or 8.
 module tb_lane_array;
@@ -23,27 +23,25 @@ module tb_lane_array;
     logic [5:0]   iss_stream = '0;
     logic [23:0]  iss_seq = '0;
     logic [127:0] ctx_key = '0;
-    logic         read_configured = 1'b0;
     logic         pkt_valid;
     logic [31:0]  pkt_mismatch;
 
     lane_array #(.LANES(LANES)) u_dut (
-        .core_ck         (core_ck),
-        .core_rst        (core_rst),
-        .scan_en         (1'b0),
-        .lane_ready      (lane_ready),
-        .iss_valid       (iss_valid),
-        .iss_first       (iss_first),
-        .iss_last        (iss_last),
-        .iss_data        (iss_data),
-        .iss_keep        (iss_keep),
-        .iss_word        (iss_word),
-        .iss_stream      (iss_stream),
-        .iss_seq         (iss_seq),
-        .ctx_key         (ctx_key),
-        .read_configured (read_configured),
-        .pkt_valid       (pkt_valid),
-        .pkt_mismatch    (pkt_mismatch)
+        .core_ck        (core_ck),
+        .core_rst       (core_rst),
+        .scan_en        (1'b0),
+        .lane_ready     (lane_ready),
+        .iss_valid      (iss_valid),
+        .iss_first      (iss_first),
+        .iss_last       (iss_last),
+        .iss_data       (iss_data),
+        .iss_keep       (iss_keep),
+        .iss_word       (iss_word),
+        .iss_stream     (iss_stream),
+        .iss_seq        (iss_seq),
+        .ctx_key        (ctx_key),
+        .pkt_valid      (pkt_valid),
+        .pkt_mismatch   (pkt_mismatch)
     );
 
     always #(Period / 2) core_ck = !core_ck;
@@ -99,12 +97,10 @@ module tb_lane_array;
     int           beat_number = 0;
     logic [127:0] packet_seed;
     longint       packet_count = 0;
-    logic         packet_configured = 1'b0;
     logic         header_issued = 1'b0;
     logic [127:0] header_key;
-    logic         header_new = 1'b0;
 
-    // results expected, in packet order; -1 for an unconfigured packet
+    // results expected, in packet order
     longint expected_count [$];
     int     expected_cycle [$];
     int     expected_beats [$];
@@ -112,7 +108,6 @@ module tb_lane_array;
     int     errors = 0;
     int     cycle = 0;
     int     packets_checked = 0;
-    int     unconfigured_checked = 0;
     int     beats_issued = 0;
     int     worst_latency = 0;
     longint mismatch_total = 0;
@@ -138,11 +133,9 @@ module tb_lane_array;
         logic [63:0]  mask;
         int           bits;
 
-        // the key and configured bit of last cycle's header, otherwise noise
+        // the key of last cycle's header, otherwise noise
         ctx_key = header_issued ? header_key : {$urandom, $urandom, $urandom, $urandom};
-        read_configured = header_new ? packet_configured : 1'($urandom);
         header_issued = 1'b0;
-        header_new = 1'b0;
 
         offer = (running || (draining && beats_left != 0)) && $urandom_range(99) < offer_percent;
         iss_valid = offer && ready_before;
@@ -162,12 +155,10 @@ module tb_lane_array;
         if (iss_first) begin
             iss_stream = 6'($urandom);
             iss_seq = 24'($urandom);
-            packet_configured = $urandom_range(9) != 0;
             if ($urandom_range(15) == 0) begin
                 keys[iss_stream] = {$urandom, $urandom, $urandom, $urandom};
             end
-            header_issued = packet_configured;
-            header_new = 1'b1;
+            header_issued = 1'b1;
             header_key = keys[iss_stream];
             packet_seed = model_seed(keys[iss_stream], iss_stream, iss_seq);
             beats_left = pick_length();
@@ -206,18 +197,14 @@ module tb_lane_array;
         end
         iss_data = data;
         iss_keep = keep;
-        if (packet_configured) begin
-            packet_count += longint'(bits);
-        end
+        packet_count += longint'(bits);
 
         beats_left--;
         beat_number++;
         beats_issued++;
         iss_last = beats_left == 0;
         if (iss_last) begin
-            if (!packet_configured) begin
-                expected_count.push_back(-1);
-            end else if (packet_count > 64'hFFFF_FFFF) begin
+            if (packet_count > 64'hFFFF_FFFF) begin
                 expected_count.push_back(64'hFFFF_FFFF);
             end else begin
                 expected_count.push_back(packet_count);
@@ -252,10 +239,6 @@ module tb_lane_array;
         beats = expected_beats.pop_front();
         if (latency > worst_latency) begin
             worst_latency = latency;
-        end
-        if (want < 0) begin
-            unconfigured_checked++;
-            want = 0;
         end
         if (longint'(pkt_mismatch) !== want) begin
             errors++;
@@ -358,7 +341,6 @@ module tb_lane_array;
         running = 1'b0;
         beats_left = 0;
         header_issued = 1'b0;
-        header_new = 1'b0;
         repeat (8) @(negedge core_ck);
         expected_count.delete();
         expected_cycle.delete();
@@ -372,14 +354,10 @@ module tb_lane_array;
             errors++;
             $display("ERROR %0d packets without a result", expected_count.size());
         end
-        if (unconfigured_checked == 0) begin
-            errors++;
-            $display("ERROR no unconfigured packet checked");
-        end
 
         if (errors == 0) begin
-            $display("PASS tb_lane_array at %0d lanes: %0d packets (%0d unconfigured), %0d beats, %0d mismatched bits, worst latency %0d cycles, rates %0.4f long %0.4f one-beat %0.4f mixed",
-                     LANES, packets_checked, unconfigured_checked, beats_issued, mismatch_total, worst_latency, long_rate, short_rate, mixed_rate);
+            $display("PASS tb_lane_array at %0d lanes: %0d packets, %0d beats, %0d mismatched bits, worst latency %0d cycles, rates %0.4f long %0.4f one-beat %0.4f mixed",
+                     LANES, packets_checked, beats_issued, mismatch_total, worst_latency, long_rate, short_rate, mixed_rate);
         end else begin
             $display("FAIL tb_lane_array at %0d lanes: %0d errors", LANES, errors);
         end
