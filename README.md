@@ -41,7 +41,8 @@ miss is listed in `signoff/pending` with its figure.
 to the configured lookup missed at every global route so far, because the
 lookup sat between the pins and a register whose output selects the SRAM
 addresses. Commit ab79106 takes the lookup off the pins (every header reads
-the table and context, and an unconfigured lookup is dropped a cycle later);
+the table and context, and an unconfigured lookup is dropped a cycle later,
+with the verdict tracker zeroing the packet's mismatch field, 5190d8d);
 its benches pass, and through the clock tree the configured path is gone
 ([runs/route-3.rst](runs/route-3.rst)). The request path now leads: the stamp
 into the output skid buffer's clock gates misses by 53.2 ps after the clock
@@ -76,9 +77,9 @@ them, power and IR drop included, is an estimate.
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 25 markers of M7.W.2 (fixed since, not rerouted); LVS passes | signoff-1 on route-1 |
 | IR drop | 3% static per rail | 19.5% VSS, 17.5% VDD in the macro row (110.2 mW at the workload, 71.8 mW of it the SRAMs); with 2 um straps about 14.8% on VDD, and 3.4% with the SRAMs at the specification's power alone (estimates) | signoff-1 on route-1; grid-1 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-1 |
-| Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 13 at 6 and 7 | `make bench-lanes`, a087966 |
+| Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
 | Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 106,082 at global route (fixed outline) | signoff-1; route-2 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 12 of 12 on RTL; 24 of 24 on the synthesised and routed netlists after the bench fix | signoff-1; 1c446eb |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 bench items on RTL at 5190d8d; 24 of 24 on the synthesised and routed netlists of route-1 after the bench fix | `make bench`, 5190d8d; signoff-1, 1c446eb |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor, listed in runs/function.rst | signoff-1 |
 | Scan | 16 chains, shift simulation | 16 chains (14/1/1), SCAN PASS on 19,701 flops | runs/scan.rst |
