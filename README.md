@@ -56,13 +56,14 @@ the placement grid.
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
 that made them. Route-1 is the first routed layout with the stock clock tree
-at the old outline; cts-2 is the planned tree at the fixed outline, before
-routing. The SRAMs have typical views only, so every figure that rests on
+at the old outline; route-2 and route-3 are the planned tree at the fixed
+outline through global route, before and after the configured lookup left
+the pins. The SRAMs have typical views only, so every figure that rests on
 them, power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; route-2 at global route: -43.4 ps on the configured lookup, -10.6 ps next, TNS -0.21 ns; the ECO's swaps took route-1 to +5.0 ps | signoff-1 on route-1; route-2, 969f8bb; eco-2 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; route-2 at global route: -43.4 ps on the configured lookup, -10.6 ps next, TNS -0.21 ns; route-3 at global route: -58.2 ps on the request stamp into the output skid buffer's clock gates, TNS -7.2 ns; the ECO's swaps took route-1 to +5.0 ps | signoff-1 on route-1; route-2, 969f8bb; route-3, ab79106; eco-2 |
 | Hold at FF | no violation, 8 ps uncertainty | route-1: func -3.2 ps (FF), -1.2 ps (TT), -2.6 ps at FF after the ECO's swaps; shift -213.5 ps (not repaired by the stock tree); route-2 at global route +3.9 ps, shift repaired at the clock tree (+5.0 ps) | signoff-1 on route-1; eco-2; route-2 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained and exceptions checks pass; port registers within 40.7 ps of their mean on the stock tree (limit 44.4), within 31 ps on the planned tree at the clock-tree stage | signoff-1 on route-1; route-2 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | stock tree 380.5 ps at SS (miss); planned tree 318.1 / 308.0 ps at SS, 230.2 / 180.1 ps at FF at the clock-tree stage | route-1; route-2, 969f8bb |
