@@ -343,9 +343,12 @@ module req_path (
     for (genvar i = 0; i < 2; i++) begin : g_out_skid
         out_beat_t entry;
 
+        // The free entry at the tail loads the stamped beat whenever one is
+        // waiting, pushed or not, so the gate's enable comes from flops and
+        // not from the stamp decision.
         clock_gate u_gate (
             .clk     (core_ck),
-            .en      (out_push && out_tail == 1'(i)),
+            .en      (stamp_valid && !out_used[i] && out_tail == 1'(i)),
             .test_en (scan_en),
             .gclk    (out_skid_clock[i])
         );
@@ -360,9 +363,10 @@ module req_path (
         assign skid_tid[i] = entry.tid;
     end
 
+    // loads on a waiting beat too; out_valid stays low if it is held
     clock_gate u_gate_out (
         .clk     (core_ck),
-        .en      (out_load && source_valid),
+        .en      (out_load && (out_used != '0 || stamp_valid)),
         .test_en (scan_en),
         .gclk    (out_clock)
     );
