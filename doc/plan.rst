@@ -528,8 +528,10 @@ Clock trees
 
 The ``core_clk`` and ``cfg_clk`` pins sit together at the middle of the west
 edge. Each passes its test clock mux and drives a trunk to the core's center,
-from which a tree on M5 to M7 with double width and spacing feeds the leaf
-clusters. The target mean insertion is about 260 ps at SS with the 5% late
+from which a tree on M5 to M7 with double spacing feeds the leaf clusters.
+Its wires keep the minimum width, because the kit's rules allow no even
+multiple of the minimum width on those layers and want each via exactly as
+wide as the wire it lands on. The target mean insertion is about 260 ps at SS with the 5% late
 derate, against the 350 ps cap. The ``cfg_clk`` tree is padded to the
 ``core_clk`` insertion at the registers where the two domains meet, because
 those paths are timed as synchronous. Skew among ordinary sinks is held to

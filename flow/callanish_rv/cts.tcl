@@ -355,12 +355,16 @@ dict for {region tap} $region_taps {
 }
 puts "$leaf_index leaf buffers, $branch_index branch buffers"
 
-# Double width and spacing on the trunk and H-tree
+# Double spacing on the trunk and H-tree. The width stays at the minimum:
+# the kit allows no even multiple of it on M5 to M7 (M5.W.3 to M7.W.3), a via
+# must be exactly as wide as the wire it lands on (V4.M5.AUX.2 and the like),
+# and at double width the router left "Rect Only" markers on M5 where a
+# via's landing stuck out past a wire's end.
 set widths {}
 set spacings {}
 foreach layer_name $tree_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    lappend widths $layer_name [expr {2 * [um [$layer getWidth]]}]
+    lappend widths $layer_name [um [$layer getWidth]]
     lappend spacings $layer_name [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name $tree_ndr -width $widths -spacing $spacings

@@ -15,7 +15,7 @@ set htree_levels 6
 # um kept between a tree buffer and a macro
 set macro_clearance 2.0
 set tree_layers {M5 M6 M7}
-set tree_ndr clock_2w2s
+set tree_ndr clock_2s
 
 # Leaves and branches below each tap: registers a leaf, leaves a branch, and
 # the span (um, x plus y) of each. A gate drives fewer registers than a

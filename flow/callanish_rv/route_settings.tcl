@@ -24,5 +24,3 @@ foreach vt {L R SL} {
 
 # timing ECO on the routed block (ps, um)
 set eco_setup_margin 5
-set eco_hold_margin 5
-set eco_displacement {40 20}
