@@ -94,7 +94,7 @@ module req_path (
     assign feed_beat = in_count != '0 ? in_skid[in_head] : pin_beat;
     assign in_pop = stamp_take && in_count != '0;
     assign pin_to_stamp = stamp_take && in_count == '0 && pin_valid;
-    assign in_push = pin_valid && !pin_to_stamp && (in_count != 2'd2 || in_pop);
+    assign in_push = pin_valid && !pin_to_stamp && in_count != 2'd2;
     assign pin_valid_next = accept || (pin_valid && !pin_to_stamp && !in_push);
     assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
 
@@ -142,9 +142,12 @@ module req_path (
     for (genvar i = 0; i < 2; i++) begin : g_in_skid
         in_beat_t entry;
 
+        // As at the output, the free entry at the tail loads whenever the
+        // input register holds a beat. A full skid takes no beat in the
+        // cycle it pops, so the enable comes from flops alone.
         clock_gate u_gate (
             .clk     (core_ck),
-            .en      (in_push && in_tail == 1'(i)),
+            .en      (pin_valid && in_count != 2'd2 && in_tail == 1'(i)),
             .test_en (scan_en),
             .gclk    (in_skid_clock[i])
         );

@@ -307,6 +307,7 @@ module tb_req_path;
     int         flight_stream [64];
     int         bank_waits = 0;
     int         pend_waits = 0;
+    int         full_skid_pops = 0;
 
     always @(posedge core_ck) begin
         beat_t       beat;
@@ -333,6 +334,10 @@ module tb_req_path;
             end
             if (dut.stamp_valid && dut.stamp_header && !dut.pend_room) begin
                 pend_waits++;
+            end
+            // a full input skid that pops while the input register holds a beat
+            if (dut.in_count == 2'd2 && dut.pin_valid && dut.in_pop) begin
+                full_skid_pops++;
             end
 
             // the reservation as the stamp stage must see it
@@ -595,8 +600,11 @@ module tb_req_path;
         sweep_on = 1'b0;
         drain();
 
-        $display("beats out %0d, stamped %0d, lookups matched %0d, missed %0d, waits for the buffer %0d, for loss room %0d",
-                 out_beats, stamped_beats, lookup_matches, lookup_misses, bank_waits, pend_waits);
+        $display("beats out %0d, stamped %0d, lookups matched %0d, missed %0d, waits for the buffer %0d, for loss room %0d, full skid pops %0d",
+                 out_beats, stamped_beats, lookup_matches, lookup_misses, bank_waits, pend_waits, full_skid_pops);
+        if (full_skid_pops == 0) begin
+            fail("no run popped a full input skid with the input register loaded");
+        end
         if (errors != 0) begin
             $display("FAIL tb_req_path: %0d errors", errors);
             $fatal(1);
