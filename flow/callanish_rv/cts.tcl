@@ -338,6 +338,7 @@ dict for {region points} $region_registers {
 
 # branch buffers on the taps; taps without leaves go
 set branch_index 0
+set tap_copies 0
 dict for {region tap} $region_taps {
     if {![dict exists $region_leaves $region]} {
         odb::dbInst_destroy [[$tap getFirstOutput] getInst]
@@ -346,14 +347,39 @@ dict for {region tap} $region_taps {
         continue
     }
     set leaves [dict get $region_leaves $region]
+    set branches {}
     foreach cluster [split_cluster $leaves $branch_size $branch_span] {
-        lassign [drive_cluster $branch_buffer branch_ $branch_index $cluster] input
-        $input connect $tap
+        lappend branches [drive_cluster $branch_buffer branch_ $branch_index $cluster]
         incr branch_index
     }
-    puts [format "region %s: %d leaves" $region [llength $leaves]]
+
+    # A crowded region gets more inverters of the last H-tree level beside
+    # its tap, each driving its own group of branches, so that its registers
+    # do not set the latest arrival of the whole tree.
+    set tap_driver [[$tap getFirstOutput] getInst]
+    set parent [[pin_of $tap_driver A] getNet]
+    set groups [split_cluster $branches $tap_fanout 1e9]
+    set net $tap
+    set first 1
+    foreach group $groups {
+        if {!$first} {
+            lassign [centre_of $group] x y
+            set copy [place_cell $tree_inverter "[$tap_driver getName]_$tap_copies" $x $y]
+            [pin_of $copy A] connect $parent
+            set net [clock_net "[$tap getName]_$tap_copies"]
+            [pin_of $copy Y] connect $net
+            lappend tree_nets $net
+            incr tap_copies
+        }
+        foreach branch $group {
+            [lindex $branch 0] connect $net
+        }
+        set first 0
+    }
+    puts [format "region %s: %d leaves, %d branches, %d taps" $region [llength $leaves] \
+        [llength $branches] [llength $groups]]
 }
-puts "$leaf_index leaf buffers, $branch_index branch buffers"
+puts "$leaf_index leaf buffers, $branch_index branch buffers, $tap_copies added taps"
 
 # Double spacing on the trunk and H-tree. The width stays at the minimum:
 # the kit allows no even multiple of it on M5 to M7 (M5.W.3 to M7.W.3), a via

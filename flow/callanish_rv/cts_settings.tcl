@@ -26,6 +26,8 @@ set gate_leaf_size 16
 set leaf_span 30
 set branch_size 8
 set branch_span 40
+# branches on one H-tree tap
+set tap_fanout 8
 set clock_gate_master ICGx4_ASAP7_75t_SL
 
 # leaf buffers, and the tree builder's buffers for cfg_clk and ts_clk
