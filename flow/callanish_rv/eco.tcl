@@ -28,10 +28,21 @@ foreach corner {slow fast} {
 }
 report_stage_timing $reports eco_before
 
+# each instance's master and the net on each of its pins
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
 set block [ord::get_db_block]
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
+    dict set before_nets [$inst getName] [pin_nets $inst]
 }
 
 # Buffering, cloning, buffer removal and pin swaps would change nets, and a
@@ -40,9 +51,13 @@ foreach inst [$block getInsts] {
 # names no footprints. Threshold-flavour swaps alone keep every wire.
 # The resizer crashes in its setup repair on a routed database unless an
 # incremental global route is open (runs/eco-1.rst).
+# The last gasp of the setup repair sizes cells and swaps the pins of
+# commutative inputs even with the flavour sequence alone (route-4), so both
+# are switched off.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns \
-    -sequence vt_swap
+    -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_size_down -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
 
 # Threshold flavours one step slower: SLVT to LVT, LVT to RVT
 proc slower_master {name} {
@@ -117,7 +132,13 @@ proc repair_hold_by_flavour {setup_margin} {
 set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
 
-# Each changed cell keeps its size and its pins.
+# Each pin stays on its net, and each changed cell keeps its size and its
+# pins.
+foreach inst [$block getInsts] {
+    if {[pin_nets $inst] ne [dict get $before_nets [$inst getName]]} {
+        error "ECO: pins of [$inst getName] moved to other nets"
+    }
+}
 proc box_of {mterm} {
     set box [$mterm getBBox]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
