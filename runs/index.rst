@@ -208,3 +208,33 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,176
      - route-3.rst
+   * - planned tree routed, skid gates from flops, tree at minimum width
+     - 87e7ae8 (ECO script of 857cec1)
+     - detailed route, ECO, GDS
+     - -15.5
+     - -0.54
+     - 0.5
+     - 0
+     - 0 router markers
+     - 16,180 at global route
+     - route-4.rst
+   * - crowded clock-tree taps split, on route-4's placement
+     - 90a0bb7
+     - clock tree
+     - -26.8
+     - -1.68
+     - 3.2
+     - n/a
+     - n/a
+     - 16,135
+     - cts-3.rst
+   * - input skid gates from flops and split taps
+     - 90a0bb7
+     - global route and repair
+     - -28.8
+     - -0.24
+     - 4.9
+     - 0
+     - n/a
+     - 16,199
+     - route-5.rst
