@@ -514,11 +514,11 @@ proc summary {label} {
 # one input pin whatever the size of the branch. Clock roots take theirs
 # after the mux.
 proc delay_buffer {net} {
-    global delay_buffer delay_prefix delay_index
+    global delay_buffer delay_prefix delay_index tree_net_prefix
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set buffer [place_cell $delay_buffer $delay_prefix$delay_index [um $x] [um $y]]
-    set out [clock_net $delay_prefix$delay_index]
+    set out [clock_net ${tree_net_prefix}delay_$delay_index]
     incr delay_index
     if {[string match AO22* [[$driver getMaster] getName]]} {
         foreach iterm [$net getITerms] {
