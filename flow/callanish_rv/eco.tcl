@@ -1,6 +1,6 @@
-# Timing ECO on the routed block: setup and hold repair on extracted
-# parasitics by threshold-flavour swaps only, so that every pin stays where
-# the router left it and no wire changes
+# Timing ECO on the routed block: hold repair on extracted parasitics by
+# threshold-flavour swaps only, so that every pin stays where the router left
+# it and no wire changes
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -37,27 +37,33 @@ proc pin_nets {inst} {
     }
     return $nets
 }
+# a net's detailed wire as its length and entry count, empty if it has none
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    return [$wire length]/[$wire count]
+}
 set block [ord::get_db_block]
 set before {}
 set before_nets {}
+set before_wires {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
     dict set before_nets [$inst getName] [pin_nets $inst]
 }
+foreach net [$block getNets] {
+    dict set before_wires [$net getName] [wire_shapes $net]
+}
 
-# Buffering, cloning, buffer removal and pin swaps would change nets, and a
-# detailed route of the changed nets reroutes the whole block here
-# (runs/eco-2.rst). Sizing changes a cell's width, since the kit's Liberty
-# names no footprints. Threshold-flavour swaps alone keep every wire.
-# The resizer crashes in its setup repair on a routed database unless an
-# incremental global route is open (runs/eco-1.rst).
-# The last gasp of the setup repair sizes cells and swaps the pins of
-# commutative inputs even with the flavour sequence alone (route-4), so both
-# are switched off.
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns \
-    -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_size_down -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal
+# Only hold is repaired here, by threshold-flavour swaps through
+# replace_cell. The resizer's setup repair needs an open incremental global
+# route (it crashes without one, runs/eco-1.rst), and that route tore out the
+# detailed wires of every net on a cell it changed: 160 nets were open in
+# route-4's sign-off, though its flavour swaps had gained nothing there.
+# Buffering or sizing would move pins, and a detailed route of the changed
+# nets reroutes the whole block (runs/eco-2.rst).
 
 # Threshold flavours one step slower: SLVT to LVT, LVT to RVT
 proc slower_master {name} {
@@ -132,8 +138,13 @@ proc repair_hold_by_flavour {setup_margin} {
 set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
 
-# Each pin stays on its net, and each changed cell keeps its size and its
-# pins.
+# Each net keeps its wire, each pin stays on its net, and each changed cell
+# keeps its size and its pins.
+foreach net [$block getNets] {
+    if {[wire_shapes $net] ne [dict get $before_wires [$net getName]]} {
+        error "ECO: the wire of [$net getName] changed"
+    }
+}
 foreach inst [$block getInsts] {
     if {[pin_nets $inst] ne [dict get $before_nets [$inst getName]]} {
         error "ECO: pins of [$inst getName] moved to other nets"

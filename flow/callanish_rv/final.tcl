@@ -10,6 +10,19 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 open_stage $input
+
+# A net named as an instance stops every Verilog reader of the netlist, and
+# route-4's clock tree gave its delay buffers their nets' names.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 save_stage $output
 write_def [file rootname $output].def
 
