@@ -83,3 +83,14 @@ would mend it.
 The stage is now in the chain: the final database takes the ECO's output.
 The figures after it come from the same SPEF, since no wire changed; the
 sign-off run extracts afresh.
+
+Later finding
+-------------
+
+"No wire changed" above rests on the stage's own check of cell sizes and
+pins, which did not look at wires. Route-4's sign-off found 160 open nets
+after the same stage (route-4.rst): the incremental global route that the
+setup repair needs had removed the detailed wires of the nets on the cells
+that it changed. This run's output was never traced for opens, so the same
+is likely true of it. The stage now repairs hold alone and checks every
+net's wire (0c81d2e).

@@ -89,6 +89,9 @@ enables from flops.
 The ECO stage
 -------------
 
+The ECO stage was run three times on this layout. The last run, with the
+script of 0c81d2e, gave the database that was signed off (signoff-2.rst).
+
 The first ECO run stopped on its own check::
 
     ECO: place11840 went from BUFx6f_ASAP7_75t_SL to BUFx10_ASAP7_75t_SL, another size
@@ -115,3 +118,28 @@ two lines: the latest sink at SS, 361.8 ps against the 350 ps cap, and skew
 between core_clk and cfg_clk at FF, 81.3 ps against 80. Both come from the
 request path's region, whose tap drove 24 branches; cts-3.rst has the cause
 and the fix (90a0bb7), which this layout does not have.
+
+First sign-off attempt
+----------------------
+
+The first sign-off run, on the output of the second ECO run, was stopped
+after an hour on two findings::
+
+    fail opens: 160 of 107905 nets open: _001549_ (_125836_/A on M1 at 51.660 92.142 um does not reach _121462_/A), ...
+    ERROR: Cannot add cell `\clkbuf_delay_0' because a signal with the same name was already created
+
+The open nets had lost their detailed wires in the ECO: the incremental
+global route that the resizer's setup repair needs had removed the wires of
+the nets on every cell that it changed, and the stage's checks looked at
+cells and pins only. Its 51 setup swaps had not moved WNS or TNS either, so
+the stage now repairs hold alone and stops if any net's wire changes
+(0c81d2e). The same stage with the setup repair put back stopped on the new
+check::
+
+    Error: eco_wire_demo.tcl, 152 ECO: the wire of _001549_ changed
+
+The second finding stopped the gate-level, power and drop checks: the clock
+tree named each delay buffer and its output net alike, which Verilog does
+not allow. The tree now names the nets ``clknet_tree_delay_N`` (9a9ae19),
+and the final stage renames any net that carries an instance's name, which
+this layout needed (its clock tree was not built again).
