@@ -1,5 +1,6 @@
-// Integrated clock gate with test enable, as the kit's Liberty describes it
-module ICGx1_ASAP7_75t_R (
+// Integrated clock gate with test enable, as the kit's Liberty describes it.
+// run.sh names a copy after each clock-gate master in the netlist.
+module icg_model (
     input  logic CLK,
     input  logic ENA,
     input  logic SE,

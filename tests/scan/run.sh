@@ -39,13 +39,18 @@ BLOCK_SETUP=$root/flow/callanish_rv/setup.tcl CELLS=$build/cells.v \
     yosys -q -l "$build/cells.log" -c "$here/cells.tcl" > /dev/null \
     || { tail -5 "$build/cells.log"; echo "SCAN FAIL: no cell models"; exit 1; }
 
+# a clock-gate model for each clock-gate master in the netlist
+grep -oE '^ +ICGx[0-9]+[a-z]*_ASAP7_75t_[A-Z]+' "$build/netlist.v" | sort -u | while read -r master; do
+    sed "s/^module icg_model /module $master /" "$here/icg.sv"
+done > "$build/icg.sv"
+
 # The gate-level netlist leaves most functional ports open and has many
 # unused cell outputs, so lint warnings are not fatal here. The C++ is built
 # at -O0, which takes the compile from about 170 s to 30 s, and the shift
 # still runs in under a second.
 "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -j 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_tb -I"$build" -Mdir "$build/obj" \
-    "$build/cells.v" "$here/icg.sv" "$root"/tb/models/*.sv "$build/netlist.v" "$here/scan_tb.sv" \
+    "$build/cells.v" "$build/icg.sv" "$root"/tb/models/*.sv "$build/netlist.v" "$here/scan_tb.sv" \
     > "$build/build.log" 2>&1 \
     || { grep -m 10 '%Error' "$build/build.log" || tail -20 "$build/build.log"; echo "SCAN FAIL: bench did not build"; exit 1; }
 
