@@ -210,14 +210,14 @@ clock tree exists; hold is at the fast corner.
      - route-3.rst
    * - planned tree routed, skid gates from flops, tree at minimum width
      - 87e7ae8 (ECO script of 857cec1)
-     - detailed route, ECO, GDS
-     - -15.5
-     - -0.54
-     - 0.5
+     - detailed route, ECO, GDS, full sign-off run
+     - -17.8
+     - -0.74
+     - 0.5 (func); -10.9 (shift)
      - 0
-     - 0 router markers
-     - 16,180 at global route
-     - route-4.rst
+     - 0 router markers, 0 DRC
+     - 16,180
+     - route-4.rst, signoff-2.rst
    * - crowded clock-tree taps split, on route-4's placement
      - 90a0bb7
      - clock tree

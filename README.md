@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-1, signal layers M2 to M7](runs/route-1.png)
+![routed layout of route-4, signal layers M2 to M7](runs/route-4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -20,71 +20,68 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 
 ## Status
 
-The design is **not signed off**. The flow runs from RTL to GDS, and the
-first full `signoff run` on a routed layout (with the stock clock tree, at
-the outline before it was fixed) passed every check but six: setup and hold,
-clock-pin slew, two electrical faults, one DRC rule, IR drop, and the
-gate-level runs ([runs/signoff-1.rst](runs/signoff-1.rst)). The gate-level
-runs pass again after a bench fix, and the tie-cell slew, the unbuffered scan
-input and the DRC rule are fixed in the flow. The planned clock tree, the
-2 um M9 straps and the response path's own copy of the configured bits went
-through global route together ([runs/route-2.rst](runs/route-2.rst)): no
-overflow, setup -43.4 ps on one port path and -10.6 ps next, hold +3.9 ps.
-The timing ECO stage now runs on the routed block, by threshold-flavour
-swaps that change no wire ([runs/eco-2.rst](runs/eco-2.rst)). IR drop in the
-macro row is the largest miss: the 2 um straps cut the estimated drop by
-about 30% ([runs/grid-1.rst](runs/grid-1.rst)), and the drop check counts
-each SRAM at its Liberty power plus the specification's estimate. Every
-miss is listed in `signoff/pending` with its figure.
+The design is **not signed off**. Route-4 (commit 87e7ae8) is the first
+layout of the planned clock tree routed to GDS, and its full `signoff run`
+([runs/signoff-2.rst](runs/signoff-2.rst)) passed every check but three,
+which stand in `signoff/pending`: setup misses by 17.8 ps at SS on the
+request path's stamp decision into a clock gate's enable, and shift-mode
+hold by 10.9 ps at FF; 61 clock-gate SE pins on `scan_en` exceed the slew
+limit; and IR drop is 15.5% against 3%. Routing, DRC and LVS pass, with no
+router marker. Of the project's own checks, the clock report misses one line
+(87.3 ps between core_clk and cfg_clk at FF against 80), and the scan shift
+simulation passes on the final netlist once it was given a model of the
+tree's clock-gate cell (2a7802f).
 
-**RTL freeze** is not declared yet. The port path from `rsp_in_tdata[61:56]`
-to the configured lookup missed at every global route so far, because the
-lookup sat between the pins and a register whose output selects the SRAM
-addresses. Commit ab79106 takes the lookup off the pins (every header reads
-the table and context, and an unconfigured lookup is dropped a cycle later,
-with the verdict tracker zeroing the packet's mismatch field, 5190d8d);
-its benches pass, and through the clock tree the configured path is gone
-([runs/route-3.rst](runs/route-3.rst)). The request path now leads: the stamp
-into the output skid buffer's clock gates misses by 53.2 ps after the clock
-tree's repair, and by 58.2 ps (TNS -7.2 ns) at global route. The core outline
+The drop check counts each SRAM at its Liberty power plus the
+specification's estimate (71.8 mW for the ten against the specification's
+25 mW), so the locked limit misstates the requirement; at the
+specification's power alone the estimate was 3.4% ([runs/grid-1.rst](runs/grid-1.rst)),
+so the macro row also needs more M9.
+
+**RTL freeze** is not declared. Since route-4 the input skid buffer's clock
+gates take their enables from flops (8dc7782) and the clock tree splits
+crowded taps (90a0bb7); together they reach -28.8 ps at global route
+([runs/route-5.rst](runs/route-5.rst)), led by the input skid's select into
+the sequence lookup, which may call for one more RTL change. The core outline
 is fixed: 178.848 x 232.740 um (41,625 um2) with a die of 183.168 x 237.060
 um (43,422 um2), west and east the long sides, from 16,515 um2 of cells and
 taps measured at global route and 5,723 um2 of macros at 54%, rounded up to
-the placement grid.
+the placement grid; route-4 fills it to 53.0%.
 
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-1 is the first routed layout with the stock clock tree
-at the old outline; route-2 and route-3 are the planned tree at the fixed
-outline through global route, before and after the configured lookup left
-the pins. The SRAMs have typical views only, so every figure that rests on
-them, power and IR drop included, is an estimate.
+that made them. Route-4 is the planned tree routed at the fixed outline and
+signed off in full (signoff-2); route-5 is the next commit through global
+route. The SRAMs have typical views only, so every figure that rests on them,
+power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | route-1: func -18.8 ps (2 endpoints), shift +776.9 ps; route-2 at global route: -43.4 ps on the configured lookup, -10.6 ps next, TNS -0.21 ns; route-3 at global route: -58.2 ps on the request stamp into the output skid buffer's clock gates, TNS -7.2 ns; the ECO's swaps took route-1 to +5.0 ps | signoff-1 on route-1; route-2, 969f8bb; route-3, ab79106; eco-2 |
-| Hold at FF | no violation, 8 ps uncertainty | route-1: func -3.2 ps (FF), -1.2 ps (TT), -2.6 ps at FF after the ECO's swaps; shift -213.5 ps (not repaired by the stock tree); route-2 at global route +3.9 ps, shift repaired at the clock tree (+5.0 ps) | signoff-1 on route-1; eco-2; route-2 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained and exceptions checks pass; port registers within 40.7 ps of their mean on the stock tree (limit 44.4), within 31 ps on the planned tree at the clock-tree stage | signoff-1 on route-1; route-2 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | stock tree 380.5 ps at SS (miss); planned tree 318.1 / 308.0 ps at SS, 230.2 / 180.1 ps at FF at the clock-tree stage | route-1; route-2, 969f8bb |
-| Skew | 80 ps among ordinary sinks | stock tree 100.3 ps (miss); planned tree 51.0 ps at SS, 31.9 ps at FF, 70.5 ps with cfg_clk at FF | route-1; route-2 |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | planned tree: table -94.9 to -76.9 ps and context -81.2 ps (intended -80), histogram and statistics +5.3 to +18.3 ps (intended 0), latest sink 347.6 ps | route-2 |
-| Clock-pin slew | 60 ps at TT | 77.4 ps on the stock tree (miss); the planned tree is not routed yet | signoff-1 on route-1 |
-| Hold buffers | under 8% of cell area | 4.14% at the clock-tree stage; 7.49% on route-1 (stock tree) | route-2; route-1 |
-| Vt mix | SLVT at most 25% of cells | 5.82% at the clock-tree stage; 4.36% on route-1 | route-2; route-1 |
-| Outline | 54% utilization, about 1:1.3 | fixed core 178.8 x 232.7 um (1:1.30); 53.2% at global route; route-1 at the old outline 56.4% (miss) | route-2; route-1 |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the stitched database; routing check passes | place-4; signoff-1 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (24.1% of resources at the fixed outline); route-1: 0 router markers, 0 opens and shorts | route-2; route-1 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 25 markers of M7.W.2 (fixed since, not rerouted); LVS passes | signoff-1 on route-1 |
-| IR drop | 3% static per rail | 19.5% VSS, 17.5% VDD in the macro row (110.2 mW at the workload, 71.8 mW of it the SRAMs); with 2 um straps about 14.8% on VDD, and 3.4% with the SRAMs at the specification's power alone (estimates) | signoff-1 on route-1; grid-1 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-1 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -17.8 ps (80 endpoints, TNS -0.74 ns; +115.8 ps at TT, +161.3 ps at FF), shift +776.1 ps; route-5 at global route -28.8 ps, TNS -0.24 ns (route-4 there: -44.7 ps) | signoff-2 on route-4, 87e7ae8; route-5, 90a0bb7 |
+| Hold at FF | no violation, 8 ps uncertainty | func +0.5 ps at FF, +8.9 ps at TT, +16.9 ps at SS; shift -10.9 ps at FF (156 endpoints), +8.3 ps at TT | signoff-2 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-2 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 303.7 ps at SS and 220.4 ps at FF, cfg_clk 290.4 / 171.3 ps (extracted) | route-4 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 63.8 ps at SS, 44.3 ps at FF; with cfg_clk 63.8 ps at SS and 87.3 ps at FF (miss) | route-4 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -78.6 to -72.3 ps and context -84.8 ps at SS (intended -80), histogram -7.7 to -0.1 ps and statistics +1.3 ps (intended 0); at FF table -56.0 to -44.7 and context -63.9 (intended -58.1); latest sink 346.0 ps at SS, 250.7 ps at FF | route-4 clock report |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-2 |
+| Hold buffers | under 8% of cell area | 4.26% (690.0 of 16,180 um2) | route-4 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.54% | route-4 clock report |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% routed | route-4 floorplan check |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-4; signoff-2 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.8% of resources); 0 router markers after 52 iterations, no opens or shorts; 762,659 um of wire | route-4; signoff-2 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-2 |
+| Electrical | slew, capacitance and fanout within limits | 61 pins over the 320 ps slew limit at SS, worst 409.1 ps, SE pins of clock-gate copies on scan_en (miss) | signoff-2 |
+| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (119.3 mW at the workload, 71.8 mW of it the SRAMs); 3.4% with the SRAMs at the specification's power alone (estimate, older layout) | signoff-2; grid-1 |
+| Power | (reported) | 119.3 mW at the workload: 71.8 mW SRAMs, 17.4 mW clock, 1.5 mW leakage | signoff-2 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-2 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
-| Size | about 50,000 cells planned; bar 100,000 | 88,838 cells at synthesis, 106,082 at global route (fixed outline) | signoff-1; route-2 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 bench items on RTL at 5190d8d; 24 of 24 on the synthesised and routed netlists of route-1 after the bench fix | `make bench`, 5190d8d; signoff-1, 1c446eb |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor, listed in runs/function.rst | signoff-1 |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1), SCAN PASS on 19,701 flops | runs/scan.rst |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: six checks open | signoff-1 |
+| Size | about 50,000 cells planned; bar 100,000 | 88,761 cells at synthesis, 105,788 placed | signoff-2 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-2 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-2 |
+| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,763 flops; SCAN PASS on route-4's final netlist after the clock-gate model fix (2a7802f) | signoff-2 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack, electrical and IR open | signoff-2 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
