@@ -67,9 +67,14 @@ The project's steps of ``make signoff`` on the same database:
   every clock gate an ICGx4 SLVT and the bench had a model of ICGx1 RVT
   only. With a model under each master in the netlist (2a7802f) it passes on
   the same database: 16 chains, 19,763 flops, 1,634 cycles.
-- views: the abstract, netlists, SDC and the SS timing view were written
-  when this record was committed, with TT and FF still running (the SS view
-  reads -17.8 ps setup and +13.7 ps hold).
+- views: 11 of 11 files (abstract LEF, netlists with and without supplies,
+  SDC, Liberty and SPEF at SS, TT and FF, GDS). Each corner's session reads
+  setup -17.8 / +111.0 / +145.1 ps and hold +13.7 / +8.9 / +0.5 ps at SS,
+  TT and FF.
+
+``make signoff`` ended with 2 of its 5 steps passed (floorplan and views):
+the sign-off command on its stale pending rows, the clock report on the
+skew line, and the scan simulation before its model fix.
 
 The one setup path crosses the die: the stamp register in the west launches
 at 333.4 ps, and the copy of ``u_gate_stamp`` that clocks the stamp
