@@ -141,5 +141,8 @@ check::
 The second finding stopped the gate-level, power and drop checks: the clock
 tree named each delay buffer and its output net alike, which Verilog does
 not allow. The tree now names the nets ``clknet_tree_delay_N`` (9a9ae19),
-and the final stage renames any net that carries an instance's name, which
-this layout needed (its clock tree was not built again).
+and for this layout, whose clock tree was not built again, the final stage
+renamed the 121 nets that carried an instance's name. That rename has since
+become a check that stops the final stage, since a build from the current
+scripts gives no such name; run on this layout's ECO database it stopped on
+``clkbuf_delay_0``.

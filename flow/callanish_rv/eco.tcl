@@ -138,16 +138,14 @@ proc repair_hold_by_flavour {setup_margin} {
 set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
 
-# Each net keeps its wire, each pin stays on its net, and each changed cell
-# keeps its size and its pins.
+# The cell count holds, each net keeps its wire, each pin stays on its net,
+# and each changed cell keeps its size and its pins.
+if {[llength [$block getInsts]] != [dict size $before]} {
+    error "ECO: the cell count changed"
+}
 foreach net [$block getNets] {
     if {[wire_shapes $net] ne [dict get $before_wires [$net getName]]} {
         error "ECO: the wire of [$net getName] changed"
-    }
-}
-foreach inst [$block getInsts] {
-    if {[pin_nets $inst] ne [dict get $before_nets [$inst getName]]} {
-        error "ECO: pins of [$inst getName] moved to other nets"
     }
 }
 proc box_of {mterm} {
@@ -156,6 +154,9 @@ proc box_of {mterm} {
 }
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[pin_nets $inst] ne [dict get $before_nets [$inst getName]]} {
+        error "ECO: pins of [$inst getName] moved to other nets"
+    }
     set old [dict get $before [$inst getName]]
     set new [$inst getMaster]
     if {$old eq $new} {
@@ -171,9 +172,6 @@ foreach inst [$block getInsts] {
         }
     }
     incr swapped
-}
-if {[llength [$block getInsts]] != [dict size $before]} {
-    error "ECO: the cell count changed"
 }
 puts "ECO: $swapped cells changed master, no wire changed"
 

@@ -11,17 +11,14 @@ file mkdir $reports
 
 open_stage $input
 
-# A net named as an instance stops every Verilog reader of the netlist, and
-# route-4's clock tree gave its delay buffers their nets' names.
+# A net named as an instance stops every Verilog reader of the netlist
+# (route-4's delay buffers, before the clock tree named their nets apart).
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
+        error "final: net [$net getName] has the name of an instance"
     }
 }
-puts "final: $renamed nets renamed apart from instances"
 
 save_stage $output
 write_def [file rootname $output].def
