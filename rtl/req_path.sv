@@ -127,6 +127,7 @@ module req_path (
 
     logic pin_clock;
     logic in_skid_clock [2];
+    logic in_skid_load [2];
 
     clock_gate u_gate_pin (
         .clk     (core_ck),
@@ -145,9 +146,11 @@ module req_path (
         // As at the output, the free entry at the tail loads whenever the
         // input register holds a beat. A full skid takes no beat in the
         // cycle it pops, so the enable comes from flops alone.
+        assign in_skid_load[i] = pin_valid && in_count != 2'd2 && in_tail == 1'(i);
+
         clock_gate u_gate (
             .clk     (core_ck),
-            .en      (pin_valid && in_count != 2'd2 && in_tail == 1'(i)),
+            .en      (in_skid_load[i]),
             .test_en (scan_en),
             .gclk    (in_skid_clock[i])
         );
@@ -177,6 +180,29 @@ module req_path (
         .gclk    (stamp_clock)
     );
 
+    // The stream of the beat that feeds the stamp stage comes from a
+    // register of its own, so the 64-way counter lookup starts at a flop and
+    // not behind the skid's selects, which fan out to every bit of the beat.
+    logic [5:0] feed_tid;
+    logic [5:0] skid_tid_next [2];
+    logic       in_head_next;
+
+    assign in_head_next = in_pop ? !in_head : in_head;
+
+    for (genvar i = 0; i < 2; i++) begin : g_skid_tid
+        assign skid_tid_next[i] = in_skid_load[i] ? pin_beat.tid : in_skid[i].tid;
+    end
+
+    always_ff @(posedge core_ck) begin
+        if (in_count_next != '0) begin
+            feed_tid <= skid_tid_next[in_head_next];
+        end else if (accept) begin
+            feed_tid <= req_in_tid;
+        end else begin
+            feed_tid <= pin_beat.tid;
+        end
+    end
+
     // sequence counters
     logic [23:0] seq_count [64];
     logic        stamp_header;
@@ -199,12 +225,12 @@ module req_path (
     assign stamp_bank = stamp_seq[1:0] + stamp_beat.tid[1:0];
 
     always_comb begin
-        if (stamp_leave && stamp_header && stamp_beat.tid == feed_beat.tid) begin
+        if (stamp_leave && stamp_header && stamp_beat.tid == feed_tid) begin
             feed_seq = stamp_seq_next;
-        end else if (seq_write_valid && seq_write_stream == feed_beat.tid) begin
+        end else if (seq_write_valid && seq_write_stream == feed_tid) begin
             feed_seq = seq_write_value;
         end else begin
-            feed_seq = seq_count[feed_beat.tid];
+            feed_seq = seq_count[feed_tid];
         end
     end
 

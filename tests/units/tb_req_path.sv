@@ -335,6 +335,11 @@ module tb_req_path;
             if (dut.stamp_valid && dut.stamp_header && !dut.pend_room) begin
                 pend_waits++;
             end
+            // the registered stream of the beat that feeds the stamp stage
+            if (dut.feed_valid && dut.feed_tid !== dut.feed_beat.tid) begin
+                fail($sformatf("feed stream register %0d, feeding beat's stream %0d", dut.feed_tid, dut.feed_beat.tid));
+            end
+
             // a full input skid that pops while the input register holds a beat
             if (dut.in_count == 2'd2 && dut.pin_valid && dut.in_pop) begin
                 full_skid_pops++;
