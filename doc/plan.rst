@@ -534,7 +534,12 @@ multiple of the minimum width on those layers and want each via exactly as
 wide as the wire it lands on. The target mean insertion is about 260 ps at SS with the 5% late
 derate, against the 350 ps cap. The ``cfg_clk`` tree is padded to the
 ``core_clk`` insertion at the registers where the two domains meet, because
-those paths are timed as synchronous. Skew among ordinary sinks is held to
+those paths are timed as synchronous. Its padding is small buffers, whose
+delay falls further from SS to FF than that of the H-tree's wires and large
+inverters, so we pad it two delay steps (about 35 ps extracted) past the
+``core_clk`` target at SS. The two trees then stay within the skew target at
+both corners, where padding to the SS insertion alone left ``cfg_clk`` 49 ps
+early at FF. Skew among ordinary sinks is held to
 80 ps. The offset window is taken mostly as early clock at the table and
 context SRAM pins, up to 120 ps before the mean, to give the read paths time;
 late offsets at capture registers stay within about 50 ps. The histogram banks

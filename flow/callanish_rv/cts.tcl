@@ -569,7 +569,7 @@ set target [lindex $core_times [expr {int($balance_percentile * ([llength $core_
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     set inserted 0
     balance $core_root $target
-    balance $cfg_root $target
+    balance $cfg_root [expr {$target + $cfg_offset}]
     puts [format "balance pass %d: target %.1f ps, %d delay buffers" $pass $target $inserted]
     if {$inserted == 0} {
         break

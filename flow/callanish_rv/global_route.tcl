@@ -29,8 +29,11 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_stage_timing $reports grt_before_repair
 
-# repair on global route parasitics
+# repair on global route parasitics, with scan_en freed as after the tree,
+# since its wires to the gate copies are longer than placement estimated
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization \
     -repair_tns $repair_tns
 repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization
