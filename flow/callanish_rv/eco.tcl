@@ -1,6 +1,6 @@
-# Timing ECO on the routed block: hold repair on extracted parasitics by
-# threshold-flavour swaps only, so that every pin stays where the router left
-# it and no wire changes
+# Timing ECO on the routed block: setup and hold repair on extracted
+# parasitics by threshold-flavour swaps only, so that every pin stays where
+# the router left it and no wire changes
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -57,27 +57,94 @@ foreach net [$block getNets] {
     dict set before_wires [$net getName] [wire_shapes $net]
 }
 
-# Only hold is repaired here, by threshold-flavour swaps through
-# replace_cell. The resizer's setup repair needs an open incremental global
+# Setup and hold are repaired here by threshold-flavour swaps through
+# replace_cell alone. The resizer's setup repair needs an open incremental global
 # route (it crashes without one, runs/eco-1.rst), and that route tore out the
 # detailed wires of every net on a cell it changed: 160 nets were open in
 # route-4's sign-off, though its flavour swaps had gained nothing there.
 # Buffering or sizing would move pins, and a detailed route of the changed
 # nets reroutes the whole block (runs/eco-2.rst).
 
-# Threshold flavours one step slower: SLVT to LVT, LVT to RVT
-proc slower_master {name} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+# Threshold flavours one step slower (SLVT to LVT, LVT to RVT) or faster
+proc flavour_master {name steps} {
+    foreach {from to} $steps {
         if {[string match *$from $name]} {
             return [string range $name 0 end-[string length $from]]$to
         }
     }
     return ""
 }
+proc slower_master {name} {
+    return [flavour_master $name {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+}
+proc faster_master {name} {
+    return [flavour_master $name {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+}
 
 # a name with its bus brackets escaped, so that a pattern matches it alone
 proc literal {name} {
     return [string map {[ \\[ ] \\]} $name]
+}
+
+# The driver pins of each failing path, from its endpoint back to its
+# launching register. Path objects go stale once a cell changes, so they are
+# read as names before any swap.
+proc failing_drivers {delay corner} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            lappend drivers [get_full_name $pin]
+            if {[regexp {^(SDFH|DFF|ICG|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                break
+            }
+        }
+    }
+    return $drivers
+}
+
+# Setup misses at SS get faster flavours on their data path wherever the
+# swap gains and hold keeps its margin.
+proc repair_setup_by_flavour {hold_margin} {
+    set swaps 0
+    set tried {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set drivers [failing_drivers max slow]
+        if {[llength $drivers] == 0} {
+            break
+        }
+        set changed 0
+        foreach pin_name $drivers {
+            set pin [get_pins [literal $pin_name]]
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set faster [faster_master $master]
+            if {$faster eq "" || [dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set before [get_property $pin slack_max]
+            if {$before >= 0} {
+                continue
+            }
+            replace_cell $cell $faster
+            set pin [get_pins [literal $pin_name]]
+            if {[get_property $pin slack_max] <= $before || [get_property $pin slack_min] < $hold_margin} {
+                replace_cell [get_cells [literal $name]] $master
+            } else {
+                incr swaps
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $swaps
 }
 
 # Hold misses at FF get slower flavours on their data path, the launching
@@ -86,25 +153,9 @@ proc repair_hold_by_flavour {setup_margin} {
     set swaps 0
     set tried {}
     for {set pass 0} {$pass < 4} {incr pass} {
-        set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
-            -group_path_count 1000 -endpoint_path_count 1]
-        if {[llength $ends] == 0} {
+        set drivers [failing_drivers min fast]
+        if {[llength $drivers] == 0} {
             break
-        }
-        # Path objects go stale once a cell changes, so the data paths are
-        # read first, as driver pin names from each endpoint back to its
-        # launching register.
-        set drivers {}
-        foreach path_end $ends {
-            foreach pin [[$path_end path] pins] {
-                if {[get_property $pin direction] ne "output"} {
-                    continue
-                }
-                lappend drivers [get_full_name $pin]
-                if {[regexp {^(SDFH|DFF|ICG|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-                    break
-                }
-            }
         }
         set changed 0
         foreach pin_name $drivers {
@@ -135,6 +186,8 @@ proc repair_hold_by_flavour {setup_margin} {
     return $swaps
 }
 
+set setup_swaps [repair_setup_by_flavour $eco_hold_margin]
+puts "ECO: $setup_swaps swaps to faster flavours for setup"
 set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
 

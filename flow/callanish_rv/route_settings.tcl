@@ -24,3 +24,4 @@ foreach vt {L R SL} {
 
 # timing ECO on the routed block (ps, um)
 set eco_setup_margin 5
+set eco_hold_margin 2
