@@ -186,10 +186,62 @@ proc repair_hold_by_flavour {setup_margin} {
     return $swaps
 }
 
+# Shift-mode hold misses get slower flavours where functional setup keeps its
+# margin. The shift constraints need a session of their own, since OpenSTA
+# fails once a port delay with a reference pin is deleted.
+proc shift_session {db script} {
+    set lines [list "set flow_dir [list $::flow_dir]"]
+    foreach name {setup.tcl place_settings.tcl route_settings.tcl} {
+        lappend lines "source \[file join \$flow_dir $name\]"
+    }
+    lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]}
+    lappend lines "set_thread_count $::route_threads" "open_stage [list $db]" {set ::clock_tree_built 1}
+    lappend lines {read_sdc $shift_sdc} set_kit_rc
+    foreach corner {slow fast} {
+        lappend lines "read_spef -corner $corner [list $::env(SPEF)]"
+    }
+    lappend lines "proc failing_drivers {delay corner} {[info body failing_drivers]}"
+    exec openroad -exit -no_init << [join [concat $lines [list $script]] \n] >@ stdout 2>@ stderr
+}
+
+proc slow_shift_drivers {pin_names setup_margin} {
+    set swaps 0
+    set tried {}
+    foreach pin_name $pin_names {
+        set pin [get_pins [literal $pin_name]]
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set slower [slower_master $master]
+        if {$slower eq "" || [dict exists $tried $name] || [get_property $pin slack_max] <= $setup_margin} {
+            continue
+        }
+        dict set tried $name 1
+        replace_cell $cell $slower
+        if {[get_property [get_pins [literal $pin_name]] slack_max] < $setup_margin} {
+            replace_cell [get_cells [literal $name]] $master
+        } else {
+            incr swaps
+        }
+    }
+    return $swaps
+}
+
+set shift_file [file join $reports eco_shift_drivers.txt]
+shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift_file]] {
+    report_stage_timing REPORTS eco_shift_before
+    set out [open FILE w]
+    puts $out [failing_drivers min fast]
+    close $out
+}]
+set shift_drivers [read -nonewline [open $shift_file]]
+
 set setup_swaps [repair_setup_by_flavour $eco_hold_margin]
 puts "ECO: $setup_swaps swaps to faster flavours for setup"
 set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
+set shift_swaps [slow_shift_drivers $shift_drivers $eco_setup_margin]
+puts "ECO: $shift_swaps swaps to slower flavours for shift-mode hold"
 
 # The cell count holds, each net keeps its wire, each pin stays on its net,
 # and each changed cell keeps its size and its pins.
@@ -230,3 +282,6 @@ puts "ECO: $swapped cells changed master, no wire changed"
 
 report_stage_timing $reports eco_after
 save_stage $output
+shift_session $output [string map [list REPORTS [list $reports]] {
+    report_stage_timing REPORTS eco_shift_after
+}]
