@@ -536,7 +536,7 @@ derate, against the 350 ps cap. The ``cfg_clk`` tree is padded to the
 ``core_clk`` insertion at the registers where the two domains meet, because
 those paths are timed as synchronous. Its padding is small buffers, whose
 delay falls further from SS to FF than that of the H-tree's wires and large
-inverters, so we pad it two delay steps (about 35 ps extracted) past the
+inverters, so we pad it one delay step (about 18 ps extracted) past the
 ``core_clk`` target at SS. The two trees then stay within the skew target at
 both corners, where padding to the SS insertion alone left ``cfg_clk`` 49 ps
 early at FF. Skew among ordinary sinks is held to

@@ -47,10 +47,11 @@ set balance_tolerance 10.0
 set balance_spread 30.0
 set balance_passes 4
 # The cfg_clk tree is small cells, whose delay falls further from SS to FF
-# than the H-tree's wire and large inverters, so it is padded two delay steps
+# than the H-tree's wire and large inverters, so it is padded one delay step
 # past the core_clk target at SS. It then arrives somewhat late at SS and
-# somewhat early at FF, inside the skew target at both (runs/cts-4.rst).
-set cfg_offset 56.0
+# somewhat early at FF, inside the skew target at both. Two steps put its
+# latest sink over the cap (runs/cts-4.rst).
+set cfg_offset 28.0
 
 # SRAM clock schedule: intended offset of each group from the core_clk mean
 # (ps). The table and context SRAMs are clocked early for their read paths.
