@@ -238,3 +238,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,199
      - route-5.rst
+   * - setup and shift-mode hold by flavour, on route-4's routed database
+     - a91138b
+     - timing ECO
+     - -0.3
+     - -0.0004
+     - 0.5 (func); 1.1 (shift)
+     - n/a
+     - n/a
+     - 16,180
+     - eco-3.rst
