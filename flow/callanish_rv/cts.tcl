@@ -461,12 +461,13 @@ proc tree_children {net} {
 
 set core_root [output_net [$block findInst u_clock_reset.u_core_mux.u_mux]]
 set cfg_root [output_net [$block findInst u_clock_reset.u_cfg_mux.u_mux]]
+set ts_root [output_net [$block findInst u_clock_reset.u_ts_mux.u_mux]]
 
 proc measure {} {
-    global arrivals core_root cfg_root
+    global arrivals core_root cfg_root ts_root
     sta::worst_slack_cmd max
     set arrivals {}
-    foreach {root clock} [list $core_root core_clk $cfg_root cfg_clk] {
+    foreach {root clock} [list $core_root core_clk $cfg_root cfg_clk $ts_root ts_clk] {
         foreach iterm [tree_sinks $root] {
             set time [iterm_arrival $iterm $clock]
             if {$time ne ""} {
@@ -496,8 +497,8 @@ proc sink_range {net} {
 }
 
 proc summary {label} {
-    global arrivals core_root cfg_root
-    foreach {root clock} [list $core_root core_clk $cfg_root cfg_clk] {
+    global arrivals core_root cfg_root ts_root
+    foreach {root clock} [list $core_root core_clk $cfg_root cfg_clk $ts_root ts_clk] {
         set times {}
         foreach iterm [tree_sinks $root] {
             if {[dict exists $arrivals $iterm]} {
@@ -566,10 +567,15 @@ set core_times [lsort -real [lmap iterm [tree_sinks $core_root] {
     dict get $arrivals $iterm
 }]]
 set target [lindex $core_times [expr {int($balance_percentile * ([llength $core_times] - 1))}]]
+
+# The ts_clk tree is balanced too, though its crossing is asynchronous: in
+# shift mode scan_clk drives all three trees, and an early ts_clk tree cost
+# 969 hold buffers on the Gray bits into the core synchronizers.
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     set inserted 0
     balance $core_root $target
     balance $cfg_root [expr {$target + $cfg_offset}]
+    balance $ts_root $target
     puts [format "balance pass %d: target %.1f ps, %d delay buffers" $pass $target $inserted]
     if {$inserted == 0} {
         break

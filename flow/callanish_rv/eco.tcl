@@ -107,12 +107,13 @@ proc failing_drivers {delay corner} {
 }
 
 # Setup misses at SS get faster flavours on their data path wherever the
-# swap gains and hold keeps its margin.
-proc repair_setup_by_flavour {hold_margin} {
+# swap gains and hold keeps its margin. Hold misses at FF get slower ones,
+# the launching register included, wherever setup keeps its margin.
+proc repair_by_flavour {delay margin} {
     set swaps 0
     set tried {}
     for {set pass 0} {$pass < 4} {incr pass} {
-        set drivers [failing_drivers max slow]
+        set drivers [failing_drivers $delay [expr {$delay eq "max" ? "slow" : "fast"}]]
         if {[llength $drivers] == 0} {
             break
         }
@@ -122,61 +123,28 @@ proc repair_setup_by_flavour {hold_margin} {
             set cell [get_cells -of_objects $pin]
             set name [get_full_name $cell]
             set master [get_property $cell ref_name]
-            set faster [faster_master $master]
-            if {$faster eq "" || [dict exists $tried $name]} {
+            set other [expr {$delay eq "max" ? [faster_master $master] : [slower_master $master]}]
+            if {$other eq "" || [dict exists $tried $name]} {
                 continue
             }
             dict set tried $name 1
-            set before [get_property $pin slack_max]
-            if {$before >= 0} {
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            if {$delay eq "max" ? $setup >= 0 : $hold >= 0 || $setup <= $margin} {
                 continue
             }
-            replace_cell $cell $faster
+            replace_cell $cell $other
             set pin [get_pins [literal $pin_name]]
-            if {[get_property $pin slack_max] <= $before || [get_property $pin slack_min] < $hold_margin} {
-                replace_cell [get_cells [literal $name]] $master
+            if {$delay eq "max"} {
+                set kept [expr {[get_property $pin slack_max] > $setup && [get_property $pin slack_min] >= $margin}]
             } else {
+                set kept [expr {[get_property $pin slack_max] >= $margin}]
+            }
+            if {$kept} {
                 incr swaps
                 incr changed
-            }
-        }
-        if {$changed == 0} {
-            break
-        }
-    }
-    return $swaps
-}
-
-# Hold misses at FF get slower flavours on their data path, the launching
-# register included, wherever setup keeps its margin after the swap.
-proc repair_hold_by_flavour {setup_margin} {
-    set swaps 0
-    set tried {}
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set drivers [failing_drivers min fast]
-        if {[llength $drivers] == 0} {
-            break
-        }
-        set changed 0
-        foreach pin_name $drivers {
-            set pin [get_pins [literal $pin_name]]
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            set master [get_property $cell ref_name]
-            set slower [slower_master $master]
-            if {$slower eq "" || [dict exists $tried $name]} {
-                continue
-            }
-            dict set tried $name 1
-            if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] <= $setup_margin} {
-                continue
-            }
-            replace_cell $cell $slower
-            if {[get_property [get_pins [literal $pin_name]] slack_max] < $setup_margin} {
-                replace_cell [get_cells [literal $name]] $master
             } else {
-                incr swaps
-                incr changed
+                replace_cell [get_cells [literal $name]] $master
             }
         }
         if {$changed == 0} {
@@ -236,9 +204,9 @@ shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift
 }]
 set shift_drivers [read -nonewline [open $shift_file]]
 
-set setup_swaps [repair_setup_by_flavour $eco_hold_margin]
+set setup_swaps [repair_by_flavour max $eco_hold_margin]
 puts "ECO: $setup_swaps swaps to faster flavours for setup"
-set hold_swaps [repair_hold_by_flavour $eco_setup_margin]
+set hold_swaps [repair_by_flavour min $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
 set shift_swaps [slow_shift_drivers $shift_drivers $eco_setup_margin]
 puts "ECO: $shift_swaps swaps to slower flavours for shift-mode hold"
