@@ -248,3 +248,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,180
      - eco-3.rst
+   * - cfg_clk one delay step past core_clk, ts_clk padded
+     - 688fed3
+     - clock tree
+     - -7.5
+     - -0.09
+     - -3.2
+     - n/a
+     - n/a
+     - 16,010
+     - cts-4.rst
