@@ -74,6 +74,13 @@ that are not fixed and Where requests meet, the row on background users),
 so no check that follows from it can catch this mutant. We leave it as a
 survivor. Applied by hand, it passes all twelve runs.
 
+Note that no bench run resets ts_clk while a stream with a timeout is being
+walked (the ts_clk reset of the resets run has every timeout at 0), so the
+twelve runs never reach the mutant's state. A scratch run that did, with
+all 64 streams timed and repeated ts_clk resets (seeds 1 to 3), reached it
+22 to 31 times and passed on the RTL and on the mutant alike. It was not
+added to the bench.
+
 Pending-loss room for a probe
 -----------------------------
 
