@@ -258,3 +258,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,010
      - cts-4.rst
+   * - M9 straps every 6 um, drop estimate on route-3's database
+     - 688fed3
+     - power grid estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid-2.rst

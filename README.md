@@ -124,7 +124,10 @@ Other targets:
 | `make model-test` | the reference model's tests |
 
 A stage reruns when the content of its inputs changes. `build/` is best a
-link to a folder outside the checkout.
+link to a folder outside the checkout. Detailed routing runs on 8 threads
+and takes about 1 h 45 min; its memory grows to 39 GB in most iterations
+and reached 47 GB in one iteration of route-6, so a machine of 48 GB needs
+some swap for it.
 
 ## Tools
 
