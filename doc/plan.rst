@@ -539,7 +539,10 @@ delay falls further from SS to FF than that of the H-tree's wires and large
 inverters, so we pad it one delay step (about 18 ps extracted) past the
 ``core_clk`` target at SS. The two trees then stay within the skew target at
 both corners, where padding to the SS insertion alone left ``cfg_clk`` 49 ps
-early at FF. Skew among ordinary sinks is held to
+early at FF. The ``ts_clk`` tree is padded to the ``core_clk`` target too.
+Its crossing is asynchronous, but in shift mode ``scan_clk`` drives all
+three trees, and an early ``ts_clk`` tree would need hold buffers on every
+Gray bit into the core synchronizers. Skew among ordinary sinks is held to
 80 ps. The offset window is taken mostly as early clock at the table and
 context SRAM pins, up to 120 ps before the mean, to give the read paths time;
 late offsets at capture registers stay within about 50 ps. The histogram banks
