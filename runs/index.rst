@@ -268,3 +268,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - grid-2.rst
+   * - feed register, padded cfg_clk and ts_clk trees, flavour ECO
+     - 688fed3
+     - final database and GDS
+     - 0.2
+     - 0
+     - 0.5 (func); 1.9 (shift)
+     - 0
+     - 0 router markers
+     - 16,062
+     - route-6.rst

@@ -55,3 +55,63 @@ of its tiles, where route-4's peaked at 38.9 GB::
 The machine has 47 GB and no swap. Since the router repeats exactly at a
 fixed thread count, a 24 GB swap file was added to the machine and the
 stage was run again unchanged, 8 threads.
+
+It ran through in 1 h 42 min with 0 violations after 21 iterations. The
+seventh iteration peaked at 47.8 GB and put 11 GB in swap::
+
+    [INFO DRT-0267] cpu time = 12:30:02, elapsed time = 01:41:44, memory = 44456.56 (MB), peak = 47798.34 (MB)
+
+ECO and final database
+----------------------
+
+The ECO stage (eco-3.rst) took setup from -16.1 ps to +0.2 ps with 25
+faster flavours and hold from -5.0 ps to +0.5 ps with three slower ones.
+Shift-mode hold needed no swap at +1.9 ps. The worst path before it came
+from ``req_out_tready`` into the table's valid bits::
+
+    eco_before: setup WNS -16.1 ps TNS -1310.2 ps (slow), hold WNS -5.0 ps (fast)
+    eco_shift_before: setup WNS 797.8 ps TNS 0.0 ps (slow), hold WNS 1.9 ps (fast)
+    ECO: 25 swaps to faster flavours for setup
+    ECO: 3 swaps to slower flavours for hold
+    ECO: 0 swaps to slower flavours for shift-mode hold
+    ECO: 28 cells changed master, no wire changed
+    eco_after: setup WNS 0.2 ps TNS 0.0 ps (slow), hold WNS 0.5 ps (fast)
+    final: setup WNS 0.2 ps TNS 0.0 ps (slow), hold WNS 0.5 ps (fast)
+
+The whole run from the global-route database to the GDS took 1 h 53 min.
+
+Clock report on the final database (extracted)
+----------------------------------------------
+
+All 52 lines pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-6
+   * - insertion core_clk, SS / FF
+     - 303.7 / 220.4 ps
+     - 298.2 / 218.2 ps
+   * - insertion cfg_clk, SS / FF
+     - 290.4 / 171.3 ps
+     - 310.1 / 182.6 ps
+   * - skew core_clk, SS / FF
+     - 63.8 / 44.3 ps
+     - 51.7 / 36.1 ps
+   * - skew core_clk with cfg_clk, SS / FF
+     - 63.8 / 87.3 ps (FAIL)
+     - 54.4 / 65.1 ps
+   * - latest sink, SS
+     - 346.0 ps
+     - 329.2 ps (a cfg_clk register)
+   * - table and context SRAMs, SS (intended -80 ps)
+     - -84.8 to -72.3 ps
+     - -89.1 to -67.6 ps
+   * - hold-buffer area, SLVT cells
+     - 4.26%, 5.54%
+     - 3.90%, 5.63%
+
+.. image:: route-6.png
+   :width: 320
