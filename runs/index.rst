@@ -278,3 +278,13 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers
      - 16,062
      - route-6.rst
+   * - full sign-off of route-6
+     - 688fed3
+     - sign-off
+     - -1.2
+     - -0.008
+     - 1.9 (func); -11.7 (shift)
+     - 0
+     - 0 router markers, 0 DRC
+     - 16,062
+     - signoff-3.rst

@@ -115,3 +115,12 @@ All 52 lines pass.
 
 .. image:: route-6.png
    :width: 320
+
+Sign-off
+--------
+
+The full sign-off run on this layout is signoff-3.rst: 24 checks pass, and
+slack (setup -1.2 ps at SS on 12 endpoints, shift-mode hold -11.7 ps at FF
+on 195) and IR drop stay open. The shift-mode misses sit on registers
+behind clock gates, which the flow's shift sessions did not time. The
+floorplan check passed 20 of 20 at 52.7%.

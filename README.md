@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-4, signal layers M2 to M7](runs/route-4.png)
+![routed layout of route-6, signal layers M2 to M7](runs/route-6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -20,68 +20,69 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 
 ## Status
 
-The design is **not signed off**. Route-4 (commit 87e7ae8) is the first
-layout of the planned clock tree routed to GDS, and its full `signoff run`
-([runs/signoff-2.rst](runs/signoff-2.rst)) passed every check but three,
-which stand in `signoff/pending`: setup misses by 17.8 ps at SS on the
-request path's stamp decision into a clock gate's enable, and shift-mode
-hold by 10.9 ps at FF; 61 clock-gate SE pins on `scan_en` exceed the slew
-limit; and IR drop is 15.5% against 3%. Routing, DRC and LVS pass, with no
-router marker. Of the project's own checks, the clock report misses one line
-(87.3 ps between core_clk and cfg_clk at FF against 80), and the scan shift
-simulation passes on the final netlist once it was given a model of the
-tree's clock-gate cell (2a7802f).
+The design is **not signed off**. Route-6 (commit 688fed3) is the current
+layout, routed to GDS with no router marker, and its full `signoff run`
+([runs/signoff-3.rst](runs/signoff-3.rst)) passed every check but two, which
+stand in `signoff/pending`. Setup misses by 1.2 ps at SS on 12 endpoints of
+the `req_out_tready` input path, and shift-mode hold by 11.7 ps at FF on 195
+endpoints and 2.3 ps at SS on one: the flow's shift-mode sessions held
+`scan_en` at 1, and OpenSTA then times no register behind a clock gate, so
+the hold repair never saw those paths (fixed in the tree stage by 94abf1b,
+not yet routed). IR drop is 15.5% against 3%. Slew, capacitance, routing,
+DRC, LVS, the gate-level runs, equivalence, crossings, clocks, coverage and
+mutants pass. The project's own clock report passes all 52 lines on the
+final database.
 
 The drop check counts each SRAM at its Liberty power plus the
 specification's estimate (71.8 mW for the ten against the specification's
-25 mW), so the locked limit misstates the requirement; at the
-specification's power alone the estimate was 3.4% ([runs/grid-1.rst](runs/grid-1.rst)),
-so the macro row also needs more M9.
+25 mW), so the locked limit misstates the requirement. At the
+specification's power alone the estimate is 3.49%, and 3.13% with the M9
+straps as close as the deck allows ([runs/grid-2.rst](runs/grid-2.rst)), so
+the macro row needs more than closer straps.
 
-**RTL freeze** is not declared. Since route-4 the input skid buffer's clock
-gates take their enables from flops (8dc7782) and the clock tree splits
-crowded taps (90a0bb7); together they reach -28.8 ps at global route
-([runs/route-5.rst](runs/route-5.rst)), led by the input skid's select into
-the sequence lookup, which may call for one more RTL change. The core outline
-is fixed: 178.848 x 232.740 um (41,625 um2) with a die of 183.168 x 237.060
-um (43,422 um2), west and east the long sides, from 16,515 um2 of cells and
-taps measured at global route and 5,723 um2 of macros at 54%, rounded up to
-the placement grid; route-4 fills it to 53.0%.
+**RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
+(the request path's registered feed stream). Route-6 and its sign-off call
+for no RTL change: the setup miss is on an input port path and the hold
+misses are the flow's. From here on an RTL change needs a reason from a
+report, a review or a failing test, recorded with it. The outline is the
+one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
+183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
+from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
+macros at 54%, rounded up to the placement grid. Route-6 fills it to 52.7%.
 
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-4 is the planned tree routed at the fixed outline and
-signed off in full (signoff-2); route-5 is the next commit through global
-route. The SRAMs have typical views only, so every figure that rests on them,
+that made them. Route-6 is the current layout, routed at the fixed outline
+and signed off in full (signoff-3). The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -17.8 ps (80 endpoints, TNS -0.74 ns; +115.8 ps at TT, +161.3 ps at FF), shift +776.1 ps; route-5 at global route -28.8 ps, TNS -0.24 ns (route-4 there: -44.7 ps) | signoff-2 on route-4, 87e7ae8; route-5, 90a0bb7 |
-| Hold at FF | no violation, 8 ps uncertainty | func +0.5 ps at FF, +8.9 ps at TT, +16.9 ps at SS; shift -10.9 ps at FF (156 endpoints), +8.3 ps at TT | signoff-2 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-2 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 303.7 ps at SS and 220.4 ps at FF, cfg_clk 290.4 / 171.3 ps (extracted) | route-4 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 63.8 ps at SS, 44.3 ps at FF; with cfg_clk 63.8 ps at SS and 87.3 ps at FF (miss) | route-4 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -78.6 to -72.3 ps and context -84.8 ps at SS (intended -80), histogram -7.7 to -0.1 ps and statistics +1.3 ps (intended 0); at FF table -56.0 to -44.7 and context -63.9 (intended -58.1); latest sink 346.0 ps at SS, 250.7 ps at FF | route-4 clock report |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-2 |
-| Hold buffers | under 8% of cell area | 4.26% (690.0 of 16,180 um2) | route-4 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.54% | route-4 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% routed | route-4 floorplan check |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-4; signoff-2 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.8% of resources); 0 router markers after 52 iterations, no opens or shorts; 762,659 um of wire | route-4; signoff-2 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-2 |
-| Electrical | slew, capacitance and fanout within limits | 61 pins over the 320 ps slew limit at SS, worst 409.1 ps, SE pins of clock-gate copies on scan_en (miss) | signoff-2 |
-| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (119.3 mW at the workload, 71.8 mW of it the SRAMs); 3.4% with the SRAMs at the specification's power alone (estimate, older layout) | signoff-2; grid-1 |
-| Power | (reported) | 119.3 mW at the workload: 71.8 mW SRAMs, 17.4 mW clock, 1.5 mW leakage | signoff-2 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-2 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -1.2 ps (12 endpoints, TNS -8.3 ps; +91.0 ps at TT, +135.2 ps at FF), shift +797.8 ps | signoff-3 on route-6, 688fed3 |
+| Hold at FF | no violation, 8 ps uncertainty | func +1.9 ps at FF, +8.5 ps at TT, +14.2 ps at SS; shift -11.7 ps at FF (195 endpoints), +8.5 ps at TT, -2.3 ps at SS (1 endpoint) | signoff-3 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-3 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 298.2 ps at SS and 218.2 ps at FF, cfg_clk 310.1 / 182.6 ps (extracted) | route-6 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 51.7 ps at SS, 36.1 ps at FF; with cfg_clk 54.4 ps at SS and 65.1 ps at FF | route-6 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.1 to -67.6 ps and context -74.3 ps at SS (intended -80), histogram -3.2 to +13.3 ps and statistics -14.0 ps (intended 0); at FF table -61.8 to -42.4 and context -59.0 (intended -58.5); latest sink 329.2 ps at SS, 238.5 ps at FF | route-6 clock report |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-3 |
+| Hold buffers | under 8% of cell area | 3.90% (625.7 of 16,062 um2) | route-6 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.63% | route-6 clock report |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-6 floorplan check |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-6; signoff-3 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations, no opens or shorts; 750,740 um of wire | route-6; signoff-3 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-3 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-3 |
+| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.0 mW at the workload, 71.8 mW of it the SRAMs); 3.49% with the SRAMs at the specification's power alone, 3.13% with M9 straps every 6 um (estimates, route-3's database) | signoff-3; grid-2 |
+| Power | (reported) | 120.0 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.3 mW clock tree and gates, 1.5 mW leakage | signoff-3 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-3 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
-| Size | about 50,000 cells planned; bar 100,000 | 88,761 cells at synthesis, 105,788 placed | signoff-2 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-2 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-2 |
+| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,645 placed and routed | signoff-3; route-6 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-3 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-3 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-3 |
 | Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,763 flops; SCAN PASS on route-4's final netlist after the clock-gate model fix (2a7802f) | signoff-2 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack, electrical and IR open | signoff-2 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack and IR open | signoff-3 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
