@@ -68,6 +68,18 @@ mutants passed.
      - 96.7% / 100%
      - 96.7% / 100%
 
+The project's steps after the command: the clock report passed 52 of 52
+lines and the floorplan check 20 of 20. The scan shift simulation stopped
+at first, because the clone had taken its synthesis to placement databases
+from the first clone of 6ed256c without their reports, the chain list among
+them. With that list copied from the first clone, whose stitched database
+is the same file, it passed::
+
+    SCAN PASS: 16 chains, 19769 flops, 1635 cycles
+
+The views step wrote 11 of 11 files. ``make signoff`` took 1 h 6 min in
+all and failed, as it must while the command does not pass.
+
 Shift-mode hold
 ---------------
 

@@ -81,7 +81,7 @@ power and IR drop included, is an estimate.
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-3 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-3 |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-3 |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,763 flops; SCAN PASS on route-4's final netlist after the clock-gate model fix (2a7802f) | signoff-2 |
+| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-6's final netlist (1,635 cycles) | route-6 |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack and IR open | signoff-3 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
