@@ -288,3 +288,13 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers, 0 DRC
      - 16,062
      - signoff-3.rst
+   * - ECO setup target 3 ps, on route-6's routed database
+     - parent of this record's commit
+     - timing ECO, partial sign-off (slack, electrical)
+     - 1.7
+     - 0
+     - 1.9 (func); -11.7 (shift)
+     - n/a
+     - n/a
+     - 16,062
+     - eco-4.rst

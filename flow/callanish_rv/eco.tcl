@@ -89,9 +89,9 @@ proc literal {name} {
 # The driver pins of each failing path, from its endpoint back to its
 # launching register. Path objects go stale once a cell changes, so they are
 # read as names before any swap.
-proc failing_drivers {delay corner} {
+proc failing_drivers {delay corner {below 0}} {
     set drivers {}
-    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $below \
         -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} {
@@ -113,7 +113,8 @@ proc repair_by_flavour {delay margin} {
     set swaps 0
     set tried {}
     for {set pass 0} {$pass < 4} {incr pass} {
-        set drivers [failing_drivers $delay [expr {$delay eq "max" ? "slow" : "fast"}]]
+        set target [expr {$delay eq "max" ? $::eco_setup_target : 0}]
+        set drivers [failing_drivers $delay [expr {$delay eq "max" ? "slow" : "fast"}] $target]
         if {[llength $drivers] == 0} {
             break
         }
@@ -130,7 +131,7 @@ proc repair_by_flavour {delay margin} {
             dict set tried $name 1
             set setup [get_property $pin slack_max]
             set hold [get_property $pin slack_min]
-            if {$delay eq "max" ? $setup >= 0 : $hold >= 0 || $setup <= $margin} {
+            if {$delay eq "max" ? $setup >= $target : $hold >= 0 || $setup <= $margin} {
                 continue
             }
             replace_cell $cell $other
@@ -168,7 +169,7 @@ proc shift_session {db script} {
     foreach corner {slow fast} {
         lappend lines "read_spef -corner $corner [list $::env(SPEF)]"
     }
-    lappend lines "proc failing_drivers {delay corner} {[info body failing_drivers]}"
+    lappend lines "proc failing_drivers {delay corner {below 0}} {[info body failing_drivers]}"
     exec openroad -exit -no_init << [join [concat $lines [list $script]] \n] >@ stdout 2>@ stderr
 }
 

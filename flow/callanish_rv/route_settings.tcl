@@ -25,3 +25,6 @@ foreach vt {L R SL} {
 # timing ECO on the routed block (ps, um)
 set eco_setup_margin 5
 set eco_hold_margin 2
+# Setup swaps go on until 3 ps past zero, since sign-off read route-6's
+# worst path 1.4 ps below the ECO's own figure.
+set eco_setup_target 3
