@@ -5,8 +5,8 @@ Signoff-3 read route-6's worst setup path at -1.2 ps (12 endpoints) where
 the ECO's own timing, on the SPEF of its extraction, had read +0.2 ps. The
 setup pass now goes on until every path has 3 ps, and the ECO stage was run
 again on route-6's routed database (``5_route.odb`` and its SPEF), followed
-by the final stage and the GDS, in a clone at commit cd81b74 with the
-changed ECO script and settings::
+by the final stage and the GDS, with the ECO script and settings of
+commit 36ed27f::
 
     eco_before: setup WNS -16.1 ps TNS -1310.2 ps (slow), hold WNS -5.0 ps (fast)
     ECO: 57 swaps to faster flavours for setup

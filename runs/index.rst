@@ -289,7 +289,7 @@ clock tree exists; hold is at the fast corner.
      - 16,062
      - signoff-3.rst
    * - ECO setup target 3 ps, on route-6's routed database
-     - parent of this record's commit
+     - 36ed27f
      - timing ECO, partial sign-off (slack, electrical)
      - 1.7
      - 0
