@@ -24,8 +24,9 @@ The design is **not signed off**. Route-6 (commit 688fed3) is the current
 layout, routed to GDS with no router marker, and its full `signoff run`
 ([runs/signoff-3.rst](runs/signoff-3.rst)) passed every check but two, which
 stand in `signoff/pending`. Setup misses by 1.2 ps at SS on 12 endpoints of
-the `req_out_tready` input path, and shift-mode hold by 11.7 ps at FF on 195
-endpoints and 2.3 ps at SS on one: the flow's shift-mode sessions held
+the `req_out_tready` input path (+1.7 ps once the ECO aims 3 ps past zero,
+[runs/eco-4.rst](runs/eco-4.rst), on a partial run), and shift-mode hold by
+11.7 ps at FF on 195 endpoints and 2.3 ps at SS on one: the flow's shift-mode sessions held
 `scan_en` at 1, and OpenSTA then times no register behind a clock gate, so
 the hold repair never saw those paths (fixed in the tree stage by 94abf1b,
 not yet routed). IR drop is 15.5% against 3%. Slew, capacitance, routing,
@@ -59,7 +60,7 @@ power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -1.2 ps (12 endpoints, TNS -8.3 ps; +91.0 ps at TT, +135.2 ps at FF), shift +797.8 ps | signoff-3 on route-6, 688fed3 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -1.2 ps (12 endpoints, TNS -8.3 ps; +91.0 ps at TT, +135.2 ps at FF), shift +797.8 ps; with the ECO's 3 ps target on the same routed database func +1.7 ps (slack and electrical checks only) | signoff-3 on route-6, 688fed3; eco-4, 36ed27f |
 | Hold at FF | no violation, 8 ps uncertainty | func +1.9 ps at FF, +8.5 ps at TT, +14.2 ps at SS; shift -11.7 ps at FF (195 endpoints), +8.5 ps at TT, -2.3 ps at SS (1 endpoint) | signoff-3 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-3 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 298.2 ps at SS and 218.2 ps at FF, cfg_clk 310.1 / 182.6 ps (extracted) | route-6 clock report |
