@@ -26,9 +26,9 @@ layout, routed to GDS with no router marker, and its full `signoff run`
 stand in `signoff/pending`. Setup misses by 1.2 ps at SS on 12 endpoints of
 the `req_out_tready` input path (+1.7 ps once the ECO aims 3 ps past zero,
 [runs/eco-4.rst](runs/eco-4.rst), on a partial run), and shift-mode hold by
-11.7 ps at FF on 195 endpoints and 2.3 ps at SS on one: the flow's shift-mode sessions held
-`scan_en` at 1, and OpenSTA then times no register behind a clock gate, so
-the hold repair never saw those paths (fixed in the tree stage by 94abf1b,
+11.7 ps at FF on 195 endpoints and 2.3 ps at SS on one. The flow's
+shift-mode sessions held `scan_en` at 1, and OpenSTA then times no register
+behind a clock gate, so the hold repair never saw those paths (fixed in the tree stage by 94abf1b,
 not yet routed). IR drop is 15.5% against 3%. Slew, capacitance, routing,
 DRC, LVS, the gate-level runs, equivalence, crossings, clocks, coverage and
 mutants pass. The project's own clock report passes all 52 lines on the
