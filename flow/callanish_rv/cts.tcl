@@ -745,22 +745,7 @@ run_session [string map [list REPORTS [list $reports] OUTPUT [list $output]] {
     set_dont_use $dont_use
     estimate_parasitics -placement
     report_stage_timing REPORTS cts_shift_built
-
-    # A hold buffer on a functional input's own net delays every path from
-    # that input, and this session cannot see the functional ones: route-5
-    # got 32 ps on req_out_tready for one shift-mode path at +2 ps. Those
-    # nets are held, so that the repair delays only the failing loads.
-    set held {}
-    foreach port [all_inputs] {
-        set name [get_name $port]
-        if {$name ni {core_clk cfg_clk ts_clk scan_clk core_rst_n cfg_rst_n ts_rst_n scan_en test_mode}
-            && ![string match scan_in* $name]} {
-            lappend held [get_nets -of_objects $port]
-        }
-    }
-    set_dont_touch $held
     repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization
-    unset_dont_touch $held
     set_placement_padding -global -left $cell_padding -right $cell_padding
     detailed_placement -max_displacement $max_displacement
     check_placement -verbose
