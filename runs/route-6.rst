@@ -34,6 +34,11 @@ stages are the same.
      - 0, 23.4%
      - 0, 23.4%
 
+The tree stage of this commit still held a trial block in its shift-mode
+session, committed by mistake, which stopped at its first command
+(``[ERROR STA-0100] unsupported object type Port``) and held nothing; the
+session went on without it, and the block is gone since.
+
 The worst path at global route no longer runs into the sequence lookup; it
 starts at the output register (``u_req_path.out_beat[3]``) and ends at the
 statistics store's pending-loss counts (``u_stats_store.pend[126]``).
