@@ -734,12 +734,6 @@ proc run_session {script} {
 
 run_session [string map [list REPORTS [list $reports] OUTPUT [list $output]] {
     read_sdc $shift_sdc
-    # OpenSTA passes no clock edge through a clock gate whose SE is held at
-    # 1, which leaves every gated register untimed here while sign-off times
-    # them (route-6). scan_en is freed, and its own paths are cut, since it
-    # is a constant in this mode.
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
     set_kit_rc
     set_layers
     set_dont_use $dont_use
