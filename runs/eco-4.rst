@@ -39,6 +39,6 @@ commit 36ed27f::
      - pass
 
 The two swaps more per path cost nothing in hold. Shift-mode hold is as in
-signoff-3, which needs the next route (94abf1b). This was a partial run; the
+signoff-3 (cts-5.rst). This was a partial run; the
 other checks were not run on this database, and the SLVT share after the
 57 swaps was not measured.

@@ -298,3 +298,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,062
      - eco-4.rst
+   * - shift-mode hold repair with scan_en freed, on route-6's placement
+     - 94abf1b
+     - clock tree
+     - -60.1
+     - -4.01
+     - -5.7
+     - n/a
+     - n/a
+     - 16,052
+     - cts-5.rst

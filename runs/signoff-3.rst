@@ -98,8 +98,9 @@ exactly sign-off's figure::
             -11.7   slack (VIOLATED)
     violators fast 194 slow 0
 
-The tree stage's shift session now does the same (94abf1b), so its hold
-repair sees these paths before routing. The ECO's shift session still holds
+Doing the same in the tree stage's shift session (94abf1b) let its hold
+repair see these paths, but its buffers then cost functional setup 53 ps,
+and the change was reverted (cts-5.rst). The ECO's shift session still holds
 ``scan_en`` at 1 and is blind to them. Freed there too, on route-6's routed
 database, it listed the failing paths and made 219 slower swaps, after
 which the session read functional setup at -1293.9 ps on one endpoint that

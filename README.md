@@ -28,8 +28,9 @@ the `req_out_tready` input path (+1.7 ps once the ECO aims 3 ps past zero,
 [runs/eco-4.rst](runs/eco-4.rst), on a partial run), and shift-mode hold by
 11.7 ps at FF on 195 endpoints and 2.3 ps at SS on one. The flow's
 shift-mode sessions held `scan_en` at 1, and OpenSTA then times no register
-behind a clock gate, so the hold repair never saw those paths (fixed in the tree stage by 94abf1b,
-not yet routed). IR drop is 15.5% against 3%. Slew, capacitance, routing,
+behind a clock gate, so the hold repair never saw those paths. Timing them
+there made the repair buffer functional paths too, and it was reverted
+([runs/cts-5.rst](runs/cts-5.rst)). IR drop is 15.5% against 3%. Slew, capacitance, routing,
 DRC, LVS, the gate-level runs, equivalence, crossings, clocks, coverage and
 mutants pass. The project's own clock report passes all 52 lines on the
 final database.
