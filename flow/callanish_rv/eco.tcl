@@ -109,11 +109,10 @@ proc failing_drivers {delay corner {below 0}} {
 # Setup misses at SS get faster flavours on their data path wherever the
 # swap gains and hold keeps its margin. Hold misses at FF get slower ones,
 # the launching register included, wherever setup keeps its margin.
-proc repair_by_flavour {delay margin} {
+proc repair_by_flavour {delay margin {target 0}} {
     set swaps 0
     set tried {}
     for {set pass 0} {$pass < 4} {incr pass} {
-        set target [expr {$delay eq "max" ? $::eco_setup_target : 0}]
         set drivers [failing_drivers $delay [expr {$delay eq "max" ? "slow" : "fast"}] $target]
         if {[llength $drivers] == 0} {
             break
@@ -169,7 +168,11 @@ proc shift_session {db script} {
     foreach corner {slow fast} {
         lappend lines "read_spef -corner $corner [list $::env(SPEF)]"
     }
-    lappend lines "proc failing_drivers {delay corner {below 0}} {[info body failing_drivers]}"
+    set arguments {}
+    foreach name [info args failing_drivers] {
+        lappend arguments [expr {[info default failing_drivers $name value] ? [list $name $value] : $name}]
+    }
+    lappend lines [list proc failing_drivers $arguments [info body failing_drivers]]
     exec openroad -exit -no_init << [join [concat $lines [list $script]] \n] >@ stdout 2>@ stderr
 }
 
@@ -205,7 +208,7 @@ shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift
 }]
 set shift_drivers [read -nonewline [open $shift_file]]
 
-set setup_swaps [repair_by_flavour max $eco_hold_margin]
+set setup_swaps [repair_by_flavour max $eco_hold_margin $eco_setup_target]
 puts "ECO: $setup_swaps swaps to faster flavours for setup"
 set hold_swaps [repair_by_flavour min $eco_setup_margin]
 puts "ECO: $hold_swaps swaps to slower flavours for hold"
