@@ -717,6 +717,13 @@ report_stage_timing $reports cts_func
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set cfg_mux [$block findInst u_clock_reset.u_cfg_mux.u_mux]
+set core_mux [$block findInst u_clock_reset.u_core_mux.u_mux]
+set cfg_lead [expr {[clock_arrival [sta::find_pin [$cfg_mux getName]/Y] cfg_clk fast] \
+    - [clock_arrival [sta::find_pin [$core_mux getName]/Y] core_clk fast]}]
+puts [format "cfg_clk root behind core_clk at FF: %.1f ps" $cfg_lead]
 save_stage $output
 
 # Shift-mode hold and the functional check after it, each in a session of its
@@ -729,15 +736,74 @@ proc run_session {script} {
     }
     lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]}
     lappend lines "set_thread_count $::cts_threads" "open_stage [list $::output]" {set ::clock_tree_built 1}
-    exec openroad -exit -no_init << [join [concat $lines [list $script]] \n] >@ stdout 2>@ stderr
+    foreach name {clock_arrival place_cell clock_net pin_of output_net} {
+        lappend lines [list proc $name [info args $name] [info body $name]]
+    }
+    # The session reads its script from standard input, where an error would
+    # not end it, so a failing step exits with an error that stops this stage.
+    lappend lines "if {\[catch {$script} message\]} {puts stderr \$message; exit 1}"
+    exec openroad -exit -no_init << [join $lines \n] >@ stdout 2>@ stderr
 }
 
-run_session [string map [list REPORTS [list $reports] OUTPUT [list $output]] {
+run_session [string map [list REPORTS [list $reports] OUTPUT [list $output] CFG_LEAD $cfg_lead] {
     read_sdc $shift_sdc
+    # OpenSTA passes no clock edge through a clock gate whose SE is held at
+    # 1, which would leave every gated register untimed here while sign-off
+    # times them (runs/signoff-3.rst). scan_en is freed, and its own paths
+    # are cut, since it is a constant in this mode.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
     set_kit_rc
     set_layers
     set_dont_use $dont_use
     estimate_parasitics -placement
+
+    # scan_clk reaches the clock muxes over wires of its own, and the core_clk
+    # mux is the farthest, so in this mode the cfg_clk tree starts ahead of the
+    # core_clk tree where it starts behind it in the functional mode. The
+    # register bank's paths into the core then miss hold here alone. Delay
+    # buffers ahead of the cfg_clk mux's scan input restore the functional
+    # order at FF.
+    set block [ord::get_db_block]
+    set cfg_mux [$block findInst u_clock_reset.u_cfg_mux.u_mux]
+    set core_mux [$block findInst u_clock_reset.u_core_mux.u_mux]
+    set net [[$block findBTerm scan_clk] getNet]
+    set scan_pin ""
+    while {$scan_pin eq ""} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $cfg_mux} {
+                set scan_pin $iterm
+            } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [output_net [$iterm getInst]]
+            }
+        }
+        if {$scan_pin eq "" && $next eq ""} {
+            error "no path from scan_clk to [$cfg_mux getName]"
+        }
+        set net $next
+    }
+    lassign [$cfg_mux getLocation] x y
+    for {set count 0} {$count <= $scan_pad_limit} {incr count} {
+        sta::worst_slack_cmd max
+        set lead [expr {[clock_arrival [sta::find_pin [$cfg_mux getName]/Y] scan_clk fast] \
+            - [clock_arrival [sta::find_pin [$core_mux getName]/Y] scan_clk fast]}]
+        puts [format "scan_clk: cfg_clk root behind core_clk by %.1f ps at FF with %d delay buffers, functional %.1f ps" \
+            $lead $count CFG_LEAD]
+        if {$lead >= CFG_LEAD - $scan_pad_step / 2} {
+            break
+        }
+        if {$count == $scan_pad_limit} {
+            error "scan_clk padding of the cfg_clk mux still short by [expr {CFG_LEAD - $lead}] ps"
+        }
+        set buffer [place_cell $delay_buffer ${delay_prefix}scan_$count [um $x] [um $y]]
+        set out [clock_net ${tree_net_prefix}scan_$count]
+        [pin_of $buffer A] connect [$scan_pin getNet]
+        $scan_pin connect $out
+        [pin_of $buffer Y] connect $out
+        estimate_parasitics -placement
+    }
+
     report_stage_timing REPORTS cts_shift_built
     repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization
     set_placement_padding -global -left $cell_padding -right $cell_padding
