@@ -308,3 +308,23 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,052
      - cts-5.rst
+   * - scan_clk padded ahead of the cfg_clk mux, shift repair with scan_en freed, on route-6's placement
+     - b1ceaf5
+     - clock tree
+     - -7.5
+     - -0.09
+     - 4.1
+     - n/a
+     - n/a
+     - 16,018
+     - cts-6.rst
+   * - M9 straps 1 um every 4 um, drop estimate on route-6's database
+     - 688fed3 grid
+     - power grid estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid-3.rst

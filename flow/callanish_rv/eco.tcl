@@ -173,7 +173,10 @@ proc shift_session {db script} {
         lappend arguments [expr {[info default failing_drivers $name value] ? [list $name $value] : $name}]
     }
     lappend lines [list proc failing_drivers $arguments [info body failing_drivers]]
-    exec openroad -exit -no_init << [join [concat $lines [list $script]] \n] >@ stdout 2>@ stderr
+    # A session that reads its script from standard input goes on after an
+    # error, so a failing step exits with an error that stops this stage.
+    lappend lines "if {\[catch {$script} message\]} {puts stderr \$message; exit 1}"
+    exec openroad -exit -no_init << [join $lines \n] >@ stdout 2>@ stderr
 }
 
 proc slow_shift_drivers {pin_names setup_margin} {
