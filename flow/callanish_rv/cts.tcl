@@ -763,7 +763,9 @@ run_session [string map [list REPORTS [list $reports] OUTPUT [list $output] CFG_
     # core_clk tree where it starts behind it in the functional mode. The
     # register bank's paths into the core then miss hold here alone. Delay
     # buffers ahead of the cfg_clk mux's scan input restore the functional
-    # order at FF.
+    # order at FF, short of it rather than past it: a later cfg_clk tree
+    # takes hold from the AXI4-Lite inputs, whose delays count from the
+    # mean scan_clk arrival (runs/route-7.rst).
     set block [ord::get_db_block]
     set cfg_mux [$block findInst u_clock_reset.u_cfg_mux.u_mux]
     set core_mux [$block findInst u_clock_reset.u_core_mux.u_mux]
@@ -783,25 +785,36 @@ run_session [string map [list REPORTS [list $reports] OUTPUT [list $output] CFG_
         }
         set net $next
     }
-    lassign [$cfg_mux getLocation] x y
-    for {set count 0} {$count <= $scan_pad_limit} {incr count} {
+    proc scan_lead {cfg_mux core_mux} {
         sta::worst_slack_cmd max
-        set lead [expr {[clock_arrival [sta::find_pin [$cfg_mux getName]/Y] scan_clk fast] \
+        return [expr {[clock_arrival [sta::find_pin [$cfg_mux getName]/Y] scan_clk fast] \
             - [clock_arrival [sta::find_pin [$core_mux getName]/Y] scan_clk fast]}]
+    }
+    lassign [$cfg_mux getLocation] x y
+    set lead [scan_lead $cfg_mux $core_mux]
+    for {set count 0} {$count < $scan_pad_limit} {incr count} {
         puts [format "scan_clk: cfg_clk root behind core_clk by %.1f ps at FF with %d delay buffers, functional %.1f ps" \
             $lead $count CFG_LEAD]
-        if {$lead >= CFG_LEAD - $scan_pad_step / 2} {
-            break
-        }
-        if {$count == $scan_pad_limit} {
-            error "scan_clk padding of the cfg_clk mux still short by [expr {CFG_LEAD - $lead}] ps"
-        }
+        set feed [$scan_pin getNet]
         set buffer [place_cell $delay_buffer ${delay_prefix}scan_$count [um $x] [um $y]]
         set out [clock_net ${tree_net_prefix}scan_$count]
-        [pin_of $buffer A] connect [$scan_pin getNet]
+        [pin_of $buffer A] connect $feed
         $scan_pin connect $out
         [pin_of $buffer Y] connect $out
         estimate_parasitics -placement
+        set padded [scan_lead $cfg_mux $core_mux]
+        if {$padded > CFG_LEAD} {
+            $scan_pin connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+            estimate_parasitics -placement
+            puts [format "scan_clk: a delay buffer more would put it %.1f ps behind" $padded]
+            break
+        }
+        set lead $padded
+    }
+    if {$count == $scan_pad_limit} {
+        error "scan_clk padding of the cfg_clk mux still short by [expr {CFG_LEAD - $lead}] ps"
     }
 
     report_stage_timing REPORTS cts_shift_built

@@ -46,9 +46,7 @@ set balance_percentile 0.95
 set balance_tolerance 10.0
 set balance_spread 30.0
 set balance_passes 4
-# scan_clk padding of the cfg_clk mux: one delay buffer at FF, and the most
-# that may be needed (ps)
-set scan_pad_step 10.0
+# most delay buffers on the scan_clk input of the cfg_clk mux
 set scan_pad_limit 6
 # The cfg_clk tree is small cells, whose delay falls further from SS to FF
 # than the H-tree's wire and large inverters, so it is padded one delay step
