@@ -202,11 +202,20 @@ proc slow_shift_drivers {pin_names setup_margin} {
     return $swaps
 }
 
+# Shift-mode hold is repaired to 3 ps at both corners, since sign-off read
+# route-7's port paths into scan inputs up to 3.4 ps below the ECO's figure:
+# their input delays count from the mean clock arrival, which moves with the
+# parasitics.
+set shift_hold_target 3
 set shift_file [file join $reports eco_shift_drivers.txt]
-shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift_file]] {
+shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift_file] TARGET $shift_hold_target] {
+    # As in the tree stage, scan_en is freed so that the registers behind
+    # clock gates are timed.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
     report_stage_timing REPORTS eco_shift_before
     set out [open FILE w]
-    puts $out [failing_drivers min fast]
+    puts $out [concat [failing_drivers min fast TARGET] [failing_drivers min slow TARGET]]
     close $out
 }]
 set shift_drivers [read -nonewline [open $shift_file]]
@@ -258,5 +267,7 @@ puts "ECO: $swapped cells changed master, no wire changed"
 report_stage_timing $reports eco_after
 save_stage $output
 shift_session $output [string map [list REPORTS [list $reports]] {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
     report_stage_timing REPORTS eco_shift_after
 }]
