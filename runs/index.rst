@@ -328,3 +328,23 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - grid-3.rst
+   * - scan_clk padding and gated registers in the shift repair
+     - b1ceaf5
+     - final database and GDS
+     - 2.6
+     - 0
+     - 1.2 (func); -1.0 (shift, scan_en held)
+     - 0
+     - 0 router markers
+     - 16,067
+     - route-7.rst
+   * - full sign-off of route-7
+     - b1ceaf5
+     - sign-off
+     - 5.9
+     - 0
+     - 1.2 (func); -4.9 at SS, -2.0 at FF (shift)
+     - 0
+     - 0 router markers, 0 DRC
+     - 16,067
+     - signoff-4.rst

@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-6, signal layers M2 to M7](runs/route-6.png)
+![routed layout of route-7, signal layers M2 to M7](runs/route-7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -20,71 +20,75 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 
 ## Status
 
-The design is **not signed off**. Route-6 (commit 688fed3) is the current
+The design is **not signed off**. Route-7 (commit b1ceaf5) is the current
 layout, routed to GDS with no router marker, and its full `signoff run`
-([runs/signoff-3.rst](runs/signoff-3.rst)) passed every check but two, which
-stand in `signoff/pending`. Setup misses by 1.2 ps at SS on 12 endpoints of
-the `req_out_tready` input path (+1.7 ps once the ECO aims 3 ps past zero,
-[runs/eco-4.rst](runs/eco-4.rst), on a partial run), and shift-mode hold by
-11.7 ps at FF on 195 endpoints and 2.3 ps at SS on one. The flow's
-shift-mode sessions held `scan_en` at 1, and OpenSTA then times no register
-behind a clock gate, so the hold repair never saw those paths. Timing them
-there made the repair buffer functional paths too, and it was reverted
-([runs/cts-5.rst](runs/cts-5.rst)). IR drop is 15.5% against 3%. Slew, capacitance, routing,
-DRC, LVS, the gate-level runs, equivalence, crossings, clocks, coverage and
-mutants pass. The project's own clock report passes all 52 lines on the
-final database.
+([runs/signoff-4.rst](runs/signoff-4.rst)) passed every check but two, which
+stand in `signoff/pending`. Setup passes in both modes at every corner (+5.9
+ps at SS), and so does functional hold. Shift-mode hold misses on seven port
+paths: five AXI4-Lite inputs by up to 4.9 ps at SS and two scan inputs by up
+to 2.0 ps at FF ([runs/route-7.rst](runs/route-7.rst)). IR drop is 15.5%
+against 3%. Slew, capacitance, routing, DRC, LVS, the gate-level runs,
+equivalence, crossings, clocks, coverage and mutants pass, and so do the
+project's clock report (52 lines), floorplan check and scan shift simulation
+on the final database.
+
+The flow at HEAD differs from route-7's in two steps aimed at those misses,
+neither yet under a full sign-off. The tree stage stops its scan_clk padding
+short of the functional order (0494579), which on route-7's final database
+reads +3.2 ps at SS, and the ECO's shift-mode pass times the gated registers
+at both corners and aims at 3 ps (e8a32c1).
 
 The drop check counts each SRAM at its Liberty power plus the
 specification's estimate (71.8 mW for the ten against the specification's
 25 mW), so the locked limit misstates the requirement. At the
-specification's power alone the estimate is 3.49%, and 3.13% with the M9
-straps as close as the deck allows ([runs/grid-2.rst](runs/grid-2.rst)), so
-the macro row needs more than closer straps.
+specification's power alone the estimate is 3.50%, and 2.84% with 1 um M9
+straps every 4 um in place of 2 um every 8 um, which puts two straps of each
+net across every histogram bank ([runs/grid-3.rst](runs/grid-3.rst)). That
+grid is not yet routed.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off call
-for no RTL change: the setup miss is on an input port path and the hold
-misses are the flow's. From here on an RTL change needs a reason from a
+for no RTL change, and neither do route-7 and its sign-off, whose misses
+are the flow's. From here on an RTL change needs a reason from a
 report, a review or a failing test, recorded with it. The outline is the
 one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
 from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
-macros at 54%, rounded up to the placement grid. Route-6 fills it to 52.7%.
+macros at 54%, rounded up to the placement grid. Route-7 fills it to 52.7%.
 
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-6 is the current layout, routed at the fixed outline
-and signed off in full (signoff-3). The SRAMs have typical views only, so every figure that rests on them,
+that made them. Route-7 is the current layout, routed at the fixed outline
+and signed off in full (signoff-4). The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func -1.2 ps (12 endpoints, TNS -8.3 ps; +91.0 ps at TT, +135.2 ps at FF), shift +797.8 ps; with the ECO's 3 ps target on the same routed database func +1.7 ps (slack and electrical checks only) | signoff-3 on route-6, 688fed3; eco-4, 36ed27f |
-| Hold at FF | no violation, 8 ps uncertainty | func +1.9 ps at FF, +8.5 ps at TT, +14.2 ps at SS; shift -11.7 ps at FF (195 endpoints), +8.5 ps at TT, -2.3 ps at SS (1 endpoint) | signoff-3 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-3 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 298.2 ps at SS and 218.2 ps at FF, cfg_clk 310.1 / 182.6 ps (extracted) | route-6 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 51.7 ps at SS, 36.1 ps at FF; with cfg_clk 54.4 ps at SS and 65.1 ps at FF | route-6 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.1 to -67.6 ps and context -74.3 ps at SS (intended -80), histogram -3.2 to +13.3 ps and statistics -14.0 ps (intended 0); at FF table -61.8 to -42.4 and context -59.0 (intended -58.5); latest sink 329.2 ps at SS, 238.5 ps at FF | route-6 clock report |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-3 |
-| Hold buffers | under 8% of cell area | 3.90% (625.7 of 16,062 um2) | route-6 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.63% | route-6 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-6 floorplan check |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-6; signoff-3 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations, no opens or shorts; 750,740 um of wire | route-6; signoff-3 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-3 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-3 |
-| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.0 mW at the workload, 71.8 mW of it the SRAMs); 3.49% with the SRAMs at the specification's power alone, 3.13% with M9 straps every 6 um (estimates, route-3's database) | signoff-3; grid-2 |
-| Power | (reported) | 120.0 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.3 mW clock tree and gates, 1.5 mW leakage | signoff-3 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-3 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +5.9 ps (+98.6 ps at TT, +145.0 ps at FF), shift +798.5 ps | signoff-4 on route-7, b1ceaf5 |
+| Hold at FF | no violation, 8 ps uncertainty | func +1.2 ps at FF, +6.1 ps at TT, +12.3 ps at SS; shift -2.0 ps at FF (2 endpoints), +0.3 ps at TT, -4.9 ps at SS (5 endpoints) | signoff-4 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-4 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.8 ps at SS and 220.6 ps at FF, cfg_clk 309.5 / 182.3 ps (extracted) | route-7 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 50.2 ps at SS, 36.7 ps at FF; with cfg_clk 50.2 ps at SS and 68.5 ps at FF | route-7 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.5 to -66.2 ps and context -73.7 ps at SS (intended -80), histogram -2.6 to +13.2 ps and statistics -14.1 ps (intended 0); at FF table -62.2 to -41.5 and context -58.2 (intended -58.5); latest sink 328.6 ps at SS, 241.8 ps at FF | route-7 clock report |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-4 |
+| Hold buffers | under 8% of cell area | 3.92% (630.1 of 16,067 um2) | route-7 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.67% | route-7 clock report |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-7 floorplan check |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-7; signoff-4 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 37 iterations, no opens or shorts; 752,131 um of wire | route-7; signoff-4 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-4 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-4 |
+| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.1 mW at the workload, 71.8 mW of it the SRAMs); 3.50% with the SRAMs at the specification's power alone, 2.84% with 1 um M9 straps every 4 um (estimates, route-6's database) | signoff-4; grid-3 |
+| Power | (reported) | 120.1 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.4 mW clock tree and gates, 1.5 mW leakage | signoff-4 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-4 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
-| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,645 placed and routed | signoff-3; route-6 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-3 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-3 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-3 |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-6's final netlist (1,635 cycles) | route-6 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack and IR open | signoff-3 |
+| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,711 placed and routed | signoff-4; route-7 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-4 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-4 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-4 |
+| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-7's final netlist (1,635 cycles) | route-7 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack (shift-mode hold on seven port paths) and IR open | signoff-4 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
@@ -110,7 +114,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes, stopping if any wire, pin or cell size changes ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst)); the final database takes its output |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst)); the final database takes its output |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the views; fails unless all pass |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC |
 | `make clock-report` | insertion, skew, the skew schedule at SS and FF, hold-buffer and SLVT shares |
@@ -128,9 +132,9 @@ Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 8 threads
-and takes about 1 h 45 min; its memory grows to 39 GB in most iterations
-and reached 47 GB in one iteration of route-6, so a machine of 48 GB needs
-some swap for it.
+and takes about 1 h 30 min to 1 h 45 min; its memory grows to 39 GB in
+most iterations and reached 47.8 GB in one iteration of route-6 and of
+route-7, so a machine of 48 GB needs some swap for it.
 
 ## Tools
 
