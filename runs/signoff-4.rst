@@ -70,6 +70,9 @@ of 20, and the scan shift simulation passed::
 
     SCAN PASS: 16 chains, 19769 flops, 1635 cycles
 
+The views step wrote 11 of 11 files. ``make signoff`` took 1 h 24 min in
+all and failed, as it must while the command does not pass.
+
 The IR drop row stays open with the cause given in signoff/pending. The
 figures that rest on the SRAMs (their paths, power and drop) are estimates,
 since the SRAMs have typical views only.
