@@ -41,7 +41,32 @@ via stacks down to the rails, and each stack takes tracks on M3 to M7. Part of
 the gain also comes from the bump model, since a 16 um pad then covers four
 straps of its net in place of two. Thinner straps lose on resistance again.
 
-The grid was not changed, since a grid change rebuilds the block from the
-floorplan and its effect on routing is not yet known. The next routed run
-should take the 1 um straps and read the overflow and the router's markers.
-The figures are estimates on SRAM models with typical views only.
+A grid change rebuilds the block from the floorplan, so the 1 um straps
+were first taken through the flow to global route in a scratch clone of
+0494579 with only the four M9 settings changed. The floorplan left 44 M4 to
+M9 vias out, all on one edge of a histogram bank, where the committed grid
+leaves 116, and no rail without its stack. The early sign-off run and the
+floorplan check passed on the stitched placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - 2 um straps every 8 um (route-8, 0494579)
+     - 1 um straps every 4 um
+   * - routing resources, M2 to M7
+     - 5,494,098
+     - 5,126,957
+   * - overflow, share of resources
+     - 0, 23.4%
+     - 0, 25.2%
+   * - setup WNS / TNS after repair, hold
+     - -2.8 ps / -13.0 ps, +3.8 ps
+     - -3.3 ps / -9.0 ps, +4.9 ps
+
+The doubled stacks take 6.7% of the tracks and leave no overflow. The grid
+was still not changed in the committed flow, because detailed routing with
+it has not run, and because the assumed bump feed points in the sign-off
+configuration are generated from the straps' positions, so they must be
+written again with it. The figures are estimates on SRAM models with
+typical views only.

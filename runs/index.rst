@@ -348,3 +348,23 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers, 0 DRC
      - 16,067
      - signoff-4.rst
+   * - scan_clk padding short of the functional order, ECO shift pass at both corners
+     - 0494579 (ECO of e8a32c1)
+     - final database and GDS
+     - -2.1
+     - -0.002
+     - 2.8 (func); -1.0 (shift)
+     - 0
+     - 0 router markers
+     - 16,063
+     - route-8.rst
+   * - M9 straps 1 um every 4 um, to global route
+     - 0494579 with the grid settings changed
+     - global route
+     - -3.3
+     - -0.009
+     - 4.9
+     - 0
+     - n/a
+     - 16,064
+     - grid-3.rst
