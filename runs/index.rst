@@ -368,3 +368,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,064
      - grid-3.rst
+   * - full sign-off of route-8
+     - 0494579 (ECO of e8a32c1)
+     - sign-off
+     - 0.3
+     - 0
+     - 3.2 (func); 1.2 at SS, -2.1 at FF (shift)
+     - 0
+     - 0 router markers, 0 DRC
+     - 16,063
+     - signoff-5.rst

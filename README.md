@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-7, signal layers M2 to M7](runs/route-7.png)
+![routed layout of route-8, signal layers M2 to M7](runs/route-8.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -20,23 +20,20 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 
 ## Status
 
-The design is **not signed off**. Route-7 (commit b1ceaf5) is the current
-layout, routed to GDS with no router marker, and its full `signoff run`
-([runs/signoff-4.rst](runs/signoff-4.rst)) passed every check but two, which
-stand in `signoff/pending`. Setup passes in both modes at every corner (+5.9
-ps at SS), and so does functional hold. Shift-mode hold misses on seven port
-paths: five AXI4-Lite inputs by up to 4.9 ps at SS and two scan inputs by up
-to 2.0 ps at FF ([runs/route-7.rst](runs/route-7.rst)). IR drop is 15.5%
-against 3%. Slew, capacitance, routing, DRC, LVS, the gate-level runs,
-equivalence, crossings, clocks, coverage and mutants pass, and so do the
-project's clock report (52 lines), floorplan check and scan shift simulation
-on the final database.
-
-The flow at HEAD differs from route-7's in two steps aimed at those misses,
-neither yet under a full sign-off. The tree stage stops its scan_clk padding
-short of the functional order (0494579), which on route-7's final database
-reads +3.2 ps at SS, and the ECO's shift-mode pass times the gated registers
-at both corners and aims at 3 ps (e8a32c1).
+The design is **not signed off**. Route-8 (commit 0494579, with the ECO of
+e8a32c1) is the current layout, routed to GDS with no router marker, and
+its full `signoff run` ([runs/signoff-5.rst](runs/signoff-5.rst)) passed
+every check but two, which stand in `signoff/pending`. Timing passes 35 of
+its 36 items: setup in both modes at every corner (+0.3 ps at SS),
+functional hold at every corner, and shift-mode hold at SS and TT. One
+scan input misses shift-mode hold at FF by 2.1 ps, into the first flop of
+its chain ([runs/route-8.rst](runs/route-8.rst)). IR drop is 15.5% against
+3%. Slew, capacitance, routing, DRC, LVS, the gate-level runs, equivalence,
+crossings, clocks, coverage and mutants pass, and so do the project's
+floorplan check and scan shift simulation on the final database. Route-7
+([runs/signoff-4.rst](runs/signoff-4.rst)) passed setup by 5.9 ps but
+missed shift-mode hold on seven port paths, which the tree stage's and the
+ECO's changes after it took down to one.
 
 The drop check counts each SRAM at its Liberty power plus the
 specification's estimate (71.8 mW for the ten against the specification's
@@ -48,47 +45,48 @@ grid is not yet routed.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off call
-for no RTL change, and neither do route-7 and its sign-off, whose misses
-are the flow's. From here on an RTL change needs a reason from a
+for no RTL change, and neither do the routes and sign-offs after it, whose
+misses are the flow's. From here on an RTL change needs a reason from a
 report, a review or a failing test, recorded with it. The outline is the
 one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
 from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
-macros at 54%, rounded up to the placement grid. Route-7 fills it to 52.7%.
+macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
 
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-7 is the current layout, routed at the fixed outline
-and signed off in full (signoff-4). The SRAMs have typical views only, so every figure that rests on them,
+that made them. Route-8 is the current layout, routed at the fixed outline
+and signed off in full (signoff-5). The clock report figures are route-7's,
+whose functional tree is built the same way. The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +5.9 ps (+98.6 ps at TT, +145.0 ps at FF), shift +798.5 ps | signoff-4 on route-7, b1ceaf5 |
-| Hold at FF | no violation, 8 ps uncertainty | func +1.2 ps at FF, +6.1 ps at TT, +12.3 ps at SS; shift -2.0 ps at FF (2 endpoints), +0.3 ps at TT, -4.9 ps at SS (5 endpoints) | signoff-4 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-4 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +0.3 ps (+96.2 ps at TT, +142.3 ps at FF), shift +796.8 ps; route-7 +5.9 ps | signoff-5 on route-8, 0494579 (ECO e8a32c1); signoff-4 |
+| Hold at FF | no violation, 8 ps uncertainty | func +3.2 ps at FF, +10.2 ps at TT, +19.1 ps at SS; shift -2.1 ps at FF (1 endpoint, a scan input), +7.0 ps at TT, +1.2 ps at SS | signoff-5 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-5 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.8 ps at SS and 220.6 ps at FF, cfg_clk 309.5 / 182.3 ps (extracted) | route-7 clock report |
 | Skew | 80 ps among ordinary sinks | core_clk 50.2 ps at SS, 36.7 ps at FF; with cfg_clk 50.2 ps at SS and 68.5 ps at FF | route-7 clock report |
 | Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.5 to -66.2 ps and context -73.7 ps at SS (intended -80), histogram -2.6 to +13.2 ps and statistics -14.1 ps (intended 0); at FF table -62.2 to -41.5 and context -58.2 (intended -58.5); latest sink 328.6 ps at SS, 241.8 ps at FF | route-7 clock report |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-4 |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-5 |
 | Hold buffers | under 8% of cell area | 3.92% (630.1 of 16,067 um2) | route-7 clock report |
 | Vt mix | SLVT at most 25% of cells | 5.67% | route-7 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-7 floorplan check |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-7; signoff-4 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 37 iterations, no opens or shorts; 752,131 um of wire | route-7; signoff-4 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-4 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-4 |
-| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.1 mW at the workload, 71.8 mW of it the SRAMs); 3.50% with the SRAMs at the specification's power alone, 2.84% with 1 um M9 straps every 4 um (estimates, route-6's database) | signoff-4; grid-3 |
-| Power | (reported) | 120.1 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.4 mW clock tree and gates, 1.5 mW leakage | signoff-4 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-4 |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-8 floorplan check |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-8; signoff-5 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations, no opens or shorts; 750,781 um of wire | route-8; signoff-5 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-5 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-5 |
+| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.1 mW at the workload, 71.8 mW of it the SRAMs); 3.50% with the SRAMs at the specification's power alone, 2.84% with 1 um M9 straps every 4 um (estimates, route-6's database) | signoff-5; grid-3 |
+| Power | (reported) | 120.1 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.4 mW clock tree and gates, 1.5 mW leakage | signoff-5 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-5 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
-| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,711 placed and routed | signoff-4; route-7 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-4 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-4 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-4 |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-7's final netlist (1,635 cycles) | route-7 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack (shift-mode hold on seven port paths) and IR open | signoff-4 |
+| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,653 placed and routed | signoff-5; route-8 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-5 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-5 |
+| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-8's final netlist (1,635 cycles) | route-8 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack (shift-mode hold on one scan input at FF) and IR open | signoff-5 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
@@ -134,7 +132,7 @@ A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 8 threads
 and takes about 1 h 30 min to 1 h 45 min; its memory grows to 39 GB in
 most iterations and reached 47.8 GB in one iteration of route-6 and of
-route-7, so a machine of 48 GB needs some swap for it.
+route-7 (36.8 GB on route-8), so a machine of 48 GB needs some swap for it.
 
 ## Tools
 
