@@ -63,9 +63,13 @@ of 20 and the scan shift simulation passed::
     SCAN PASS: 16 chains, 19769 flops, 1635 cycles
 
 That second make raced the first on the synthesis stamp, which made one of
-them synthesise again (the same netlist, byte for byte) and stopped the
-clock report. The clock report and the views were left to ``make signoff``
-itself, which had not reached them when this record was written.
+them synthesise again (the same netlist, byte for byte) and stopped its
+clock report. ``make signoff``'s own clock report then passed 52 of 52
+lines: core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 309.9 and
+182.5 ps, skew with cfg_clk 49.7 and 66.3 ps, latest sink 328.3 ps, hold
+buffers 3.90% of cell area, SLVT 5.64% of cells. Its floorplan check passed
+20 of 20 too. Two makes in one build folder race on the stamps, so the
+project's steps are best left to ``make signoff``.
 
 The figures that rest on the SRAMs (their paths, power and drop) are
 estimates, since the SRAMs have typical views only.

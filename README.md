@@ -30,7 +30,8 @@ scan input misses shift-mode hold at FF by 2.1 ps, into the first flop of
 its chain ([runs/route-8.rst](runs/route-8.rst)). IR drop is 15.5% against
 3%. Slew, capacitance, routing, DRC, LVS, the gate-level runs, equivalence,
 crossings, clocks, coverage and mutants pass, and so do the project's
-floorplan check and scan shift simulation on the final database. Route-7
+clock report (52 lines), floorplan check and scan shift simulation on the
+final database. Route-7
 ([runs/signoff-4.rst](runs/signoff-4.rst)) passed setup by 5.9 ps but
 missed shift-mode hold on seven port paths, which the tree stage's and the
 ECO's changes after it took down to one.
@@ -57,8 +58,7 @@ macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
 that made them. Route-8 is the current layout, routed at the fixed outline
-and signed off in full (signoff-5). The clock report figures are route-7's,
-whose functional tree is built the same way. The SRAMs have typical views only, so every figure that rests on them,
+and signed off in full (signoff-5). The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
@@ -66,12 +66,12 @@ power and IR drop included, is an estimate.
 | Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +0.3 ps (+96.2 ps at TT, +142.3 ps at FF), shift +796.8 ps; route-7 +5.9 ps | signoff-5 on route-8, 0494579 (ECO e8a32c1); signoff-4 |
 | Hold at FF | no violation, 8 ps uncertainty | func +3.2 ps at FF, +10.2 ps at TT, +19.1 ps at SS; shift -2.1 ps at FF (1 endpoint, a scan input), +7.0 ps at TT, +1.2 ps at SS | signoff-5 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-5 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.8 ps at SS and 220.6 ps at FF, cfg_clk 309.5 / 182.3 ps (extracted) | route-7 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 50.2 ps at SS, 36.7 ps at FF; with cfg_clk 50.2 ps at SS and 68.5 ps at FF | route-7 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.5 to -66.2 ps and context -73.7 ps at SS (intended -80), histogram -2.6 to +13.2 ps and statistics -14.1 ps (intended 0); at FF table -62.2 to -41.5 and context -58.2 (intended -58.5); latest sink 328.6 ps at SS, 241.8 ps at FF | route-7 clock report |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 309.9 / 182.5 ps (extracted) | route-8 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 49.7 ps at SS, 34.4 ps at FF; with cfg_clk 49.7 ps at SS and 66.3 ps at FF | route-8 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.0 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); latest sink 328.3 ps at SS, 239.6 ps at FF | route-8 clock report |
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-5 |
-| Hold buffers | under 8% of cell area | 3.92% (630.1 of 16,067 um2) | route-7 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.67% | route-7 clock report |
+| Hold buffers | under 8% of cell area | 3.90% (626.6 of 16,063 um2) | route-8 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.64% | route-8 clock report |
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-8 floorplan check |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-8; signoff-5 |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations, no opens or shorts; 750,781 um of wire | route-8; signoff-5 |
