@@ -42,7 +42,8 @@ specification's estimate (71.8 mW for the ten against the specification's
 specification's power alone the estimate is 3.50%, and 2.84% with 1 um M9
 straps every 4 um in place of 2 um every 8 um, which puts two straps of each
 net across every histogram bank ([runs/grid-3.rst](runs/grid-3.rst)). That
-grid is not yet routed.
+grid reached global route with no overflow in a trial, and is not yet in the
+committed flow.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off call
