@@ -68,7 +68,9 @@ clock report. ``make signoff``'s own clock report then passed 52 of 52
 lines: core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 309.9 and
 182.5 ps, skew with cfg_clk 49.7 and 66.3 ps, latest sink 328.3 ps, hold
 buffers 3.90% of cell area, SLVT 5.64% of cells. Its floorplan check passed
-20 of 20 too. Two makes in one build folder race on the stamps, so the
+20 of 20 too, its scan shift simulation passed, and the views step wrote 11
+of 11 files. ``make signoff`` failed, as it must while the command does not
+pass. Two makes in one build folder race on the stamps, so the
 project's steps are best left to ``make signoff``.
 
 The figures that rest on the SRAMs (their paths, power and drop) are
