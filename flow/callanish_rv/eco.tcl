@@ -164,7 +164,10 @@ proc shift_session {db script} {
     }
     lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]}
     lappend lines "set_thread_count $::route_threads" "open_stage [list $db]" {set ::clock_tree_built 1}
-    lappend lines {read_sdc $shift_sdc} set_kit_rc
+    # As in the tree stage, scan_en is freed so that the registers behind
+    # clock gates are timed.
+    lappend lines {read_sdc $shift_sdc} {unset_case_analysis [get_ports scan_en]} \
+        {set_false_path -from [get_ports scan_en]} set_kit_rc
     foreach corner {slow fast} {
         lappend lines "read_spef -corner $corner [list $::env(SPEF)]"
     }
@@ -209,10 +212,6 @@ proc slow_shift_drivers {pin_names setup_margin} {
 set shift_hold_target 3
 set shift_file [file join $reports eco_shift_drivers.txt]
 shift_session $input [string map [list REPORTS [list $reports] FILE [list $shift_file] TARGET $shift_hold_target] {
-    # As in the tree stage, scan_en is freed so that the registers behind
-    # clock gates are timed.
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
     report_stage_timing REPORTS eco_shift_before
     set out [open FILE w]
     puts $out [concat [failing_drivers min fast TARGET] [failing_drivers min slow TARGET]]
@@ -267,7 +266,5 @@ puts "ECO: $swapped cells changed master, no wire changed"
 report_stage_timing $reports eco_after
 save_stage $output
 shift_session $output [string map [list REPORTS [list $reports]] {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
     report_stage_timing REPORTS eco_shift_after
 }]
