@@ -68,7 +68,7 @@ clock offsets are in the README and the clock report of the sign-off run.
 Power
 -----
 
-VDD and VSS reach the block on its M9 straps, 1.2 um wide and 8 um apart for
+VDD and VSS reach the block on its M9 straps, 2 um wide and 8 um apart for
 each net, running north to south. The drop analysis assumes flip-chip bumps
 over the block on a 50 um pitch, VDD and VSS alternating, each feeding the M9
 straps under a 16 um pad (``signoff/callanish_rv.bumps.toml``). That bump map

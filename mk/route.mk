@@ -55,7 +55,7 @@ $(BLOCK_BUILD)/5_2_eco.odb: $(BLOCK_BUILD)/eco.stamp
 	INPUT=$(BLOCK_BUILD)/5_route.odb SPEF=$(BLOCK_BUILD)/5_route.spef OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
 		$(OPENROAD) flow/$(TOP)/eco.tcl > $(BLOCK_BUILD)/logs/5_2_eco.log 2>&1 \
 		|| (tail -20 $(BLOCK_BUILD)/logs/5_2_eco.log; exit 1)
-	@grep -E '^(eco_before|eco_after|eco_shift_before|eco_shift_after|ECO):' $(BLOCK_BUILD)/logs/5_2_eco.log
+	@grep -E '^(eco_before|eco_after|eco_shift_before|eco_shift_after|eco_route|eco_shift_route|ECO):' $(BLOCK_BUILD)/logs/5_2_eco.log
 
 # The final database takes the routed block after its timing ECO.
 FINAL_SOURCE ?= $(BLOCK_BUILD)/5_2_eco.odb

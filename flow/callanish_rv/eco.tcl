@@ -1,6 +1,7 @@
 # Timing ECO on the routed block: setup and hold repair on extracted
-# parasitics by threshold-flavour swaps only, so that every pin stays where
-# the router left it and no wire changes
+# parasitics by threshold-flavour swaps, which keep every pin and wire where
+# the router left them, then hold buffers on the scan inputs that the swaps
+# leave short, with only their nets routed again
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -156,30 +157,43 @@ proc repair_by_flavour {delay margin {target 0}} {
 
 # Shift-mode hold misses get slower flavours where functional setup keeps its
 # margin. The shift constraints need a session of their own, since OpenSTA
-# fails once a port delay with a reference pin is deleted.
-proc shift_session {db script} {
+# fails once a port delay with a reference pin is deleted. A session reads
+# the named mode's constraints and the given parasitics.
+proc session {db mode spef script} {
     set lines [list "set flow_dir [list $::flow_dir]"]
     foreach name {setup.tcl place_settings.tcl route_settings.tcl} {
         lappend lines "source \[file join \$flow_dir $name\]"
     }
     lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]}
     lappend lines "set_thread_count $::route_threads" "open_stage [list $db]" {set ::clock_tree_built 1}
-    # As in the tree stage, scan_en is freed so that the registers behind
-    # clock gates are timed.
-    lappend lines {read_sdc $shift_sdc} {unset_case_analysis [get_ports scan_en]} \
-        {set_false_path -from [get_ports scan_en]} set_kit_rc
-    foreach corner {slow fast} {
-        lappend lines "read_spef -corner $corner [list $::env(SPEF)]"
+    if {$mode eq "shift"} {
+        # As in the tree stage, scan_en is freed so that the registers behind
+        # clock gates are timed.
+        lappend lines {read_sdc $shift_sdc} {unset_case_analysis [get_ports scan_en]} \
+            {set_false_path -from [get_ports scan_en]}
+    } else {
+        lappend lines {read_sdc $func_sdc}
     }
-    set arguments {}
-    foreach name [info args failing_drivers] {
-        lappend arguments [expr {[info default failing_drivers $name value] ? [list $name $value] : $name}]
+    lappend lines set_kit_rc
+    if {$spef ne ""} {
+        foreach corner {slow fast} {
+            lappend lines "read_spef -corner $corner [list $spef]"
+        }
     }
-    lappend lines [list proc failing_drivers $arguments [info body failing_drivers]]
+    foreach name {failing_drivers literal pin_nets wire_shapes} {
+        set arguments {}
+        foreach argument [info args $name] {
+            lappend arguments [expr {[info default $name $argument value] ? [list $argument $value] : $argument}]
+        }
+        lappend lines [list proc $name $arguments [info body $name]]
+    }
     # A session that reads its script from standard input goes on after an
     # error, so a failing step exits with an error that stops this stage.
     lappend lines "if {\[catch {$script} message\]} {puts stderr \$message; exit 1}"
     exec openroad -exit -no_init << [join $lines \n] >@ stdout 2>@ stderr
+}
+proc shift_session {db script} {
+    session $db shift $::env(SPEF) $script
 }
 
 proc slow_shift_drivers {pin_names setup_margin} {
@@ -264,7 +278,157 @@ foreach inst [$block getInsts] {
 puts "ECO: $swapped cells changed master, no wire changed"
 
 report_stage_timing $reports eco_after
-save_stage $output
-shift_session $output [string map [list REPORTS [list $reports]] {
+set swapped_db [file rootname $output]_swaps.odb
+save_stage $swapped_db
+
+# Scan inputs still short of the shift-mode hold target once the swaps are
+# done, at either corner
+set hold_pin_file [file join $reports eco_hold_pins.txt]
+shift_session $swapped_db [string map [list REPORTS [list $reports] FILE [list $hold_pin_file] \
+    TARGET $shift_hold_target] {
     report_stage_timing REPORTS eco_shift_after
+    set pins {}
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max TARGET \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_full_name [$path_end pin]]
+            if {[string match */SI $pin] && $pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    set out [open FILE w]
+    puts $out $pins
+    close $out
+}]
+set hold_pins [read -nonewline [open $hold_pin_file]]
+puts "ECO: [llength $hold_pins] scan inputs short of shift-mode hold after the swaps"
+if {[llength $hold_pins] == 0} {
+    file rename -force $swapped_db $output
+    return
+}
+
+# Each of them gets a hold buffer ahead of the pin. A scan input is timed in
+# shift alone, so functional timing stays as it is. The other cells are
+# locked while the buffer is legalised, and only the split nets lose their
+# wires, so that the detailed router keeps the rest of the block's routing.
+set routed_spef [file rootname $output].spef
+session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [list $output] \
+    REPORTS [list $reports] SPEF [list $routed_spef]] {
+    set hold_buffer BUFx2_ASAP7_75t_R
+    set block [ord::get_db_block]
+    proc is_fill {inst} {
+        return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+    }
+    set before_nets {}
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} {
+            dict set before_nets [$inst getName] [pin_nets $inst]
+        }
+    }
+    set before_wires {}
+    foreach net [$block getNets] {
+        dict set before_wires [$net getName] [wire_shapes $net]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set split_nets {}
+    set new_drivers {}
+    foreach pin_name PINS {
+        set iterm [sta::sta_to_db_pin [get_pins [literal $pin_name]]]
+        set flop [$iterm getInst]
+        lappend split_nets [[$iterm getNet] getName]
+        set origin [$flop getLocation]
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins [literal $pin_name]] \
+            -location [list [um [lindex $origin 0]] [um [lindex $origin 1]]] \
+            -buffer_name hold_eco -net_name hold_eco_net
+        set net [$iterm getNet]
+        lappend split_nets [$net getName]
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set new_drivers [$flop getName] [[$driver getInst] getName]
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $split_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set drc_file [file join REPORTS eco_route.drc.rpt]
+    detailed_route -output_drc $drc_file -droute_end_iter $droute_end_iteration -verbose 1
+    if {[file size $drc_file] > 0} {
+        error "ECO: the detailed route left violations, see $drc_file"
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    # Every other cell keeps its pins' nets, each split net and new net has
+    # a wire, and every wire that the block had is still there.
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} {
+            incr count
+        }
+    }
+    if {$count != [dict size $before_nets] + [dict size $new_drivers]} {
+        error "ECO: $count cells where [dict size $before_nets] and [dict size $new_drivers] hold buffers were expected"
+    }
+    dict for {name nets} $before_nets {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO: $name is gone"
+        }
+        set now [pin_nets $inst]
+        if {[dict exists $new_drivers $name]} {
+            set index [expr {[lsearch -exact $nets SI] + 1}]
+            set nets [lreplace $nets $index $index [lindex $now $index]]
+        }
+        if {$now ne $nets} {
+            error "ECO: pins of $name moved to other nets"
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[wire_shapes $net] eq ""} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getSigType] ni {POWER GROUND}} {
+                error "ECO: net $name has no wire"
+            }
+        } elseif {[dict exists $before_wires $name] && $name ni $split_nets
+                  && [wire_shapes $net] ne [dict get $before_wires $name]} {
+            incr rerouted
+        }
+    }
+    puts "ECO: [dict size $new_drivers] hold buffers on scan inputs, $rerouted other nets rerouted"
+
+    save_stage OUTPUT
+
+    # Extraction drops the router's patches from the database in memory, so
+    # it comes after the database is written.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef SPEF
+    foreach corner {slow fast} {
+        read_spef -corner $corner SPEF
+    }
+    report_stage_timing REPORTS eco_route
+}]
+session $output shift $routed_spef [string map [list REPORTS [list $reports]] {
+    report_stage_timing REPORTS eco_shift_route
 }]
