@@ -378,3 +378,23 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers, 0 DRC
      - 16,063
      - signoff-5.rst
+   * - hold buffer on the last short scan input by ECO, incremental route
+     - 0494579 (ECO of 6bc8326)
+     - final database and GDS
+     - -2.1
+     - -0.002
+     - 3.3 (func); 3.2 (shift)
+     - 0
+     - 0 router markers
+     - 16,063
+     - route-9.rst
+   * - full sign-off of route-9
+     - 0494579 (ECO of 6bc8326)
+     - sign-off
+     - 0.3
+     - 0
+     - 3.3 (func); 1.2 at SS, 2.6 at FF (shift)
+     - 0
+     - 0 router markers, 0 DRC
+     - 16,063
+     - signoff-6.rst

@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-8, signal layers M2 to M7](runs/route-8.png)
+![routed layout of route-9, signal layers M2 to M7](runs/route-9.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -20,21 +20,19 @@ are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 
 ## Status
 
-The design is **not signed off**. Route-8 (commit 0494579, with the ECO of
-e8a32c1) is the current layout, routed to GDS with no router marker, and
-its full `signoff run` ([runs/signoff-5.rst](runs/signoff-5.rst)) passed
-every check but two, which stand in `signoff/pending`. Timing passes 35 of
-its 36 items: setup in both modes at every corner (+0.3 ps at SS),
-functional hold at every corner, and shift-mode hold at SS and TT. One
-scan input misses shift-mode hold at FF by 2.1 ps, into the first flop of
-its chain ([runs/route-8.rst](runs/route-8.rst)). IR drop is 15.5% against
-3%. Slew, capacitance, routing, DRC, LVS, the gate-level runs, equivalence,
-crossings, clocks, coverage and mutants pass, and so do the project's
-clock report (52 lines), floorplan check and scan shift simulation on the
-final database. Route-7
-([runs/signoff-4.rst](runs/signoff-4.rst)) passed setup by 5.9 ps but
-missed shift-mode hold on seven port paths, which the tree stage's and the
-ECO's changes after it took down to one.
+The design is **not signed off**. The one check that stands open is IR
+drop, whose locked limit misstates the requirement, though the committed
+grid misses 3% at the specification's power too (below). Route-9 is the
+current layout: route-8's routed database (commit 0494579) with the ECO of
+6bc8326, which adds a hold buffer on the one scan input that flavour swaps
+could not mend and routes its nets incrementally
+([runs/route-9.rst](runs/route-9.rst)). Its full `signoff run`
+([runs/signoff-6.rst](runs/signoff-6.rst)) passes every timing item: setup
+and hold in both modes at SS, TT and FF (setup +0.3 ps at SS, shift-mode
+hold +2.6 ps at FF). Slew, capacitance, routing, DRC, LVS, the gate-level
+runs, equivalence, crossings, clocks, coverage and mutants pass, and so do
+the project's clock report (52 lines), floorplan check and scan shift
+simulation on the final database. IR drop is 15.5% against 3%.
 
 The drop check counts each SRAM at its Liberty power plus the
 specification's estimate (71.8 mW for the ten against the specification's
@@ -43,7 +41,8 @@ specification's power alone the estimate is 3.50%, and 2.84% with 1 um M9
 straps every 4 um in place of 2 um every 8 um, which puts two straps of each
 net across every histogram bank ([runs/grid-3.rst](runs/grid-3.rst)). That
 grid reached global route with no overflow in a trial, and is not yet in the
-committed flow.
+committed flow, so the block misses the specification's 3% on the
+estimate as it stands.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off call
@@ -58,36 +57,36 @@ macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-8 is the current layout, routed at the fixed outline
-and signed off in full (signoff-5). The SRAMs have typical views only, so every figure that rests on them,
+that made them. Route-9 is the current layout, routed at the fixed outline
+and signed off in full (signoff-6). The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +0.3 ps (+96.2 ps at TT, +142.3 ps at FF), shift +796.8 ps; route-7 +5.9 ps | signoff-5 on route-8, 0494579 (ECO e8a32c1); signoff-4 |
-| Hold at FF | no violation, 8 ps uncertainty | func +3.2 ps at FF, +10.2 ps at TT, +19.1 ps at SS; shift -2.1 ps at FF (1 endpoint, a scan input), +7.0 ps at TT, +1.2 ps at SS | signoff-5 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-5 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 309.9 / 182.5 ps (extracted) | route-8 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 49.7 ps at SS, 34.4 ps at FF; with cfg_clk 49.7 ps at SS and 66.3 ps at FF | route-8 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.0 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); latest sink 328.3 ps at SS, 239.6 ps at FF | route-8 clock report |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-5 |
-| Hold buffers | under 8% of cell area | 3.90% (626.6 of 16,063 um2) | route-8 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.64% | route-8 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-8 floorplan check |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-8; signoff-5 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations, no opens or shorts; 750,781 um of wire | route-8; signoff-5 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-5 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-5 |
-| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.1 mW at the workload, 71.8 mW of it the SRAMs); 3.50% with the SRAMs at the specification's power alone, 2.84% with 1 um M9 straps every 4 um (estimates, route-6's database) | signoff-5; grid-3 |
-| Power | (reported) | 120.1 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.4 mW clock tree and gates, 1.5 mW leakage | signoff-5 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-5 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +0.3 ps (+97.2 ps at TT, +142.2 ps at FF), shift +796.8 ps; route-7 +5.9 ps | signoff-6 on route-9, 0494579 (ECO 6bc8326); signoff-4 |
+| Hold at FF | no violation, 8 ps uncertainty | func +3.3 ps at FF, +10.2 ps at TT, +19.1 ps at SS; shift +2.6 ps at FF, +7.0 ps at TT, +1.2 ps at SS | signoff-6 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-6 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 310.0 / 182.6 ps (extracted) | route-9 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 49.7 ps at SS, 34.4 ps at FF; with cfg_clk 49.7 ps at SS and 66.3 ps at FF | route-9 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.1 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); latest sink 328.3 ps at SS, 239.6 ps at FF | route-9 clock report |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
+| Hold buffers | under 8% of cell area | 3.90% (8,596 cells, 626.6 of 16,063 um2) | route-9 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.64% | route-9 clock report |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-9 floorplan check |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-6 |
+| IR drop | 3% static per rail | 15.5% VDD, 14.4% VSS (120.1 mW at the workload, 71.8 mW of it the SRAMs); 3.50% with the SRAMs at the specification's power alone, 2.84% with 1 um M9 straps every 4 um (estimates, route-6's database) | signoff-6; grid-3 |
+| Power | (reported) | 120.1 mW at the workload: 71.8 mW SRAMs (46.8 mW from Liberty and the specification's 25 mW), 17.4 mW clock tree and gates, 1.5 mW leakage | signoff-6 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
-| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,653 placed and routed | signoff-5; route-8 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-5 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-5 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-5 |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-8's final netlist (1,635 cycles) | route-8 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: slack (shift-mode hold on one scan input at FF) and IR open | signoff-5 |
+| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed | signoff-6; route-9 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-6 |
+| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-9's final netlist (1,635 cycles) | route-9 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: IR open, every other check passes | signoff-6 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
@@ -113,7 +112,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst)); the final database takes its output |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each scan input still under 3 ps, with only the split nets routed again and every other cell kept in place ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst)); the final database takes its output |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the views; fails unless all pass |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC |
 | `make clock-report` | insertion, skew, the skew schedule at SS and FF, hold-buffer and SLVT shares |
@@ -134,6 +133,8 @@ link to a folder outside the checkout. Detailed routing runs on 8 threads
 and takes about 1 h 30 min to 1 h 45 min; its memory grows to 39 GB in
 most iterations and reached 47.8 GB in one iteration of route-6 and of
 route-7 (36.8 GB on route-8), so a machine of 48 GB needs some swap for it.
+The ECO's hold buffers, when there are any, add a detailed route of about
+40 minutes (39.2 GB on route-9).
 
 ## Tools
 
