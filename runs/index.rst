@@ -398,3 +398,13 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers, 0 DRC
      - 16,063
      - signoff-6.rst
+   * - M9 straps 1 um every 4 um, detailed route (killed, out of memory)
+     - 6bc8326 with the grid settings changed
+     - detailed route, iteration 8
+     - -3.3 (global route)
+     - -0.009
+     - 4.9
+     - 0
+     - 31 router markers when killed
+     - 16,064
+     - grid-4.rst
