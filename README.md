@@ -40,7 +40,9 @@ specification's estimate (71.8 mW for the ten against the specification's
 specification's power alone the estimate is 3.50%, and 2.84% with 1 um M9
 straps every 4 um in place of 2 um every 8 um, which puts two straps of each
 net across every histogram bank ([runs/grid-3.rst](runs/grid-3.rst)). That
-grid reached global route with no overflow in a trial, and is not yet in the
+grid reached global route with no overflow in a trial, and its detailed
+route was down to 31 markers when the machine ran out of memory beside a
+sign-off run ([runs/grid-4.rst](runs/grid-4.rst)). It is not yet in the
 committed flow, so the block misses the specification's 3% on the
 estimate as it stands.
 
