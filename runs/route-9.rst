@@ -3,7 +3,10 @@ Route-9: a hold buffer on the last short scan input, routed by ECO
 
 Route-8's detailed-route database (commit 0494579 up to detailed routing)
 with the ECO of 6bc8326, then the final database and GDS, 8 threads, in a
-clean clone. Everything up to detailed routing is route-8's, so the swaps
+clean clone. The ECO script that ran differs from 6bc8326's only in its
+first comment lines, which were rewritten before the commit, so the clone's
+ECO stamp was written again by hand for the committed file rather than
+running the 47-minute stage a second time. Everything up to detailed routing is route-8's, so the swaps
 came out as on route-8 (24 for setup, 1 for hold, 10 for shift-mode hold)
 and left one miss, ``scan_in[0]`` into
 ``u_lane_array.full.lane[6].u_lane.round[2].stage.a_out[61]_reg/SI``, at
@@ -16,8 +19,8 @@ of it are RVT already. The capture flop's own flavour and size were tried by
 hand on route-8's final database: SLVT, RVT, x2 and x3 read -2.1, -3.2, -1.5
 and -2.9 ps, and only the x4, a wider cell, passed (+0.7 ps).
 
-The stage now adds a hold buffer (BUFx2, RVT) ahead of every scan input that
-the swaps leave under the 3 ps target. The fillers are removed, every other
+The stage now adds a hold buffer (BUFx2, RVT) ahead of every flop scan
+input (SI pin) that the swaps leave under the 3 ps target. The fillers are removed, every other
 cell is locked while the buffer is legalised (it moved 0.3 um), only the two
 split nets lose their wires, and the detailed router runs on the block with
 the rest of its routing in place::
