@@ -88,7 +88,9 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Estimated macro power for IR drop.
+# Estimated macro power for IR drop. Each figure stands for the SRAM's whole
+# power. The sign-off adds it to whatever power the SRAM's Liberty states, so
+# the SRAM views that the sign-off reads must state none of their own.
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.0, fakeregfile_128x64 = 2.0, fakeregfile_64x64 = 1.0 }
 
@@ -108,3 +110,15 @@ min = 70.0
 [[goal]]
 figure = "bench_request_gbps"
 min = 560
+
+# Outline at RTL freeze: 54% utilization of the measured cell and macro area,
+# about 1:1.3 with west and east the long sides (die 183.168 x 237.060 um).
+[[goal]]
+figure = "die_area_um2"
+max = 43430
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.25
+max = 1.35
