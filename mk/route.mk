@@ -43,6 +43,9 @@ $(BLOCK_BUILD)/5_route.odb: $(BLOCK_BUILD)/drt.stamp
 		$(OPENROAD) flow/$(TOP)/detail_route.tcl > $(BLOCK_BUILD)/logs/5_route.log 2>&1 \
 		|| (tail -20 $(BLOCK_BUILD)/logs/5_route.log; exit 1)
 	@grep -E 'Total number of violations|DRT-0199' $(BLOCK_BUILD)/logs/5_route.log | tail -2
+	@awk '/DRT-0195/ {name = $$4 " " $$5 " " $$6} /DRT-0267/ && name != "" {print name, $$0; name = ""}' \
+		$(BLOCK_BUILD)/logs/5_route.log | sed 's/\[INFO DRT-0267\] //' > $(BLOCK_BUILD)/reports/route.memory.txt
+	@tail -1 $(BLOCK_BUILD)/reports/route.memory.txt
 
 $(BLOCK_BUILD)/eco.stamp: $(BLOCK_BUILD)/5_route.odb FORCE
 	@sha256sum $(ECO_INPUTS) $(BLOCK_BUILD)/5_route.odb > $@.new

@@ -408,3 +408,13 @@ clock tree exists; hold is at the fast corner.
      - 31 router markers when killed
      - 16,064
      - grid-4.rst
+   * - detailed-route memory, iteration 0 on route-8's global route with one change each
+     - 0494579
+     - detailed route, 10% of iteration 0
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 16,063
+     - drt-memory.rst

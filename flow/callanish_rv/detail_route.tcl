@@ -19,7 +19,6 @@ set_kit_rc
 set_layers
 
 detailed_route -output_drc [file join $reports route.drc.rpt] \
-    -output_maze [file join $reports route.maze.log] \
     -droute_end_iter $droute_end_iteration \
     -drc_report_iter_step 8 -verbose 1
 
