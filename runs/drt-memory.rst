@@ -102,12 +102,12 @@ A detailed route of this block needs about 37 GB in its optimization
 iterations whatever the settings, and up to 48 GB if stubborn tiles are
 needed. The flow therefore runs the router alone: ``make signoff`` runs its
 stages one after another, so nothing else runs beside it, and a route must
-converge in its optimization iterations. The route stage now writes
-the memory after each iteration to reports/route.memory.txt, which each run
-record quotes, and a route that enters
-the stubborn-tiles flow is a routability problem to fix at placement, not a
-memory setting. The unused ``-output_maze`` option was dropped from the
-script, since the flow never reads the file.
+converge in its optimization iterations. A route that enters the
+stubborn-tiles flow is a routability problem to fix at placement, not a
+memory setting. The route stage now writes the memory after each iteration
+to reports/route.memory.txt, which each run record quotes. The unused
+``-output_maze`` option was dropped from the script, since the flow never
+reads the file.
 
 Not run: a trial of the batch size, which no command sets, and a full route
 with any of the changes above, since none of them moved the first tenth.
