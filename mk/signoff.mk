@@ -14,7 +14,7 @@ FINAL_DB := $(BLOCK_BUILD)/final.odb
 # Every step runs whatever the others gave, and prints one line: PASS or FAIL,
 # then the step's own verdict line. Sign-off passes only on SIGNOFF PASS, so an
 # OPEN run (failures all on the pending list) fails the target too.
-signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB)
+signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB) sram-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt; failed=0; \
 	step() { \

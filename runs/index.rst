@@ -418,3 +418,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,063
      - drt-memory.rst
+   * - SRAM views without power, drop on route-9's database
+     - 7bec4e6 with the SRAM views, on route-9 (0494579, ECO of 6bc8326)
+     - partial sign-off (slack, power, ir, corners, parasitics, macros, electrical)
+     - 0.3
+     - 0
+     - 3.3 (func); 1.2 at SS, 2.6 at FF (shift)
+     - n/a
+     - n/a
+     - 16,063
+     - sram-views.rst

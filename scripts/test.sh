@@ -67,6 +67,9 @@ flow_checks() {
     after scan floorplan-targets make check-floorplan
 }
 
+# SRAM views for the early run, made before the two branches start
+step sram-views make sram-views sram-views-selftest
+
 rtl_checks > "$logs/rtl.out" 2>&1 &
 rtl=$!
 flow_checks > "$logs/flow.out" 2>&1 &
@@ -76,7 +79,7 @@ wait $flow
 cat "$logs/rtl.out" "$logs/flow.out"
 
 # Every step must have left its result; a missing one counts as a failure.
-steps="model units xcheck function synth floorplan gplace scan early floorplan-targets"
+steps="sram-views model units xcheck function synth floorplan gplace scan early floorplan-targets"
 echo
 passed=0
 failed=0

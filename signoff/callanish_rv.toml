@@ -18,20 +18,26 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The SRAMs' platform Liberty without its power groups (make sram-views),
+# because the locked macro power stands for each SRAM's whole power
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/sram_views/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = "build/sram_views/fakeram7_64x256.lib"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/sram_views/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/sram_views/fakeregfile_64x64.lib"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # Crossings and asynchronous inputs
