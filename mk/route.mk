@@ -4,7 +4,7 @@ ROUTE_LIB := flow/$(TOP)/setup.tcl flow/$(TOP)/route_settings.tcl flow/lib/kit.t
 GRT_INPUTS := constraints/func.sdc flow/$(TOP)/global_route.tcl flow/$(TOP)/place_settings.tcl $(ROUTE_LIB)
 DRT_INPUTS := constraints/func.sdc flow/$(TOP)/detail_route.tcl $(ROUTE_LIB)
 ECO_INPUTS := constraints/func.sdc flow/$(TOP)/eco.tcl flow/$(TOP)/extract.tcl flow/$(TOP)/place_settings.tcl \
-	$(ROUTE_LIB)
+	flow/lib/eco_checks.tcl $(ROUTE_LIB)
 FINAL_INPUTS := constraints/func.sdc flow/$(TOP)/final.tcl $(ROUTE_LIB)
 STREAM_INPUTS := flow/lib/stream.py
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -59,6 +59,15 @@ $(BLOCK_BUILD)/5_2_eco.odb: $(BLOCK_BUILD)/eco.stamp
 		$(OPENROAD) flow/$(TOP)/eco.tcl > $(BLOCK_BUILD)/logs/5_2_eco.log 2>&1 \
 		|| (tail -20 $(BLOCK_BUILD)/logs/5_2_eco.log; exit 1)
 	@grep -E '^(eco_before|eco_after|eco_shift_before|eco_shift_after|eco_route|eco_shift_route|ECO):' $(BLOCK_BUILD)/logs/5_2_eco.log
+
+# The ECO's checks on the last ECO's databases as they are, then on copies
+# doctored in memory, one for each way that a check must fail. Nothing is
+# rebuilt from here, and a missing database fails the run.
+.PHONY: eco-checks-selftest
+eco-checks-selftest:
+	@mkdir -p $(BLOCK_BUILD)/eco_checks
+	@BUILD=$(BLOCK_BUILD) $(OPENROAD) -threads 1 tests/eco/bad_inputs.tcl > $(BLOCK_BUILD)/eco_checks/selftest.log 2>&1; \
+		status=$$?; grep -E '^(pair |bad |eco checks|Error)' $(BLOCK_BUILD)/eco_checks/selftest.log; exit $$status
 
 # The final database takes the routed block after its timing ECO.
 FINAL_SOURCE ?= $(BLOCK_BUILD)/5_2_eco.odb

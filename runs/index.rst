@@ -428,3 +428,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,063
      - sram-views.rst
+   * - ECO checks on route-9's ECO databases, as they are and doctored
+     - 0494579 (ECO of 6bc8326), checks in procs
+     - ECO checks, 11 of 11 bad inputs caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco-checks.rst

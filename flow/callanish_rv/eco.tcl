@@ -8,6 +8,7 @@ source [file join $flow_dir place_settings.tcl]
 source [file join $flow_dir route_settings.tcl]
 source [file join $root flow lib kit.tcl]
 source [file join $root flow lib reports.tcl]
+source [file join $root flow lib eco_checks.tcl]
 
 set input $::env(INPUT)
 set output $::env(OUTPUT)
@@ -29,23 +30,7 @@ foreach corner {slow fast} {
 }
 report_stage_timing $reports eco_before
 
-# each instance's master and the net on each of its pins
-proc pin_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    return $nets
-}
-# a net's detailed wire as its length and entry count, empty if it has none
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    return [$wire length]/[$wire count]
-}
+# state before the swaps
 set block [ord::get_db_block]
 set before {}
 set before_nets {}
@@ -164,7 +149,8 @@ proc session {db mode spef script} {
     foreach name {setup.tcl place_settings.tcl route_settings.tcl} {
         lappend lines "source \[file join \$flow_dir $name\]"
     }
-    lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]}
+    lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]} \
+        {source [file join $root flow lib eco_checks.tcl]}
     lappend lines "set_thread_count $::route_threads" "open_stage [list $db]" {set ::clock_tree_built 1}
     if {$mode eq "shift"} {
         # As in the tree stage, scan_en is freed so that the registers behind
@@ -180,7 +166,7 @@ proc session {db mode spef script} {
             lappend lines "read_spef -corner $corner [list $spef]"
         }
     }
-    foreach name {failing_drivers literal pin_nets wire_shapes} {
+    foreach name {failing_drivers literal} {
         set arguments {}
         foreach argument [info args $name] {
             lappend arguments [expr {[info default $name $argument value] ? [list $argument $value] : $argument}]
@@ -242,39 +228,9 @@ puts "ECO: $shift_swaps swaps to slower flavours for shift-mode hold"
 
 # The cell count holds, each net keeps its wire, each pin stays on its net,
 # and each changed cell keeps its size and its pins.
-if {[llength [$block getInsts]] != [dict size $before]} {
-    error "ECO: the cell count changed"
-}
-foreach net [$block getNets] {
-    if {[wire_shapes $net] ne [dict get $before_wires [$net getName]]} {
-        error "ECO: the wire of [$net getName] changed"
-    }
-}
-proc box_of {mterm} {
-    set box [$mterm getBBox]
-    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set swapped 0
-foreach inst [$block getInsts] {
-    if {[pin_nets $inst] ne [dict get $before_nets [$inst getName]]} {
-        error "ECO: pins of [$inst getName] moved to other nets"
-    }
-    set old [dict get $before [$inst getName]]
-    set new [$inst getMaster]
-    if {$old eq $new} {
-        continue
-    }
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-        error "ECO: [$inst getName] went from [$old getName] to [$new getName], another size"
-    }
-    foreach mterm [$old getMTerms] {
-        set twin [$new findMTerm [$mterm getName]]
-        if {$twin eq "NULL" || [box_of $twin] ne [box_of $mterm]} {
-            error "ECO: pin [$mterm getName] of [$inst getName] moved from [$old getName] to [$new getName]"
-        }
-    }
-    incr swapped
-}
+check_swap_count $block $before
+check_swap_wires $block $before_wires
+set swapped [check_swapped_cells $block $before $before_nets]
 puts "ECO: $swapped cells changed master, no wire changed"
 
 report_stage_timing $reports eco_after
@@ -317,9 +273,6 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
     REPORTS [list $reports] SPEF [list $routed_spef]] {
     set hold_buffer BUFx2_ASAP7_75t_R
     set block [ord::get_db_block]
-    proc is_fill {inst} {
-        return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
-    }
     set before_nets {}
     foreach inst [$block getInsts] {
         if {![is_fill $inst]} {
@@ -371,50 +324,16 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
     global_route -end_incremental
     set drc_file [file join REPORTS eco_route.drc.rpt]
     detailed_route -output_drc $drc_file -droute_end_iter $droute_end_iteration -verbose 1
-    if {[file size $drc_file] > 0} {
-        error "ECO: the detailed route left violations, see $drc_file"
-    }
+    check_markers $drc_file
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
     # Every other cell keeps its pins' nets, each split net and new net has
     # a wire, and every wire that the block had is still there.
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![is_fill $inst]} {
-            incr count
-        }
-    }
-    if {$count != [dict size $before_nets] + [dict size $new_drivers]} {
-        error "ECO: $count cells where [dict size $before_nets] and [dict size $new_drivers] hold buffers were expected"
-    }
-    dict for {name nets} $before_nets {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO: $name is gone"
-        }
-        set now [pin_nets $inst]
-        if {[dict exists $new_drivers $name]} {
-            set index [expr {[lsearch -exact $nets SI] + 1}]
-            set nets [lreplace $nets $index $index [lindex $now $index]]
-        }
-        if {$now ne $nets} {
-            error "ECO: pins of $name moved to other nets"
-        }
-    }
-    set rerouted 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[wire_shapes $net] eq ""} {
-            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getSigType] ni {POWER GROUND}} {
-                error "ECO: net $name has no wire"
-            }
-        } elseif {[dict exists $before_wires $name] && $name ni $split_nets
-                  && [wire_shapes $net] ne [dict get $before_wires $name]} {
-            incr rerouted
-        }
-    }
+    check_buffer_count $block $before_nets $new_drivers
+    check_old_cells $block $before_nets $new_drivers
+    set rerouted [check_net_wires $block $before_wires $split_nets]
     puts "ECO: [dict size $new_drivers] hold buffers on scan inputs, $rerouted other nets rerouted"
 
     save_stage OUTPUT

@@ -116,6 +116,7 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
 | `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with only the split nets routed again and every other cell kept in place ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst)); the final database takes its output |
+| `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the views; fails unless all pass |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC |
 | `make clock-report` | insertion, skew, the skew schedule at SS and FF, hold-buffer and SLVT shares |
