@@ -500,6 +500,12 @@ Sizes and margins
        macros, at 54% and 1:1.3, rounded up to the placement grid
      - 178.848 x 232.740 um (41,625 um2), die 183.168 x 237.060 um;
        fixed in the floorplan settings
+   * - hold buffers
+     - area of the cells whose instance name begins with ``hold``, which is
+       how the hold repair (``holdN``) and the ECO (``hold_eco``) name the
+       buffers they add, over the area of all standard cells without taps,
+       fill and decap
+     - under 8%
 
 Floorplan
 ---------
@@ -548,6 +554,23 @@ context SRAM pins, up to 120 ps before the mean, to give the read paths time;
 late offsets at capture registers stay within about 50 ps. The histogram banks
 and their increment registers stay together so that their one-cycle loop sees
 no offset.
+
+Each SRAM forms an offset group with its adjacent registers, which are those
+that launch into its inputs or capture its outputs through logic alone. The
+table banks and the context SRAM are intended 80 ps before the ``core_clk``
+mean at SS. That gives their read paths 80 ps beyond the SRAM read budget
+above and keeps 40 ps of the 120 ps window in hand, more than the tolerance
+that follows. The histogram banks and the statistics SRAM are intended on the
+mean, and so are the adjacent registers of every group, which stay on the
+ordinary tree. Intended offsets are set at SS. At FF the whole tree is faster,
+the SRAM feeds included, so the intended offset is scaled by the ratio of the
+mean ``core_clk`` insertion at FF to that at SS. On route-9 that ratio is
+220.4 / 301.3 ps, which turns -80 ps at SS into -58.5 ps at FF. A group is on
+schedule when each of its SRAM clock pins, and the mean of each SRAM's
+adjacent registers, lands within 25 ps of the intended offset at SS and at FF,
+with every sink under the 350 ps cap. The clock report checks this on the
+final database, and the hand-off carries the achieved arrivals as the skew
+schedule table.
 
 Clock gates (ICG cells with SE from ``scan_en``) gate the data buffer rows,
 lane stages, the request pipeline, the sequence counters, the table's

@@ -13,7 +13,8 @@ FINAL_DB := $(BLOCK_BUILD)/final.odb
 
 # Every step runs whatever the others gave, and prints one line: PASS or FAIL,
 # then the step's own verdict line. Sign-off passes only on SIGNOFF PASS, so an
-# OPEN run (failures all on the pending list) fails the target too.
+# OPEN run (failures all on the pending list) fails the target too. The views
+# come first, because the sign-off compares the committed ones with them.
 signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB) sram-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt; failed=0; \
@@ -27,6 +28,10 @@ signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB) sram-views
 		if [ $$result = FAIL ]; then failed=$$((failed + 1)); fi; \
 		printf '%-14s %-4s %s\n' $$name $$result "$$line" >> $(SIGNOFF_LOGS)/summary.txt; \
 	}; \
+	step views '^views: ' '' \
+		$(MAKE) --no-print-directory views VIEWS_DB=$(FINAL_DB); \
+	step model-check '^model check: ' '' \
+		$(MAKE) --no-print-directory model-check VIEWS_DB=$(FINAL_DB); \
 	step signoff '^SIGNOFF ' '^SIGNOFF PASS' \
 		signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	step clock-report '^clock report: ' '' \
@@ -36,10 +41,8 @@ signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB) sram-views
 		$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FINAL_DB); \
 	step scan-sim '^SCAN (PASS|FAIL)' '' \
 		$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) SCAN_SIM_BUILD=$(BLOCK_BUILD)/scan_sim; \
-	step views '^views: ' '' \
-		$(MAKE) --no-print-directory views VIEWS_DB=$(FINAL_DB); \
 	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
-	echo "sign-off: $$((5 - failed)) of 5 steps passed, logs in $(SIGNOFF_LOGS)"; \
+	echo "sign-off: $$((6 - failed)) of 6 steps passed, logs in $(SIGNOFF_LOGS)"; \
 	test $$failed -eq 0
 
 # Feed points for the drop analysis, included by the sign-off configuration.

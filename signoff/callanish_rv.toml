@@ -68,3 +68,21 @@ reason = "synthesis writes scan flops with SI tied low, and the chains and scan 
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the low bit of an AXI4-Lite response is 0 for both responses the slave gives, OKAY and SLVERR"
+
+# Views that integration reads from the repository, against those that make
+# views has just written from the final database
+[[rebuilt]]
+committed = "views/callanish_rv.lef"
+built = "build/callanish_rv/views/callanish_rv.lef"
+
+[[rebuilt]]
+committed = "views/callanish_rv_*.lib"
+built = "build/callanish_rv/views/callanish_rv_*.lib"
+
+[[rebuilt]]
+committed = "views/callanish_rv.*.sdc"
+built = "build/callanish_rv/views/callanish_rv.*.sdc"
+
+[[rebuilt]]
+committed = "views/callanish_rv.schedule.*"
+built = "build/callanish_rv/views/callanish_rv.schedule.*"

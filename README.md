@@ -14,7 +14,8 @@ cells and ten SRAM macros.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
 [doc/units.rst](doc/units.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst), and the review table in
+[doc/integration.rst](doc/integration.rst) with the text views they describe
+in [views/](views/), and the review table in
 [doc/design_review.rst](doc/design_review.rst). The run records are in
 [runs/](runs/).
 
@@ -70,9 +71,9 @@ power and IR drop included, is an estimate.
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-6 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 310.0 / 182.6 ps (extracted) | route-9 clock report |
 | Skew | 80 ps among ordinary sinks | core_clk 49.7 ps at SS, 34.4 ps at FF; with cfg_clk 49.7 ps at SS and 66.3 ps at FF | route-9 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.1 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); latest sink 328.3 ps at SS, 239.6 ps at FF | route-9 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.1 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); adjacent registers' means -7.8 to +0.3 ps at SS (intended 0); latest sink 328.3 ps at SS, 239.6 ps at FF | route-9 clock report |
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
-| Hold buffers | under 8% of cell area | 3.90% (8,596 cells, 626.6 of 16,063 um2) | route-9 clock report |
+| Hold buffers | under 8% of cell area | 3.90% (8,596 cells, one of them the ECO's, 626.6 of 16,063 um2) | route-9 clock report |
 | Vt mix | SLVT at most 25% of cells | 5.64% | route-9 clock report |
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-9 floorplan check |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
@@ -117,9 +118,14 @@ Other targets:
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
 | `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with only the split nets routed again and every other cell kept in place ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst)); the final database takes its output |
 | `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run`, the clock report, the floorplan check, the scan shift simulation and the views; fails unless all pass |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC |
-| `make clock-report` | insertion, skew, the skew schedule at SS and FF, hold-buffer and SLVT shares |
+| `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
+| `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
+| `make views-update` | copies the built LEF, Liberty, SDC and schedule over the ones kept in `views/` |
+| `make model-check` | each timing model against the flat block at its corner, port by port (integration notes, Timing models) |
+| `make model-check-selftest` | the model check on a doctored copy of the SS model and on a missing one, both of which must fail |
+| `make release-record` | size and SHA-256 of every view, as a table for a run record |
+| `make clock-report` | insertion, skew, the skew schedule at SS and FF with its table, hold-buffer and SLVT shares |
+| `make clock-report-selftest` | the clock report with targets tightened past any tree, which must fail on its own lines |
 | `make route-picture` | a PNG of the routed block |
 | `make bump-sources` | the assumed bump feed points for the drop analysis |
 | `make sram-views` | the SRAMs' Liberty without power groups, which the sign-off reads, so that the drop analysis counts each SRAM at the specification's power alone |
