@@ -253,6 +253,15 @@ probe reads the slot like a lookup and judges it expired when
 retire. The sweeper pauses while time is invalid and while the stream's
 pending-loss count has no room.
 
+A pause holds the walk where it stands. While time is invalid the sweeper
+starts no timeout read and picks no slot. A timeout read already under way
+completes, and a slot picked before the pause is probed after it. Otherwise
+the next slot is picked once time is valid again, from the valid bits of
+that cycle, so an entry inserted during the pause is probed in the same pass
+unless the walk has already passed its slot. For example, if the pause
+begins during the timeout read of a stream whose only entry sits in slot 15
+and an insert fills slot 0 meanwhile, slot 0 is probed first.
+
 Background users and port priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1062,6 +1062,127 @@ task automatic test_eviction_storm();
     scenario_losses_beside_probe();
 
     losses_across_reset();
+    probes_beside_full_counts();
+endtask
+
+// A probe in flight holds the last room in its stream's pending-loss count.
+// Stream 63 (timeout 1 tick) has every slot live, streams 1 to 7 (no
+// timeout) are answered one a cycle, and no other stream is configured.
+// After a core reset the walk reaches 63 while the answers hold the
+// context port, so its timeout read takes a forced gap, and the sweeper then
+// waits on slot 0 of 63 with 64 cycles before it may ask again. The answers
+// keep the statistics port busy, so the losses of 63 stay pending while
+// fifteen more of its requests evict a slot each. One empty response cycle,
+// after the trigger-th of those inserts, gives the probe its table cycle
+// while the count climbs. A stamp stage that left the probe out would let
+// the headers in flight fill the count to 15 beside it, and the retire would
+// wrap the count. The loss counter must read every loss of 63.
+task automatic probe_beside_full_count(int trigger);
+    int open;
+    int forced;
+    int start;
+    int answered;
+    int n;
+    bit stop;
+    longint unsigned loss;
+    go_busy();
+    wait_quiet();
+    drain_issued();
+    pulse_core_reset(8);
+    wait_open(open);
+
+    // every slot of 63, then sixteen requests of each of streams 1 to 7
+    for (int i = 0; i < 17; i++) begin
+        send_request(63, 1);
+    end
+    for (int i = 0; i < 16; i++) begin
+        for (int s = 1; s < 8; s++) begin
+            send_request(s, 1);
+        end
+    end
+
+    // answers from 60 cycles after the opening, one a cycle
+    rsp_hold = 1;
+    answered = 0;
+    stop = 0;
+    fork
+        while (!stop) begin
+            for (int s = 1; s < 8; s++) begin
+                while (issued[s].size() > 0) begin
+                    rsp_q.push_back(response_to(take_issued(s)));
+                    answered++;
+                end
+            end
+            if (int'(cyc) >= open + 60) begin
+                rsp_hold = 0;
+            end
+            tick(1);
+        end
+        begin
+            while (int'(cyc) < open + 60) begin
+                tick(1);
+            end
+            gap_log.delete();
+            gap_logging = 1;
+            n = 0;
+            while (gap_log.size() == 0 && n < 200) begin
+                tick(1);
+                n++;
+            end
+            gap_logging = 0;
+            if (gap_log.size() == 0) begin
+                fail("probe beside a full count: no forced gap for the timeout read of stream 63");
+            end
+            forced = int'(cyc);
+
+            // Fifteen evicting inserts of 63 go ahead of the other requests
+            // once the gap has passed the statistics port, where it folded
+            // every pending count.
+            tick(12);
+            start = issued[63].size();
+            for (int i = 0; i < 15; i++) begin
+                req_q.push_front(make_request(63, 1));
+            end
+            wait_issued(63, start + trigger);
+            rsp_at(gap_packet(), int'(cyc) + 1);
+            wait_issued(63, start + 15);
+            if (int'(cyc) > forced + 60) begin
+                fail($sformatf("probe beside a full count: inserts of stream 63 took until %0d cycles after the forced gap", int'(cyc) - forced));
+            end
+            n = 0;
+            while (answered < 7 * 16 && n < 2000) begin
+                tick(1);
+                n++;
+            end
+            if (answered < 7 * 16) begin
+                fail($sformatf("probe beside a full count: %0d of %0d requests of streams 1 to 7 answered", answered, 7 * 16));
+            end
+            stop = 1;
+        end
+    join
+    go_quiet();
+    wait_sweep();
+    read_loss(63, loss);
+    if (loss != 32) begin
+        fail($sformatf("probe beside a full count, empty cycle after insert %0d: LOSS(63) reads %0d, expected 32", trigger, loss));
+    end
+    check_counters(63, 1);
+    check_counters(1, 1);
+    check_counters(7, 1);
+    check_overrun();
+    drain_issued();
+    note($sformatf("probe beside a full count: forced gap %0d cycles after the opening, empty response cycle after insert %0d of 15", forced - open, trigger));
+endtask
+
+task automatic probes_beside_full_counts();
+    write_context(63, key_plan[63], 1);
+    for (int s = 1; s < 8; s++) begin
+        write_context(s, key_plan[s], 0);
+    end
+    set_configured(64'h8000_0000_0000_00FE);
+    for (int trigger = 8; trigger <= 12; trigger++) begin
+        probe_beside_full_count(trigger);
+    end
 endtask
 
 // Stream 9 evicts on every insert while corrupt responses of streams 0 to 3
@@ -2390,6 +2511,102 @@ task automatic test_losses();
     for (int i = 0; i < 3; i++) begin
         sweep_next_stream(10 + 21 * i);
     end
+    pause_in_timeout_read();
+endtask
+
+// Stream 63 alone is configured, so after a core reset the walk spends a
+// cycle on each of streams 0 to 62 and reaches 63 about 64 cycles after the
+// block opens. Headers of the unconfigured stream 0 then hold the context
+// port, so the timeout read of 63 waits for a gap, and a ts reset lands in
+// that wait. Slot 15 holds an entry when the pause begins and slot 0 gets
+// one during it. The walk picks its slot only once time is valid again, so
+// slot 0 comes first and its entry, expired by then, is retired within a
+// few cycles. A walk that picked slot 15 during the pause would pass slot 0
+// until its next visit, and the response below would still match.
+task automatic pause_in_timeout_read();
+    request_info late;
+    record_t record;
+    longint unsigned loss;
+    int open;
+    int closed;
+    int again;
+    int early;
+    go_busy();
+    write_context(63, key_plan[63], 1);
+    set_configured(64'h8000_0000_0000_0000);
+    wait_quiet();
+    drain_issued();
+    pulse_core_reset(8);
+    wait_open(open);
+
+    // slots 0 to 15 filled and all but 15 answered; seq 16 waits in req_out_
+    req_out_block = 1;
+    req_out_credit = 16;
+    for (int i = 0; i < 17; i++) begin
+        send_request(63, 1);
+    end
+    wait_issued(63, 16);
+    for (int i = 0; i < 15; i++) begin
+        rsp_q.push_back(response_to(take_issued(63)));
+    end
+    void'(take_issued(63));
+    while (rsp_q.size() > 0 || rsp_have) begin
+        tick(1);
+    end
+    if (int'(cyc) > open + 56) begin
+        fail($sformatf("pause in a timeout read: traffic took until %0d cycles after the opening", int'(cyc) - open));
+    end
+
+    // headers on every cycle, then the pause
+    gap_log.delete();
+    gap_logging = 1;
+    fill_on(0, 0);
+    while (int'(cyc) < open + 70) begin
+        tick(1);
+    end
+    closed = 0;
+    fork
+        pulse_ts_reset(4);
+        begin
+            while (rsp_in_tready) begin
+                tick(1);
+            end
+            closed = int'(cyc);
+            fill_off();
+        end
+    join
+    gap_logging = 0;
+    early = 0;
+    foreach (gap_log[i]) begin
+        early += gap_log[i] < closed;
+    end
+    if (early != 0) begin
+        fail($sformatf("pause in a timeout read: %0d forced gaps before the pause, so the read of stream 63 may have ended before it", early));
+    end
+
+    // seq 16 enters slot 0 during the pause
+    tick(8);
+    req_out_block = 0;
+    wait_issued(63, 1);
+    late = take_issued(63);
+    wait_open(again);
+    if (late.out_cycle >= again) begin
+        fail($sformatf("pause in a timeout read: seq %0d inserted %0d cycles after the block opened again", late.seq, late.out_cycle - again));
+    end
+    rsp_at(response_to(late), again + 30);
+    wait_record(63, late.seq, record);
+    if (record.status != UNKNOWN) begin
+        fail($sformatf("pause in a timeout read: seq %0d, inserted in slot 0 during the pause, got %s 30 cycles after time was valid again, expected UNKNOWN", late.seq, status_name(record.status)));
+    end
+    go_quiet();
+    wait_sweep();
+    read_loss(63, loss);
+    if (loss != 2) begin
+        fail($sformatf("pause in a timeout read: LOSS(63) reads %0d, expected 2", loss));
+    end
+    check_counters(63, 1);
+    note($sformatf("pause in a timeout read: pause %0d cycles after the opening, seq %0d inserted %0d cycles into it", closed - open, late.seq, late.out_cycle - closed));
+    go_busy();
 endtask
 
 // Streams are swept in order. Stream a holds one expired entry, in slot 15,

@@ -118,10 +118,12 @@ module tb_req_path;
     int         probe_left;
     int         probe_stream;
     int         pend_force_stream;
+    logic [3:0] pend_force_value = 4'd15;
+    bit         busy_force = 1'b0;
 
     always_comb begin
         for (int s = 0; s < 64; s++) begin
-            pend_count[4*s +: 4] = (s == pend_force_stream) ? 4'd15 : pend[s];
+            pend_count[4*s +: 4] = (s == pend_force_stream) ? pend_force_value : pend[s];
         end
     end
 
@@ -158,7 +160,7 @@ module tb_req_path;
                     probe_left = 2;
                 end
             end
-            probe_busy <= probe_left > 0;
+            probe_busy <= probe_left > 0 || busy_force;
         end
     end
 
@@ -560,6 +562,28 @@ module tb_req_path;
                 fail("header did not leave once the count had room");
             end
         end
+        drain();
+
+        // a probe in flight holds the last room in the count
+        pend_force_stream = 9;
+        pend_force_value = 4'd14;
+        busy_force = 1'b1;
+        source_on = 1'b1;
+        begin
+            int held;
+            held = out_beats;
+            idle(40);
+            if (out_beats != held) begin
+                fail("header went past a count whose last room a probe in flight holds");
+            end
+            busy_force = 1'b0;
+            idle(10);
+            if (out_beats == held) begin
+                fail("header did not leave once the probe had committed");
+            end
+        end
+        pend_force_stream = -1;
+        pend_force_value = 4'd15;
         drain();
 
         // random traffic and back pressure, with evictions filling the

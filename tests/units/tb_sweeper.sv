@@ -368,6 +368,38 @@ module tb_sweeper;
         grant_block = 1'b0;
         idle(10);
 
+        // A pause picks no slot. A timeout read under way completes in the
+        // pause, and the walk then starts from the slots valid once time is
+        // valid again, here one filled during the pause.
+        valid_bits[10] = 16'h8000;
+        @(posedge core_ck iff (ctx_req && ctx_stream == 6'd10));
+        #1;
+        time_valid = 1'b0;
+        idle(10);
+        valid_bits[10] = 16'h8001;
+        probes_before = taken.size();
+        time_valid = 1'b1;
+        wait (taken.size() > probes_before);
+        #1;
+        if (taken[probes_before].stream != 10 || taken[probes_before].slot != 0) begin
+            fail($sformatf("first probe after a pause in the timeout read of stream 10 is %0d/%0d, expected 10/0",
+                           taken[probes_before].stream, taken[probes_before].slot));
+        end
+
+        // a pause just after a stream's last probe: the walk moves on
+        valid_bits[20] = 16'h0004;
+        @(posedge core_ck iff (pr_valid && pr_ready && pr_stream == 6'd20));
+        #1;
+        time_valid = 1'b0;
+        idle(10);
+        probes_before = taken.size();
+        time_valid = 1'b1;
+        wait (taken.size() > probes_before);
+        #1;
+        if (taken[probes_before].stream == 20) begin
+            fail($sformatf("stream 20 probed again at slot %0d after a pause that followed its last probe", taken[probes_before].slot));
+        end
+
         // Full response load: every timeout read and probe needs a gap of
         // its own. The sweep goes on at one access per 64 cycles or so.
         begin
