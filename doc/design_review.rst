@@ -5,7 +5,10 @@ The plan of callanish-rv was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it:
 ordinary operation, limits and mode changes, and budgets. Its findings are
 R1 to R10. The specification that came out of those fixes was reviewed a
-second time, which gave S1 to S6. Each row below gives the
+second time, which gave S1 to S6. The registered table insert, which takes
+``req_out_tready`` off the path into the valid flops, was reviewed from its
+specification and table model before its RTL was written, which gave T1 to
+T4. Each row below gives the
 failing case, the fix now in the specification, and the run that covers
 it. A bench run is named by its ``+test`` argument, and the bound
 assertion on the verdict latency runs in every bench run. A row stays
@@ -192,6 +195,62 @@ Findings
        packet that ended without ``tlast``.
      - ``+test=resets``
      - passes
+   * - T1
+     - The forwarding register loaded the insert register's fields in every
+       cycle with no valid flop, and those fields also hold a header that
+       waits at ``req_out_``. X = 0x000103 of stream 5 is valid in the SRAM,
+       and X + 16 waits in the ``req_out_`` register from cycle 10 to its
+       handshake in cycle 20. The response to X handshakes in cycle 12, its
+       read stage in cycle 14 forwards sequence 0x113 for slot (5, 3), X
+       gets UNKNOWN in cycle 15, and in cycle 21 the insert evicts X as a
+       loss with the overrun flag set.
+     - medium
+     - The forwarding register has a valid flop, loaded in every cycle from
+       the insert register's valid flop and cleared by core reset, and
+       forwards only while it is set. X matches, with no loss and no
+       overrun flag.
+     - ``tb_otable`` (the case above and held-back headers in its random
+       traffic), ``make model`` (the pipeline model keeps a held-back
+       header's fields in the insert register), ``+test=table_races``
+       (scenario 1, the seventeenth request held at ``req_out_`` while the
+       response to the first arrives)
+     - passes
+   * - T2
+     - The Pipelines table showed a stamped request header found by the
+       write-buffer search only from the third cycle after its handshake,
+       a cycle late.
+     - low
+     - A lookup or probe that issues in the second cycle after the
+       handshake, or later, finds the insert in the write buffer.
+     - ``tb_otable`` (lookup in I, insert in I-1, judged from the buffer)
+     - passes
+   * - T3
+     - The pending-loss rule, 10 + 4 + 1 = 15, counts one probe, and the
+       specification never said that the sweeper keeps only one probe in
+       flight. The registered insert leaves the rule no slack.
+     - low
+     - The sweeper issues no probe while its busy flag is high, from the
+       cycle after a probe issues through its commit cycle. The Sweeper
+       section states the rule.
+     - ``tb_sweeper`` (no probe offered while one is in flight), ``make
+       model``
+     - passes
+   * - T4
+     - The verdict bound disagreed with itself. The Pipelines section had
+       the gearbox add up to two cycles with no cycle to spare, and the
+       Sizes table gave 13 cycles at 6 and 7 lanes, which is three added
+       cycles.
+     - low
+     - The Pipelines section counts two gearbox cycles between issue and
+       the packet result and one in the issue registers while
+       ``lane_ready`` is low. It also gives the case that the RTL takes
+       past the bound: at 6 and 7 lanes a forced gap followed by a cycle of
+       ``lane_ready`` low holds the last beat two cycles, and its verdict
+       comes at 13 + N.
+     - the bound assertion, ``make bench-lanes``, ``tb_lane_array``,
+       ``tb_response_chain``
+     - passes at 8 lanes; at 6 and 7 lanes the bound is missed by one cycle
+       behind a forced gap (open)
 
 Power feed
 ----------
@@ -226,9 +285,11 @@ apart from the design's own state, and compare every outcome with it.
    * - table pipeline, one step a cycle
      - one stream, one bank with two of its slots, sequences modulo 4, a
        two-entry write buffer drained in any order, two headers in flight
-       (for this bank or another), a pending-loss count of 3, a
-       starvation limit of 2 cycles instead of 16
-     - 4,857,365 states in 124 s, no error
+       and one in the insert register (for this bank or another), whose
+       fields also hold a header that waits at ``req_out_``, a pending-loss
+       count of 4, a starvation limit of 2 cycles instead of 16, sweeper
+       probes of one slot
+     - 6,001,044 states in 243 s, no error
 
 Both check ownership (every insert ends exactly once, as a match, a retire
 or an eviction, or is still live), data (every lookup, probe and retire
@@ -263,7 +324,9 @@ What they leave out:
   buffer room is left to the protocol model. The empty issue slot comes in the cycle after the limit is reached, and a
   longer request path in the RTL only adds to the bound. With the send
   time and a liveness check the model ran past five minutes, so it was cut
-  down to this size.
+  down to this size. With the insert register it ran to 294 s, so the
+  sweeper probes only the first slot. The second still takes lookups and
+  inserts, and its probes would meet the same rules.
 
 The models fixed these points, which the specification left open:
 
@@ -274,9 +337,14 @@ The models fixed these points, which the specification left open:
   buffer, because between two uses of a slot the stream puts three other
   inserts into that bank, which fill the buffer together with the first.
 * The sweeper's busy flag stays high from the cycle after the probe issues
-  through its commit cycle, and a header in the ``req_out_`` register
-  counts as in flight during its handshake cycle. The stamp stage's room
-  for losses then holds with the sweeper's limit of 11.
+  through its commit cycle, a header in the ``req_out_`` register counts
+  as in flight during its handshake cycle, and a header in the insert
+  register counts until its insert commits. The stamp stage's room for
+  losses then holds with the sweeper's limit of 10, one below the limit of
+  11 that served while the insert committed at the handshake.
+* The forwarding register takes the insert register's valid flop along,
+  because the insert register's fields also hold a header that waits at
+  ``req_out_``. Without it a lookup judged the waiting header's sequence.
 * On a table bank a drain goes before a probe. A starved user owns the
   empty issue slot it asked for, and when both are starved the drain wins.
 * The model judges a probe in the read stage and checks at commit that

@@ -159,14 +159,64 @@ where ``seq`` is the stream's sequence counter, which then advances by one
 unconfigured stream pass through unchanged, take no sequence and make no table
 entry.
 
-The insert of a stamped request enters the table at its ``req_out_``
-handshake, with that cycle's ``now`` as the table's send time, so a request
-held back by the transport is neither timed out inside the block nor charged
-for the wait. Before a stamped header may leave the stamp stage, it reserves an
-entry in its bank's write buffer and room for one loss in its stream's
-pending-loss count; it waits in the stamp stage until both are free, and the
-skid buffers then lower ``req_in_tready``. A reservation is released at the
-insert, so an insert never finds a full write buffer or count.
+The insert of a stamped request is taken at its ``req_out_`` handshake, with
+that cycle's ``now`` as the table's send time, so a request held back by the
+transport is neither timed out inside the block nor charged for the wait. The
+handshake loads the insert register, and the insert commits from that
+register in the next cycle (Commit stage). ``req_out_tready`` arrives 360 ps
+into the cycle, too late to set one of 1,024 valid flops and to feed the
+commit stage's compares in the same cycle. It therefore drives only the output
+register's enable, its skid buffer and the valid flop of the insert register.
+
+.. list-table:: Insert register
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Loads
+   * - valid
+     - 1
+     - in every cycle, high when the output register holds a stamped header
+       and ``req_out_tready`` is high
+   * - stream
+     - 6
+     - the output register's ``tid``, in every cycle in which it holds a
+       stamped header
+   * - sequence
+     - 24
+     - bits ``[55:32]`` of that header, likewise
+   * - send time
+     - 32
+     - ``now``, likewise
+
+The stream, sequence and send time load whether or not the header is taken,
+so their enable does not depend on the ready. In the cycle after a handshake
+they hold the header that was taken and ``now`` of the handshake cycle,
+because a header stays in the output register until its handshake and is
+loaded again in every cycle that it waits. In the cycle after a header was
+held back the valid flop is low, and everything that reads the other three
+is qualified by it, the forwarding register of the commit stage included.
+
+Before a stamped header may leave the stamp stage, it reserves an entry in its
+bank's write buffer and room for one loss in its stream's pending-loss count.
+A header holds its reservation from the stamp stage until its insert commits,
+in the two skid entries, the output register or the insert register, so at
+most four are held. A header of stream ``s`` and bank ``b`` leaves the stamp
+stage only while both of these hold, counting the held headers of that bank
+or stream::
+
+   write-buffer entries of bank b + held headers of bank b + 1       <= 4
+   pending losses of stream s + held headers of stream s + probe + 1 <= 15
+
+``probe`` is 1 from the cycle after a sweeper probe issues through its
+commit cycle. A header that finds no room waits in the stamp stage, and the
+skid buffers then lower ``req_in_tready``. The insert releases its
+reservation as it commits, and from the next cycle the write buffer and the
+pending-loss count hold its entry and any eviction instead, so an insert
+never finds a full write buffer or count. The
+sweeper issues a probe of stream ``s`` only while the stream has at most 10
+pending losses, which leaves room for the probe's retire on top of four held
+headers.
 
 Table
 -----
@@ -194,16 +244,68 @@ Commit stage
 ~~~~~~~~~~~~
 
 The valid flops are the truth for a slot. Lookups (from response headers),
-retires (from the sweeper) and inserts (from ``req_out_`` handshakes) read and
-write them only in the commit stage, so they are ordered by the cycle in which
-they reach it. Within one cycle the order is lookup, then retire, then insert.
-The data that an operation judges is the newest of, in order of priority:
+retires (from the sweeper) and inserts (from the insert register, in the cycle
+after their ``req_out_`` handshake) read and write them only in the commit
+stage, so they are ordered by the cycle in which they reach it. Within one
+cycle the order is lookup, then retire, then insert.
 
-1. an insert committed in either of the two previous cycles to the same slot
-   (the two-deep forwarding register of slot, sequence and send time);
-2. the slot's entry in its bank's write buffer, searched when the operation
-   issued;
-3. the SRAM word read when the operation issued.
+A lookup or sweeper probe issues in cycle I, where it searches its bank's write
+buffer and reads the SRAM, and commits in I+2. The inserts that commit in I and
+I+1 reach neither the search nor the read, so the read stage (I+1) takes them
+from two forwarding sources. The data that the operation judges is the newest
+of, in order of priority:
+
+1. the insert register, whose insert commits in I+1;
+2. the forwarding register, which holds the insert committed in I;
+3. the slot's entry in its bank's write buffer, searched in I;
+4. the SRAM word read in I.
+
+The forwarding register loads slot, sequence and send time from the insert
+register in every cycle, and its own valid flop from the insert register's
+valid flop. Core reset clears that flop, and a source hits only while its
+valid flop is set. The valid flop is needed because the insert register's
+fields also hold a header that the transport has not taken. Say X =
+0x000103 of stream 5 is valid in the SRAM, and X + 16 = 0x000113 waits in the
+``req_out_`` register from cycle 10 until its handshake in cycle 20. The response to X handshakes on ``rsp_in_`` in cycle 12, and its read
+stage in cycle 14 finds slot (5, 3) with sequence 0x113 in both sources,
+with both valid flops low. X matches in cycle 15, and the insert in cycle 21
+finds the slot empty, so no loss is counted and no overrun flag is set. A
+forwarding register without a valid flop would give X UNKNOWN and then
+evict it as a loss.
+
+The read stage also registers the slot's valid bit as the commit will find
+it: set when the insert register hits the slot, and otherwise the flop with
+this cycle's clear applied. An insert that commits in I+2 comes after the
+lookup or retire of that cycle, so it needs no forwarding. The two sources
+cover exactly the two cycles between issue and commit, and no third entry is
+needed. They never hit one slot together, since two inserts into a slot are
+16 stamped headers of the stream apart.
+
+For example, take a response header whose handshake on ``rsp_in_`` is in
+cycle 0, so that its lookup issues in cycle 1 and commits in cycle 3, and an
+insert of the same slot whose ``req_out_`` handshake is in cycle ``d``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Insert commits
+     - The lookup judges the insert from
+   * - -1 or earlier
+     - 0 or earlier
+     - the write buffer or the SRAM
+   * - 0
+     - 1
+     - the forwarding register
+   * - 1
+     - 2
+     - the insert register
+   * - 2
+     - 3
+     - nothing, since the lookup goes first in cycle 3
+   * - 3 or later
+     - 4 or later
+     - nothing, since the lookup has committed
 
 At commit:
 
@@ -251,7 +353,14 @@ is skipped. It then probes each slot of the stream whose valid bit is set: the
 probe reads the slot like a lookup and judges it expired when
 ``(now - send time) mod 2^32 > timeout``. At commit, an expired probe becomes a
 retire. The sweeper pauses while time is invalid and while the stream's
-pending-loss count has no room.
+pending-loss count has no room (more than 10 losses, see Request path).
+
+The sweeper keeps at most one probe in flight. Its busy flag, the ``probe``
+term of the request path's loss rule, rises in the cycle after a probe
+issues and falls after the probe's commit cycle, and no probe issues while
+it is high. The next probe therefore issues in the cycle after the previous
+commit at the earliest. The loss rule counts a single probe, so it relies on
+this.
 
 A pause holds the walk where it stands. While time is invalid the sweeper
 starts no timeout read and picks no slot. A timeout read already under way
@@ -437,10 +546,13 @@ straight into the issue registers; a beat that cannot issue waits there, and
    * - 1
      - issue: context and table addresses, write buffer search
    * - 2
-     - SRAMs read (218 ps). Configured bit looked up, and an unconfigured
-       lookup dropped. Seed round. Sequence check and ``now - send time``
+     - SRAMs read (218 ps). Insert register and forwarding register
+       compared, and the slot's valid bit at commit registered. Configured
+       bit looked up, and an unconfigured lookup dropped. Seed round.
+       Sequence check and ``now - send time``
    * - 3
-     - commit. Seed broadcast and lane round 1. Latency bin
+     - commit, before that cycle's insert. Seed broadcast and lane round 1.
+       Latency bin
    * - 4
      - lane round 2. Histogram read
    * - 5
@@ -460,9 +572,20 @@ straight into the issue registers; a beat that cannot issue waits there, and
 Further beats follow one a cycle, and each waits five cycles in the data
 buffer (5 x 578 bits) for its expected words, so a packet of N beats finishes
 at 9 + N, three cycles inside the bound. The XOR shares the fourth round's
-cycle because a separate XOR and popcount stage came to about 1,240 ps. Below
-8 lanes the gearbox adds up to two cycles, and the bound holds with no cycle
-to spare.
+cycle because a separate XOR and popcount stage came to about 1,240 ps. A
+last beat that arrives while a background user's gap is forced waits one
+cycle in the issue registers, and its packet finishes at 10 + N.
+
+Below 8 lanes a packet can take three cycles more. Between issue and the
+packet result the gearbox adds up to two, because the lanes take their
+operands from registers of their own and the eight words of a beat need two
+cycles of ``LANES`` words. The third is a cycle in the issue registers, where
+the last beat waits when it arrives with ``lane_ready`` low. A packet then
+finishes at 12 + N, and the bound holds with no cycle to spare. The
+throttle counts a beat as issued in every cycle in which ``lane_ready`` is
+high, so a forced gap that holds the last beat can be followed by a cycle of
+``lane_ready`` low. That beat waits two cycles, and its packet finishes at
+13 + N, one cycle past the bound. This happens only at 6 and 7 lanes.
 
 With ``LANES`` below 8, each lane keeps its own seed register, so words of two
 packets can share a cycle. A gearbox assembles expected beats from
@@ -470,6 +593,29 @@ packets can share a cycle. A gearbox assembles expected beats from
 the data buffer becomes a FIFO matched to the keystream. Six lanes give
 6/8 of a beat a cycle, 432 Gb/s, still above the port's 400. The floorplan does
 not change with ``LANES``.
+
+A stamped request header meets the table as follows (cycle 0 is its handshake
+at the ``req_out_`` pins). The insert register lies outside the response path,
+so the verdict bound above holds as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stamped request header
+   * - 0
+     - handshake at the pins. The insert register loads, its valid flop from
+       ``req_out_tready``
+   * - 1
+     - commit from the insert register, after the lookup or retire of the
+       cycle: valid bit set, write-buffer entry written, an evicted entry
+       counted as a loss with the stream's overrun flag set. A lookup or probe
+       in its read stage takes the insert from the insert register
+   * - 2
+     - valid flop, write buffer and pending-loss count show the insert in
+       place of its reservation. A lookup or probe in its read stage takes
+       the insert from the forwarding register, and one that issues in this
+       cycle or later finds it by its write-buffer search
 
 Sizes and margins
 -----------------
@@ -499,7 +645,8 @@ Sizes and margins
      - one 64-bit add, rotate and two XORs, about 480 ps at SS in RVT
      - one round a stage
    * - verdict bound
-     - header to ``vrd_valid``: 10 cycles at 8 lanes, 13 at 6 and 7
+     - header to ``vrd_valid`` of a one-beat packet: 10 cycles at 8 lanes
+       and 13 at 6 and 7, one more behind a forced gap
      - 13 allowed
    * - size
      - trial synthesis at ``LANES = 8`` (fewer lanes gave more cells)

@@ -113,10 +113,14 @@ Table and request path
      - ``iss_valid && iss_first`` in I, a lookup for every header. The table
        drops a lookup in I+1 when ``read_configured`` is low, so it does not
        commit
-   * - ``ins_*``
+   * - ``insert_*``
      - ``req_path`` to ``otable``
-     - insert at the ``req_out_`` handshake of a stamped header, with that
-       cycle's ``now`` (combinational from the handshake)
+     - the insert register, which the table commits in this cycle. It holds
+       a stamped header taken at ``req_out_`` in the cycle before, with that
+       cycle's ``now``. ``insert_valid`` is the only flop with
+       ``req_out_tready`` in its input. ``insert_stream``, ``insert_seq`` and
+       ``insert_time`` load whenever the output register holds a stamped
+       header, so they count only with ``insert_valid``
    * - ``wb_used[b]``
      - ``otable`` to ``req_path``
      - occupied write-buffer entries of bank b (registered)
@@ -140,13 +144,15 @@ Table and request path
      - top to ``otable``
      - the first cycle with the request path open after a core reset
 
-Pending-loss room. At most three stamped headers lie between the stamp stage
-and the ``req_out_`` handshake (two skid entries and the output register), and
-the sweeper has at most one probe in flight. A header of stream s leaves the
-stamp stage only while ``pend[s] + (stamped headers of s in flight) +
-probe_busy + 1 <= 15``, and the sweeper issues a probe of stream s only while
-``pend[s] <= 11``. A header of bank b leaves the stamp stage only while
-``wb_used[b] + (stamped headers of bank b in flight) + 1 <= 4``.
+Pending-loss room. At most four stamped headers hold a reservation between
+the stamp stage and their commit: two in the skid entries, one in the output
+register and one in the insert register. The sweeper has at most one probe
+in flight. A header of stream s leaves the stamp stage only while ``pend[s] +
+(held headers of s) + probe_busy + 1 <= 15``, and the sweeper issues a probe
+of stream s only while ``pend[s] <= 10``. A header of bank b leaves the stamp
+stage only while ``wb_used[b] + (held headers of bank b) + 1 <= 4``. A header
+in the insert register is counted by ``insert_valid``, and from the next
+cycle ``wb_used`` and ``pend_count`` hold its entry and any eviction.
 
 Context and counters
 --------------------

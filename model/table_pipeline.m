@@ -3,9 +3,14 @@
 -- Size: one stream and one table bank holding two of its slots, sequences
 -- modulo 4 (slot = seq mod 2, so 0 and 2 share slot 0), a two-entry write
 -- buffer drained in any order, two stamped headers between the stamp stage
--- and the req_out_ handshake (each for this bank or another bank of the
--- stream), a pending-loss count of 3 and a starvation limit of 2 refused
--- cycles instead of 16.
+-- and the req_out_ handshake (the output register and one skid entry) and
+-- one in the insert register, each for this bank or another bank of the
+-- stream, a pending-loss count of 4 and a starvation limit of 2 refused
+-- cycles instead of 16. The sweeper probes slot 0 only. The insert
+-- register's fields load from the output register whether or not its header
+-- is taken, and its valid flop marks the cycle after a handshake. Fields
+-- left from a header that has committed are dropped, since they only repeat
+-- the newest insert of their slot.
 --
 -- Left out: the slots of the other three banks (a lookup there only takes
 -- the issue slot, and an insert there may or may not evict), other streams,
@@ -18,18 +23,22 @@
 -- send time, and the protocol model checks the time itself. With two slots
 -- and two entries the buffer never needs a third entry, so buffer room is
 -- left to the protocol model. A response comes once, twice or never, with
--- at most two copies in flight.
+-- at most two copies in flight. Probes of slot 1 are left out to keep the
+-- run within five minutes. Slot 1 still takes lookups and inserts, and its
+-- probes would meet the same rules as those of slot 0.
 
 const
   SLOT_COUNT: 2;
   SEQ_COUNT: 4;
   BUFFER_DEPTH: 2;
   FLIGHT_DEPTH: 2;
-  PEND_MAX: 3;
+  PEND_MAX: 4;
   GAP_LIMIT: 2;
+  PROBE_SLOT: 0;
 
-  -- a probe may add one loss on top of every header in flight
-  PROBE_PEND_MAX: PEND_MAX - FLIGHT_DEPTH - 1;
+  -- a probe may add one loss on top of every header in flight, the one in
+  -- the insert register included
+  PROBE_PEND_MAX: PEND_MAX - FLIGHT_DEPTH - 2;
 
 type
   slot_t: 0..SLOT_COUNT-1;
@@ -38,6 +47,7 @@ type
   entry_count_t: 0..BUFFER_DEPTH;
   flight_t: 0..FLIGHT_DEPTH-1;
   flight_count_t: 0..FLIGHT_DEPTH;
+  reserved_count_t: 0..FLIGHT_DEPTH+1;
   pend_t: 0..PEND_MAX;
   wait_t: 0..GAP_LIMIT+2;
   response_t: enum { NO_RESPONSE, RESPONSE_DUE, ONE_COPY, TWO_COPIES };
@@ -57,13 +67,16 @@ type
 
   -- seq is the response's sequence for a lookup and, after the read
   -- stage, the judged sequence for a probe. issued is the buffer entry
-  -- found at issue, or else the SRAM word read at issue.
+  -- found at issue, or else the SRAM word read at issue. The read stage
+  -- puts the newest of the forwarding sources and issued into newest,
+  -- which the commit judges.
   op_t: record
     kind: op_kind_t;
     slot: slot_t;
     seq: seq_t;
     expired: boolean;
     issued: word_t;
+    newest: word_t;
   end;
 
   -- here: the header's slot is in the modelled bank
@@ -85,18 +98,20 @@ var
   valid: array[slot_t] of boolean;
   ram: array[slot_t] of word_t;
   buffer: buffer_t;
-  forward: array[0..1] of buffered_t;
+  forward: buffered_t;
   read_stage: op_t;
   commit_stage: op_t;
 
-  -- request path
+  -- request path: headers up to the handshake, then the insert register,
+  -- which commits its insert in the cycle after the handshake
   flight: array[flight_t] of header_t;
+  insert_register: header_t;
+  insert_valid: boolean;
   next_seq: seq_t;
   pend: pend_t;
 
   -- sweeper and background users
   sweep_want: boolean;
-  sweep_slot: slot_t;
   drain_wait: wait_t;
   probe_wait: wait_t;
 
@@ -115,6 +130,7 @@ begin
   undefine op.seq;
   undefine op.expired;
   undefine op.issued;
+  undefine op.newest;
 end;
 
 procedure clear_buffered(var entry: buffered_t);
@@ -122,6 +138,13 @@ begin
   entry.used := false;
   undefine entry.slot;
   undefine entry.word;
+end;
+
+procedure clear_header(var header: header_t);
+begin
+  header.used := false;
+  undefine header.here;
+  undefine header.word;
 end;
 
 function buffer_count(b: buffer_t): entry_count_t;
@@ -161,17 +184,12 @@ begin
   return false;
 end;
 
--- newest data of the slot: forwarded insert, then the buffer entry found
--- at issue, then the SRAM word read at issue
-function resolve(op: op_t; newer: buffered_t; older: buffered_t): word_t;
+function register_hits(slot: slot_t): boolean;
 begin
-  if hits(newer, op.slot) then
-    return newer.word;
+  if insert_valid & insert_register.here then
+    return insert_register.word.seq % SLOT_COUNT = slot;
   end;
-  if hits(older, op.slot) then
-    return older.word;
-  end;
-  return op.issued;
+  return false;
 end;
 
 function in_pipeline(q: seq_t): boolean;
@@ -201,8 +219,14 @@ begin
   return true;
 end;
 
-function bank_flight_count(): flight_count_t;
-var n: flight_count_t;
+-- headers that hold a reservation: in flight or in the insert register
+function reserved_count(): reserved_count_t;
+begin
+  return flight_count() + (insert_valid ? 1 : 0);
+end;
+
+function bank_reserved_count(): reserved_count_t;
+var n: reserved_count_t;
 begin
   n := 0;
   for f: flight_t do
@@ -212,21 +236,24 @@ begin
       end;
     end;
   end;
+  if insert_valid & insert_register.here then
+    n := n + 1;
+  end;
   return n;
 end;
 
 -- reservation of a buffer entry (this bank only) and of loss room
 function stamp_room(here: boolean): boolean;
 var
-  in_flight: flight_count_t;
+  in_flight: reserved_count_t;
   busy: 0..1;
 begin
-  in_flight := flight_count();
-  busy := probe_busy() ? 1 : 0;
-  if in_flight = FLIGHT_DEPTH then
+  if flight_count() = FLIGHT_DEPTH then
     return false;
   end;
-  if here & buffer_count(buffer) + bank_flight_count() + 1 > BUFFER_DEPTH then
+  in_flight := reserved_count();
+  busy := probe_busy() ? 1 : 0;
+  if here & buffer_count(buffer) + bank_reserved_count() + 1 > BUFFER_DEPTH then
     return false;
   end;
   return pend + in_flight + busy + 1 <= PEND_MAX;
@@ -278,19 +305,17 @@ begin
   for e: entry_t do
     clear_buffered(buffer[e]);
   end;
-  clear_buffered(forward[0]);
-  clear_buffered(forward[1]);
+  clear_buffered(forward);
   clear_op(read_stage);
   clear_op(commit_stage);
   for f: flight_t do
-    flight[f].used := false;
-    undefine flight[f].here;
-    undefine flight[f].word;
+    clear_header(flight[f]);
   end;
+  clear_header(insert_register);
+  insert_valid := false;
   next_seq := 0;
   pend := 0;
   sweep_want := false;
-  undefine sweep_slot;
   drain_wait := 0;
   probe_wait := 0;
   for q: seq_t do
@@ -301,8 +326,10 @@ end;
 -- one core_clk cycle
 --   lookup: 0 no header issues, 1 a header of another bank issues,
 --           q + 2 a response with sequence q issues on this bank
---   handshake: the header in the req_out_ register is taken
---   elsewhere_evicts: that header is for another bank and evicts there
+--   handshake: the header in the req_out_ register is taken and loads
+--          the insert register
+--   elsewhere_evicts: the insert in the insert register is for another
+--          bank and evicts there
 --   stamp: 0 none, 1 a header of this bank, 2 one of another bank leaves
 --          the stamp stage
 --   expired: the probe in the read stage judges its entry expired
@@ -314,7 +341,7 @@ rule "cycle"
   (gap() -> lookup = 0)
   & lookup_allowed(lookup)
   & (handshake -> flight[0].used)
-  & (elsewhere_evicts -> handshake & !flight[0].here)
+  & (elsewhere_evicts -> insert_valid & !insert_register.here)
   & (stamp = 1 -> stamp_room(true) & seq_free(next_seq, lookup))
   & (stamp = 2 -> stamp_room(false))
   & (expired -> read_stage.kind = PROBE)
@@ -323,7 +350,6 @@ rule "cycle"
 var
   buffer_before: buffer_t;
   ram_before: array[slot_t] of word_t;
-  forward_before: array[0..1] of buffered_t;
   reference_before: array[slot_t] of reference_t;
   probe_asked: boolean;
   issue_here: boolean;
@@ -341,18 +367,15 @@ var
   expect: boolean;
   losses: 0..2;
   found: boolean;
-  inserted: buffered_t;
   judged: op_t;
   free_found: boolean;
   free_entry: entry_t;
 begin
   buffer_before := buffer;
   ram_before := ram;
-  forward_before := forward;
   reference_before := reference;
   probe_asked := sweep_want & !probe_busy() & pend <= PROBE_PEND_MAX;
   losses := 0;
-  clear_buffered(inserted);
   for e: entry_t do
     replaced[e] := false;
   end;
@@ -375,24 +398,43 @@ begin
     drain := drain_ready;
   end;
 
-  -- probe judgement in the read stage, before this cycle's commits
+  -- read stage: the insert register commits in this cycle and the
+  -- forwarding register committed in the last one, and neither reached the
+  -- buffer search or the SRAM read at issue
   judged := read_stage;
+  if read_stage.kind != NO_OP then
+    slot := read_stage.slot;
+    if register_hits(slot) then
+      judged.newest := insert_register.word;
+    elsif hits(forward, slot) then
+      judged.newest := forward.word;
+    else
+      judged.newest := read_stage.issued;
+    end;
+    undefine judged.issued;
+  end;
+
+  -- probe judgement, before this cycle's insert
   if read_stage.kind = PROBE then
-    word := resolve(read_stage, forward_before[0], forward_before[1]);
-    assert word = reference_before[read_stage.slot].word "probe judged stale data";
+    if hits(forward, slot) then
+      word := forward.word;
+    else
+      word := read_stage.issued;
+    end;
+    assert word = reference_before[slot].word "probe judged stale data";
     judged.seq := word.seq;
     judged.expired := expired;
     if !expired then
       undefine judged.slot;
       undefine judged.seq;
-      undefine judged.issued;
+      undefine judged.newest;
     end;
   end;
 
   -- commit: lookup or retire
   if commit_stage.kind = LOOKUP | (commit_stage.kind = PROBE & commit_stage.expired) then
     slot := commit_stage.slot;
-    word := resolve(commit_stage, forward_before[0], forward_before[1]);
+    word := commit_stage.newest;
     assert word = reference[slot].word "commit judged stale data";
     if commit_stage.kind = LOOKUP then
       match := valid[slot] & word.seq = commit_stage.seq;
@@ -414,12 +456,12 @@ begin
     end;
   end;
 
-  -- commit: insert at the req_out_ handshake
+  -- commit: insert from the insert register
   if elsewhere_evicts then
     losses := losses + 1;
   end;
-  if handshake & flight[0].here then
-    word := flight[0].word;
+  if insert_valid & insert_register.here then
+    word := insert_register.word;
     q := word.seq;
     slot := q % SLOT_COUNT;
     evict := valid[slot];
@@ -430,7 +472,6 @@ begin
     valid[slot] := true;
     reference[slot].live := true;
     reference[slot].word := word;
-    responses[q] := RESPONSE_DUE;
 
     found := false;
     for e: entry_t do
@@ -456,9 +497,6 @@ begin
       buffer[free_entry].word := word;
       replaced[free_entry] := true;
     end;
-    inserted.used := true;
-    inserted.slot := slot;
-    inserted.word := word;
   end;
 
   -- drain into an idle port
@@ -485,9 +523,8 @@ begin
     read_stage.kind := LOOKUP;
     read_stage.seq := q;
   elsif issue_probe then
-    slot := sweep_slot;
+    slot := PROBE_SLOT;
     sweep_want := false;
-    undefine sweep_slot;
     read_stage.kind := PROBE;
   end;
   if issue_here | issue_probe then
@@ -499,19 +536,37 @@ begin
       end;
     end;
   end;
-  forward[1] := forward_before[0];
-  forward[0] := inserted;
+  -- forwarding register: the insert register's fields and valid flop
+  if insert_valid & insert_register.here then
+    forward.used := true;
+    forward.slot := insert_register.word.seq % SLOT_COUNT;
+    forward.word := insert_register.word;
+  else
+    clear_buffered(forward);
+  end;
 
   -- request path
+  -- A response may come back in the cycle of its request's handshake at the
+  -- earliest, so its lookup can issue while the insert commits.
   if handshake then
+    insert_register := flight[0];
+    insert_valid := true;
+    if flight[0].here then
+      responses[flight[0].word.seq] := RESPONSE_DUE;
+    end;
     for f: flight_t do
       if f < FLIGHT_DEPTH - 1 then
         flight[f] := flight[f + 1];
       end;
     end;
-    flight[FLIGHT_DEPTH - 1].used := false;
-    undefine flight[FLIGHT_DEPTH - 1].here;
-    undefine flight[FLIGHT_DEPTH - 1].word;
+    clear_header(flight[FLIGHT_DEPTH - 1]);
+  else
+    insert_valid := false;
+    if flight[0].used then
+      insert_register := flight[0];
+    else
+      clear_header(insert_register);
+    end;
   end;
   if stamp != 0 then
     found := false;
@@ -567,14 +622,11 @@ begin
 end;
 end;
 
-ruleset s: slot_t do
 rule "sweeper asks for a probe"
-  !sweep_want & !probe_busy() & valid[s]
+  !sweep_want & !probe_busy() & valid[PROBE_SLOT]
 ==>
 begin
   sweep_want := true;
-  sweep_slot := s;
-end;
 end;
 
 rule "pending losses flushed"

@@ -298,10 +298,10 @@ module callanish_rv #(
     );
 
     // request path
-    logic         ins_valid;
-    logic [5:0]   ins_stream;
-    logic [23:0]  ins_seq;
-    logic [31:0]  ins_time;
+    logic         insert_valid;
+    logic [5:0]   insert_stream;
+    logic [23:0]  insert_seq;
+    logic [31:0]  insert_time;
     logic [2:0]   wb_used [4];
     logic [255:0] pend_count;
     logic         probe_busy;
@@ -328,10 +328,10 @@ module callanish_rv #(
         .wb_used         (wb_used),
         .pend_count      (pend_count),
         .probe_busy      (probe_busy),
-        .ins_valid       (ins_valid),
-        .ins_stream      (ins_stream),
-        .ins_seq         (ins_seq),
-        .ins_time        (ins_time)
+        .insert_valid    (insert_valid),
+        .insert_stream   (insert_stream),
+        .insert_seq      (insert_seq),
+        .insert_time     (insert_time)
     );
 
     // outstanding-request table and sweeper
@@ -373,10 +373,10 @@ module callanish_rv #(
         .pr_slot         (pr_slot),
         .pr_timeout      (pr_timeout),
         .pr_done         (pr_done),
-        .ins_valid       (ins_valid),
-        .ins_stream      (ins_stream),
-        .ins_seq         (ins_seq),
-        .ins_time        (ins_time),
+        .insert_valid    (insert_valid),
+        .insert_stream   (insert_stream),
+        .insert_seq      (insert_seq),
+        .insert_time     (insert_time),
         .wb_used         (wb_used),
         .sw_stream       (sw_stream),
         .sw_valid_bits   (sw_valid_bits),

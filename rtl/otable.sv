@@ -2,13 +2,14 @@
 // and send time sit in one of four single-port SRAM banks, each with a
 // four-entry write buffer that drains into the bank when its port is idle.
 // A lookup or a sweeper probe issues in cycle I, searches the buffer and reads
-// the bank, and commits in I+2, where it reads and clears the valid flops in
-// the same cycle as that cycle's insert. We forward the inserts of the two
-// cycles before the commit, since neither the buffer search nor the SRAM read
-// could see them, and decide the forwarding and the slot's valid bit in I+1
-// so that the commit works from registers. Every response header issues a
-// lookup, and one of an unconfigured stream is dropped in I+1, when its
-// configured bit arrives, so it never commits.
+// the bank, and commits in I+2, in the same cycle as that cycle's insert,
+// which comes from the request path's insert register. We forward the inserts
+// that commit in I and I+1, since neither the buffer search nor the SRAM read
+// could see them: the insert register itself and a copy of it one cycle
+// older. The forwarding and the slot's valid bit are decided in I+1, so that
+// the commit works from registers. Every response header issues a lookup, and
+// one of an unconfigured stream is dropped in I+1, when its configured bit
+// arrives, so it never commits.
 module otable (
     input  logic        core_ck,
     input  logic        core_rst,
@@ -33,11 +34,11 @@ module otable (
     input  logic [31:0] pr_timeout,
     output logic        pr_done,
 
-    // insert at the request output handshake
-    input  logic        ins_valid,
-    input  logic [5:0]  ins_stream,
-    input  logic [23:0] ins_seq,
-    input  logic [31:0] ins_time,
+    // insert register, committing in this cycle
+    input  logic        insert_valid,
+    input  logic [5:0]  insert_stream,
+    input  logic [23:0] insert_seq,
+    input  logic [31:0] insert_time,
 
     output logic [2:0]  wb_used [4],
 
@@ -260,7 +261,9 @@ module otable (
     assign stored_seq = read_buffered ? buffer_seq : bank_word[55:32];
     assign stored_time = read_buffered ? buffer_time : bank_word[31:0];
 
-    // last cycle's insert
+    // Forwarding register: last cycle's insert. The insert register's fields
+    // also hold headers that the transport has not taken, so a hit needs
+    // forward_valid, which follows insert_valid.
     logic        forward_valid;
     logic [5:0]  forward_stream;
     logic [23:0] forward_seq;
@@ -270,14 +273,14 @@ module otable (
         if (core_rst) begin
             forward_valid <= 1'b0;
         end else begin
-            forward_valid <= ins_valid;
+            forward_valid <= insert_valid;
         end
     end
 
     always_ff @(posedge core_ck) begin
-        forward_stream <= ins_stream;
-        forward_seq <= ins_seq;
-        forward_time <= ins_time;
+        forward_stream <= insert_stream;
+        forward_seq <= insert_seq;
+        forward_time <= insert_time;
     end
 
     // commit stage, I+2
@@ -298,24 +301,23 @@ module otable (
     logic [31:0] commit_timeout;
     logic        slot_clear;
 
-    // The commit judges the newest data of its slot: an insert of the cycle
-    // before the commit (this cycle's), then one of two cycles before (last
-    // cycle's), then the buffer entry or SRAM word. The choice, the three
-    // sequence compares and the slot's valid bit after this cycle's clear and
-    // insert are registered here. The compares are kept apart from the choice
-    // because the insert comes late from req_out_tready.
+    // The commit judges the newest data of its slot: the insert register
+    // (the insert of the cycle before the commit), then the forwarding
+    // register (two cycles before), then the buffer entry or SRAM word. The
+    // choice, the three sequence compares and the slot's valid bit after this
+    // cycle's clear and insert are registered here.
     logic        ahead_newest;
     logic        ahead_older;
     logic [31:0] ahead_time;
     logic        ahead_cleared;
     logic        ahead_slot_valid;
 
-    assign ahead_newest = ins_valid && ins_stream == read_stream && ins_seq[3:0] == read_slot;
+    assign ahead_newest = insert_valid && insert_stream == read_stream && insert_seq[3:0] == read_slot;
     assign ahead_older = forward_valid && forward_stream == read_stream && forward_seq[3:0] == read_slot;
 
     always_comb begin
         if (ahead_newest) begin
-            ahead_time = ins_time;
+            ahead_time = insert_time;
         end else if (ahead_older) begin
             ahead_time = forward_time;
         end else begin
@@ -343,7 +345,7 @@ module otable (
         commit_slot_valid <= ahead_slot_valid;
         newest_hit <= ahead_newest;
         older_hit <= ahead_older;
-        newest_seq_equal <= ins_seq == read_seq;
+        newest_seq_equal <= insert_seq == read_seq;
         older_seq_equal <= forward_seq == read_seq;
         stored_seq_equal <= stored_seq == read_seq;
         judged_time <= ahead_time;
@@ -386,12 +388,12 @@ module otable (
     logic       insert_after_clear;
     logic       evict;
 
-    assign insert_slot_valid = slot_valid[ins_stream][ins_seq[3:0]];
-    assign insert_after_clear = slot_clear && commit_stream == ins_stream && commit_slot == ins_seq[3:0];
-    assign evict = ins_valid && insert_slot_valid && !insert_after_clear;
+    assign insert_slot_valid = slot_valid[insert_stream][insert_seq[3:0]];
+    assign insert_after_clear = slot_clear && commit_stream == insert_stream && commit_slot == insert_seq[3:0];
+    assign evict = insert_valid && insert_slot_valid && !insert_after_clear;
 
     assign loss_b_valid = evict;
-    assign loss_b_stream = ins_stream;
+    assign loss_b_stream = insert_stream;
 
     // set and clear decoded once, so each valid flop sees two AND terms
     logic [63:0] set_stream;
@@ -401,11 +403,11 @@ module otable (
 
     always_comb begin
         for (int s = 0; s < 64; s++) begin
-            set_stream[s] = ins_valid && ins_stream == 6'(s);
+            set_stream[s] = insert_valid && insert_stream == 6'(s);
             clear_stream[s] = slot_clear && commit_stream == 6'(s);
         end
         for (int q = 0; q < 16; q++) begin
-            set_slot[q] = ins_seq[3:0] == 4'(q);
+            set_slot[q] = insert_seq[3:0] == 4'(q);
             clear_slot[q] = commit_slot == 4'(q);
         end
     end
@@ -437,8 +439,8 @@ module otable (
     logic [3:0] pick_next [4];
     logic [2:0] used_next [4];
 
-    assign insert_bank = ins_seq[1:0] + ins_stream[1:0];
-    assign insert_row = {ins_stream, ins_seq[3:2]};
+    assign insert_bank = insert_seq[1:0] + insert_stream[1:0];
+    assign insert_row = {insert_stream, insert_seq[3:2]};
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -456,7 +458,7 @@ module otable (
     // because the SRAM then takes the old word.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            entry_write[b] = (ins_valid && insert_bank == 2'(b)) ? insert_entry : 4'b0;
+            entry_write[b] = (insert_valid && insert_bank == 2'(b)) ? insert_entry : 4'b0;
             entry_next[b] = (entry_used[b] & ~(drain_go[b] ? drain_pick[b] : 4'b0)) | entry_write[b];
             pick_next[b] = entry_next[b] & (~entry_next[b] + 4'd1);
             used_next[b] = 3'(entry_next[b][0]) + 3'(entry_next[b][1]) + 3'(entry_next[b][2]) + 3'(entry_next[b][3]);
@@ -503,8 +505,8 @@ module otable (
 
             always_ff @(posedge entry_clock) begin
                 row <= insert_row;
-                seq <= ins_seq;
-                stamp <= ins_time;
+                seq <= insert_seq;
+                stamp <= insert_time;
             end
 
             assign entry_row[b][e] = row;
@@ -527,7 +529,7 @@ module otable (
         end else begin
             ovr_ack <= ovr_req;
             for (int s = 0; s < 64; s++) begin
-                if (evict && ins_stream == 6'(s)) begin
+                if (evict && insert_stream == 6'(s)) begin
                     overrun[s] <= 1'b1;
                 end else if (overrun_clear && ovr_half == s[5] && ovr_mask[s % 32]) begin
                     overrun[s] <= 1'b0;

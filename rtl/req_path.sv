@@ -2,9 +2,10 @@
 // the output register, three cycles and one beat a cycle. The stamp stage
 // writes stream, sequence and time into the header of a configured stream once
 // its bank's write buffer and its stream's pending-loss count have room for
-// the insert, which the table takes at the output handshake. A skid buffer on
-// each side lets req_in_tready come from a flop and req_out_tready drive the
-// output register directly.
+// its insert. The output handshake loads the insert register, from which the
+// table commits the insert in the next cycle. A skid buffer on each side lets
+// req_in_tready come from a flop, and req_out_tready reaches only the output
+// register, its skid and the insert register's valid flop.
 module req_path (
     input  logic         core_ck,
     input  logic         core_rst,
@@ -34,11 +35,11 @@ module req_path (
     input  logic [255:0] pend_count,
     input  logic         probe_busy,
 
-    // insert at the output handshake
-    output logic         ins_valid,
-    output logic [5:0]   ins_stream,
-    output logic [23:0]  ins_seq,
-    output logic [31:0]  ins_time
+    // insert register, committed by the table in the cycle after the handshake
+    output logic         insert_valid,
+    output logic [5:0]   insert_stream,
+    output logic [23:0]  insert_seq,
+    output logic [31:0]  insert_time
 );
 
     typedef struct packed {
@@ -298,7 +299,11 @@ module req_path (
     logic       out_valid;
     out_beat_t  out_beat;
 
-    // reservation: headers between the stamp stage and the output handshake
+    // Reservation: headers between the stamp stage and their commit. A header
+    // counts in the skid or output register up to its handshake and in the
+    // insert register for one cycle more, after which wb_used and pend_count
+    // hold its entry and any eviction.
+    logic [1:0] insert_bank;
     logic [3:0] flight_bank;
     logic [3:0] flight_stream;
     logic [3:0] pend_stream;
@@ -311,8 +316,10 @@ module req_path (
     logic [5:0] skid_tid [2];
 
     always_comb begin
-        flight_bank = 4'(out_valid && out_beat.stamped && out_beat.bank == stamp_bank);
-        flight_stream = 4'(out_valid && out_beat.stamped && out_beat.tid == stamp_beat.tid);
+        flight_bank = 4'(out_valid && out_beat.stamped && out_beat.bank == stamp_bank)
+            + 4'(insert_valid && insert_bank == stamp_bank);
+        flight_stream = 4'(out_valid && out_beat.stamped && out_beat.tid == stamp_beat.tid)
+            + 4'(insert_valid && insert_stream == stamp_beat.tid);
         for (int i = 0; i < 2; i++) begin
             flight_bank = flight_bank + 4'(out_used[i] && skid_stamped[i] && skid_bank[i] == stamp_bank);
             flight_stream = flight_stream + 4'(out_used[i] && skid_stamped[i] && skid_tid[i] == stamp_beat.tid);
@@ -410,10 +417,34 @@ module req_path (
     assign req_out_tid = out_beat.tid;
     assign req_out_tvalid = out_valid;
 
-    // insert
-    assign ins_valid = out_valid && out_beat.stamped && req_out_tready;
-    assign ins_stream = out_beat.tid;
-    assign ins_seq = out_beat.data[55:32];
-    assign ins_time = now;
+    // insert register
+    //
+    // Only the valid flop sees req_out_tready. The fields load whenever the
+    // output register holds a stamped header, taken or not, so they count
+    // only with insert_valid. A waiting header loads again every cycle, so
+    // after its handshake they hold it with now of the handshake cycle.
+    logic insert_clock;
+
+    always_ff @(posedge core_ck) begin
+        if (core_rst) begin
+            insert_valid <= 1'b0;
+        end else begin
+            insert_valid <= out_valid && out_beat.stamped && req_out_tready;
+        end
+    end
+
+    clock_gate u_gate_insert (
+        .clk     (core_ck),
+        .en      (out_valid && out_beat.stamped),
+        .test_en (scan_en),
+        .gclk    (insert_clock)
+    );
+
+    always_ff @(posedge insert_clock) begin
+        insert_stream <= out_beat.tid;
+        insert_seq <= out_beat.data[55:32];
+        insert_time <= now;
+        insert_bank <= out_beat.bank;
+    end
 
 endmodule

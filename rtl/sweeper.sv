@@ -60,7 +60,7 @@ module sweeper (
 
     assign running = time_valid && core_ready;
     assign stream_pend = pend_count[4*stream +: 4];
-    assign pend_room = stream_pend <= 4'd11;
+    assign pend_room = stream_pend <= 4'd10;
 
     assign ctx_req = phase == TIMEOUT_REQUEST;
     assign ctx_stream = stream;

@@ -22,10 +22,10 @@ module tb_otable;
     logic [3:0]  pr_slot;
     logic [31:0] pr_timeout;
     logic        pr_done;
-    logic        ins_valid;
-    logic [5:0]  ins_stream;
-    logic [23:0] ins_seq;
-    logic [31:0] ins_time;
+    logic        insert_valid;
+    logic [5:0]  insert_stream;
+    logic [23:0] insert_seq;
+    logic [31:0] insert_time;
     logic [2:0]  wb_used [4];
     logic [5:0]  sw_stream;
     logic [15:0] sw_valid_bits;
@@ -97,6 +97,7 @@ module tb_otable;
     int buffer_replace = 0;
     int drain_rewrite = 0;
     int probes = 0;
+    int held_beside = 0;
 
     // probe urgency as the sweeper keeps it
     int probe_refused_model = 0;
@@ -149,7 +150,7 @@ module tb_otable;
                     fail($sformatf("wb_used[%0d] = %0d", b, wb_used[b]));
                 end
             end
-            if (ins_valid && dut.insert_entry == '0) begin
+            if (insert_valid && dut.insert_entry == '0) begin
                 fail("insert found no write buffer entry");
             end
 
@@ -220,18 +221,18 @@ module tb_otable;
 
             expect_evict = 1'b0;
             overrun_set = '0;
-            if (ins_valid) begin
-                expect_evict = model_valid[ins_stream][ins_seq[3:0]];
-                model_valid[ins_stream][ins_seq[3:0]] = 1'b1;
-                model_seq[ins_stream][ins_seq[3:0]] = ins_seq;
-                model_time[ins_stream][ins_seq[3:0]] = ins_time;
+            if (insert_valid) begin
+                expect_evict = model_valid[insert_stream][insert_seq[3:0]];
+                model_valid[insert_stream][insert_seq[3:0]] = 1'b1;
+                model_seq[insert_stream][insert_seq[3:0]] = insert_seq;
+                model_time[insert_stream][insert_seq[3:0]] = insert_time;
                 if (expect_evict) begin
-                    overrun_set[ins_stream] = 1'b1;
+                    overrun_set[insert_stream] = 1'b1;
                     evictions++;
                     loss_b_total++;
                 end
             end
-            if (loss_b_valid !== expect_evict || (expect_evict && loss_b_stream !== ins_stream)) begin
+            if (loss_b_valid !== expect_evict || (expect_evict && loss_b_stream !== insert_stream)) begin
                 fail($sformatf("loss_b %b stream %0d", loss_b_valid, loss_b_stream));
             end
             if (ovr_req && !ovr_ack && ovr_op == 3'd6) begin
@@ -254,8 +255,11 @@ module tb_otable;
                     drain_rewrite++;
                 end
             end
-            if (ins_valid && dut.insert_hit != '0) begin
+            if (insert_valid && dut.insert_hit != '0) begin
                 buffer_replace++;
+            end
+            if (dut.read_valid && !dut.forward_valid && dut.forward_stream == dut.read_stream && dut.forward_seq[3:0] == dut.read_slot) begin
+                held_beside++;
             end
 
             // A probe is urgent after 16 refusals, but no sooner than 64
@@ -326,7 +330,7 @@ module tb_otable;
         #1;
         read_configured = lk_valid ? lookup_configured : 1'($urandom);
         lk_valid = 1'b0;
-        ins_valid = 1'b0;
+        insert_valid = 1'b0;
         epoch_start = 1'b0;
         if (taken) begin
             pr_valid = 1'b0;
@@ -348,10 +352,18 @@ module tb_otable;
     endtask
 
     task automatic set_insert(input int stream, input logic [23:0] seq);
-        ins_valid = 1'b1;
-        ins_stream = 6'(stream);
-        ins_seq = seq;
-        ins_time = now;
+        insert_valid = 1'b1;
+        insert_stream = 6'(stream);
+        insert_seq = seq;
+        insert_time = now;
+    endtask
+
+    // A header held back at req_out_ loads the insert register's fields with
+    // its valid flop low.
+    task automatic set_held(input int stream, input logic [23:0] seq);
+        insert_stream = 6'(stream);
+        insert_seq = seq;
+        insert_time = now;
     endtask
 
     task automatic set_probe(input int stream, input int slot, input logic [31:0] timeout);
@@ -435,6 +447,105 @@ module tb_otable;
         set_insert(3, 24'h000313);
         idle(3);
         expect_lookup("older forward", 1'b1, "older");
+
+        // A held-back header of X+16 sits in the insert register's fields from
+        // cycle 11 and is taken in cycle 20, while the lookup of X issues in
+        // 13. Neither forwarding source may hit for it: X matches from the
+        // SRAM, and the insert in 21 finds its slot empty.
+        set_insert(5, 24'h000103);
+        sent = now;
+        idle(6);
+        start_errors = loss_b_total;
+        for (int c = 10; c <= 22; c++) begin
+            now = now + 32'd1;
+            if (c >= 11 && c <= 20) begin
+                set_held(5, 24'h000113);
+            end
+            if (c == 21) begin
+                set_insert(5, 24'h000113);
+            end
+            if (c == 13) begin
+                set_lookup(5, 24'h000103, sent);
+            end
+            tick();
+            if (c == 15) begin
+                expect_lookup("lookup beside a held-back header", 1'b1, "ram");
+            end
+        end
+        if (loss_b_total != start_errors || overrun[5] || !dut.slot_valid[5][3]) begin
+            fail("held-back header: loss, overrun flag or no entry after its insert");
+        end
+        idle(2);
+
+        // Lookup of X issued in I beside the insert of X+16 into its slot in
+        // I+d. Up to d = 1 the insert goes first and is judged from the
+        // buffer, the forwarding register and the insert register in turn. At
+        // d = 2 the lookup goes first and the insert finds the slot cleared.
+        for (int d = -1; d <= 2; d++) begin
+            int    stream;
+            string path;
+            string name;
+
+            stream = 21 + d;
+            path = d == -1 ? "buffer" : d == 0 ? "older" : d == 1 ? "newest" : "ram";
+            set_insert(stream, 24'h000106);
+            sent = now;
+            idle(6);
+            start_errors = loss_b_total;
+            for (int c = -1; c <= 2; c++) begin
+                if (c == d) begin
+                    set_insert(stream, 24'h000116);
+                end
+                if (c == 0) begin
+                    set_lookup(stream, 24'h000106, sent);
+                end
+                tick();
+            end
+            name = d < 0 ? "lookup in I, insert in I-1" : $sformatf("lookup in I, insert in I+%0d", d);
+            expect_lookup(name, d == 2, path);
+            tick();
+            if (loss_b_total - start_errors != int'(d < 2) || overrun[stream] != (d < 2)) begin
+                fail($sformatf("%s: %0d evictions, overrun flag %b", name, loss_b_total - start_errors, overrun[stream]));
+            end
+        end
+
+        // Both sources loaded at once, with slots 2 and 6 of one bank: the
+        // insert of I in the forwarding register and that of I+1 in the
+        // insert register. A lookup of either slot matches from its own.
+        for (int target = 0; target < 2; target++) begin
+            int stream;
+
+            stream = 24 + 4 * target;
+            set_lookup(stream, target == 0 ? 24'h000202 : 24'h000206, now);
+            set_insert(stream, 24'h000202);
+            tick();
+            set_insert(stream, 24'h000206);
+            tick();
+            tick();
+            expect_lookup($sformatf("both sources, slot %0d", target == 0 ? 2 : 6), 1'b1, target == 0 ? "older" : "newest");
+            idle(2);
+        end
+
+        // The commit clears X in the cycle that the insert register hits
+        // X+16 for the next lookup's read stage. That read must see the
+        // slot valid, so the lookup of X+16 matches.
+        set_insert(29, 24'h000105);
+        sent = now;
+        idle(6);
+        start_errors = loss_b_total;
+        set_lookup(29, 24'h000105, sent);
+        tick();
+        set_lookup(29, 24'h000115, now);
+        tick();
+        set_insert(29, 24'h000115);
+        tick();
+        expect_lookup("lookup of X beside the insert of X+16", 1'b1, "ram");
+        tick();
+        expect_lookup("insert register hit on a slot cleared in the same cycle", 1'b1, "newest");
+        if (loss_b_total != start_errors) begin
+            fail("insert into a slot cleared in the same cycle evicted");
+        end
+        idle(2);
 
         // duplicate one cycle behind: only the first match_count
         set_insert(4, 24'h000404);
@@ -541,6 +652,38 @@ module tb_otable;
         end
         if (!dut.slot_valid[7][8]) begin
             fail("the new entry was retired");
+        end
+
+        // An expired entry probed in I, with the insert of X+16 into its slot
+        // in I (forwarding register) or I+1 (insert register): no retire, and
+        // the insert evicts the entry.
+        for (int d = 0; d <= 1; d++) begin
+            int stream;
+
+            stream = 30 + d;
+            set_insert(stream, 24'h000107);
+            idle(6);
+            now = now + 32'd100;
+            losses = loss_a_total + loss_b_total;
+            set_probe(stream, 7, 32'd10);
+            if (d == 0) begin
+                set_insert(stream, 24'h000117);
+            end
+            tick();
+            if (probe_take_cycle != cycle) begin
+                fail($sformatf("probe beside an insert in I+%0d not taken", d));
+            end
+            if (d == 1) begin
+                set_insert(stream, 24'h000117);
+            end
+            idle(2);
+            if (last_retire || last_path != (d == 0 ? "older" : "newest") || loss_a_total + loss_b_total != losses + 1) begin
+                fail($sformatf("probe in I, insert in I+%0d: retire %b, judged from %s, %0d losses",
+                               d, last_retire, last_path, loss_a_total + loss_b_total - losses));
+            end
+            if (!dut.slot_valid[stream][7]) begin
+                fail($sformatf("probe in I, insert in I+%0d: the new entry was retired", d));
+            end
         end
 
         // a probe of a fresh entry does not retire it
@@ -762,6 +905,12 @@ module tb_otable;
                 end
             end
 
+            // or a held-back header on the slot of a recent insert
+            if (!insert_valid && $urandom_range(0, 1) == 0) begin
+                stream = $urandom_range(0, 7);
+                set_held(stream, 24'(stream_seq[stream] + 12 + $urandom_range(0, 3)));
+            end
+
             // overrun clears, four-phase
             if (!ovr_req && !ovr_ack && $urandom_range(0, 49) == 0) begin
                 ovr_op = 3'($urandom_range(5, 6));
@@ -796,10 +945,10 @@ module tb_otable;
         pr_stream = '0;
         pr_slot = '0;
         pr_timeout = '0;
-        ins_valid = 1'b0;
-        ins_stream = '0;
-        ins_seq = '0;
-        ins_time = '0;
+        insert_valid = 1'b0;
+        insert_stream = '0;
+        insert_seq = '0;
+        insert_time = '0;
         sw_stream = '0;
         ovr_req = 1'b0;
         ovr_op = '0;
@@ -818,10 +967,10 @@ module tb_otable;
                  match_count, miss_count, dropped_count, retires, evictions, probes, holes);
         $display("judged from: buffer %0d, newest forward %0d, older forward %0d, ram %0d",
                  path_buffer, path_newest, path_older, path_ram);
-        $display("buffer full %0d cycles, entry replaced %0d, rewritten while draining %0d",
-                 buffer_full, buffer_replace, drain_rewrite);
+        $display("buffer full %0d cycles, entry replaced %0d, rewritten while draining %0d, held header beside a read %0d",
+                 buffer_full, buffer_replace, drain_rewrite, held_beside);
         if (match_count < 100 || dropped_count < 100 || retires < 20 || evictions < 100 || path_buffer < 50 || path_newest < 5 || path_older < 5 || path_ram < 100
-            || buffer_full < 10 || buffer_replace < 10 || drain_rewrite < 3 || holes < 20) begin
+            || buffer_full < 10 || buffer_replace < 10 || drain_rewrite < 3 || holes < 20 || held_beside < 20) begin
             fail("random traffic missed a case");
         end
         if (errors != 0) begin

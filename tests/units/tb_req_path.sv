@@ -28,10 +28,10 @@ module tb_req_path;
     logic [2:0]   wb_used [4];
     logic [255:0] pend_count;
     logic         probe_busy;
-    logic         ins_valid;
-    logic [5:0]   ins_stream;
-    logic [23:0]  ins_seq;
-    logic [31:0]  ins_time;
+    logic         insert_valid;
+    logic [5:0]   insert_stream;
+    logic [23:0]  insert_seq;
+    logic [31:0]  insert_time;
 
     req_path dut (.*);
 
@@ -71,10 +71,10 @@ module tb_req_path;
         .pr_slot         (4'd0),
         .pr_timeout      (32'd0),
         .pr_done         (pr_done_unused),
-        .ins_valid       (ins_valid),
-        .ins_stream      (ins_stream),
-        .ins_seq         (ins_seq),
-        .ins_time        (ins_time),
+        .insert_valid    (insert_valid),
+        .insert_stream   (insert_stream),
+        .insert_seq      (insert_seq),
+        .insert_time     (insert_time),
         .wb_used         (table_used),
         .sw_stream       (6'd0),
         .sw_valid_bits   (sw_valid_bits_unused),
@@ -94,11 +94,12 @@ module tb_req_path;
         .overrun         (overrun_unused)
     );
 
-    bit force_full [4];
+    // a forced count stands in for the table's, -1 for none
+    int force_used [4];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            wb_used[b] = force_full[b] ? 3'd4 : table_used[b];
+            wb_used[b] = force_used[b] >= 0 ? 3'(force_used[b]) : table_used[b];
         end
     end
 
@@ -120,6 +121,7 @@ module tb_req_path;
     int         pend_force_stream;
     logic [3:0] pend_force_value = 4'd15;
     bit         busy_force = 1'b0;
+    bit         probe_force = 1'b0;
 
     always_comb begin
         for (int s = 0; s < 64; s++) begin
@@ -156,11 +158,11 @@ module tb_req_path;
                 probe_left--;
             end else if (sweep_on && $urandom_range(0, 3) == 0) begin
                 probe_stream = $urandom_range(0, 63);
-                if (pend_count[4*probe_stream +: 4] <= 4'd11) begin
+                if (pend_count[4*probe_stream +: 4] <= 4'd10) begin
                     probe_left = 2;
                 end
             end
-            probe_busy <= probe_left > 0 || busy_force;
+            probe_busy <= probe_force || busy_force || probe_left > 0;
         end
     end
 
@@ -192,10 +194,10 @@ module tb_req_path;
             if (lk_valid && !storm_lookup) begin
                 void'(lookups.pop_front());
             end
-            if (ins_valid && loopback_on) begin
-                lookups.push_back('{cycle + 8, ins_stream, ins_seq, ins_time});
+            if (insert_valid && loopback_on) begin
+                lookups.push_back('{cycle + 8, insert_stream, insert_seq, insert_time});
             end
-            if (u_table.ins_valid && u_table.insert_entry == '0) begin
+            if (u_table.insert_valid && u_table.insert_entry == '0) begin
                 fail("insert found its write buffer full");
             end
         end
@@ -241,11 +243,13 @@ module tb_req_path;
     int  source_mode;
     int  valid_percent;
     int  ready_percent;
+    int  ready_force = -1;
     int  beats_left;
     int  round_robin;
     bit  source_on;
     bit  in_header = 1'b1;
     int  fixed_tid;
+    int  directed_tids [$];
 
     function automatic beat_t next_beat();
         beat_t beat;
@@ -263,6 +267,10 @@ module tb_req_path;
                 1: begin
                     beats_left = 1;
                     round_robin = (round_robin + 1) % 64;
+                end
+                3: begin
+                    beats_left = 1;
+                    round_robin = directed_tids.pop_front();
                 end
                 default: begin
                     beats_left = 1;
@@ -287,7 +295,8 @@ module tb_req_path;
         if (core_rst) begin
             pending_valid = 1'b0;
         end
-        if (!pending_valid && source_on && $urandom_range(0, 99) < valid_percent) begin
+        if (!pending_valid && source_on && $urandom_range(0, 99) < valid_percent
+            && (source_mode != 3 || directed_tids.size() != 0)) begin
             pending = next_beat();
             pending_valid = 1'b1;
         end
@@ -296,7 +305,7 @@ module tb_req_path;
         req_in_tkeep <= pending.keep;
         req_in_tlast <= pending.last;
         req_in_tid <= pending.tid;
-        req_out_tready <= $urandom_range(0, 99) < ready_percent;
+        req_out_tready <= ready_force >= 0 ? 1'(ready_force) : $urandom_range(0, 99) < ready_percent;
     end
 
     // scoreboard
@@ -310,6 +319,20 @@ module tb_req_path;
     int         bank_waits = 0;
     int         pend_waits = 0;
     int         full_skid_pops = 0;
+    bit         now_every_cycle = 1'b0;
+    int         held_back = 0;
+    int         plain_taken = 0;
+
+    // the insert that the insert register must show in the next cycle
+    bit          insert_due;
+    logic [5:0]  due_stream;
+    logic [23:0] due_seq;
+    logic [31:0] due_time;
+    int          due_bank;
+
+    // last stamp-stage departure and handshake of a stamped header, by stream
+    int          left_cycle [64];
+    int          taken_cycle [64];
 
     always @(posedge core_ck) begin
         beat_t       beat;
@@ -317,12 +340,13 @@ module tb_req_path;
         bit          stamp;
 
         cycle++;
-        if (now + 32'd1 == 32'd0 || $urandom_range(0, 2) == 0) begin
+        if (now + 32'd1 == 32'd0 || now_every_cycle || $urandom_range(0, 2) == 0) begin
             now <= now + 32'd1;
         end
         if (core_rst) begin
             expected.delete();
             in_header = 1'b1;
+            insert_due = 1'b0;
             for (int s = 0; s < 64; s++) begin
                 seq_model[s] = '0;
                 flight_stream[s] = 0;
@@ -357,6 +381,26 @@ module tb_req_path;
                 end
                 flight_bank[dut.stamp_bank]++;
                 flight_stream[dut.stamp_beat.tid]++;
+                left_cycle[dut.stamp_beat.tid] = cycle;
+            end
+
+            // insert register, exactly in the cycle after the handshake
+            if (insert_valid !== insert_due) begin
+                fail(insert_due ? "no insert in the cycle after a stamped header's handshake"
+                                : "insert without a stamped header's handshake in the cycle before");
+            end else if (insert_due && (insert_stream !== due_stream || insert_seq !== due_seq || insert_time !== due_time)) begin
+                fail($sformatf("insert of stream %0d seq %h time %0d, expected stream %0d seq %h time %0d",
+                               insert_stream, insert_seq, insert_time, due_stream, due_seq, due_time));
+            end
+
+            // From the next cycle wb_used and pend_count hold the insert.
+            if (insert_due) begin
+                flight_bank[due_bank]--;
+                flight_stream[due_stream]--;
+            end
+            insert_due = 1'b0;
+            if (req_out_tvalid && !req_out_tready && dut.out_beat.stamped) begin
+                held_back++;
             end
 
             if (req_in_tvalid && req_in_tready) begin
@@ -393,20 +437,20 @@ module tb_req_path;
                     end
                     if (stamp) begin
                         stamped_beats++;
-                        if (!ins_valid || ins_stream !== beat.tid || ins_seq !== seq_model[beat.tid] || ins_time !== now) begin
-                            fail("insert missing or wrong at the handshake");
-                        end
-                        flight_bank[(int'(seq_model[beat.tid][1:0]) + int'(beat.tid[1:0])) % 4]--;
-                        flight_stream[beat.tid]--;
+                        insert_due = 1'b1;
+                        due_stream = beat.tid;
+                        due_seq = seq_model[beat.tid];
+                        due_time = now;
+                        due_bank = (int'(seq_model[beat.tid][1:0]) + int'(beat.tid[1:0])) % 4;
+                        taken_cycle[beat.tid] = cycle;
                         seq_model[beat.tid] = seq_model[beat.tid] + 24'd1;
+                    end else begin
+                        plain_taken++;
                     end
                     if (cycle - beat.accepted < latency_min) begin
                         latency_min = cycle - beat.accepted;
                     end
                 end
-            end
-            if (ins_valid && !stamp) begin
-                fail("insert without a stamped header");
             end
         end
     end
@@ -456,6 +500,102 @@ module tb_req_path;
         end
     endtask
 
+    // one cycle of req_out_tready, returning the cycle of the handshake
+    task automatic pulse_ready(output int taken);
+        ready_force = 1;
+        idle(1);
+        taken = cycle;
+        ready_force = 0;
+        idle(1);
+    endtask
+
+    // Release by bank. X waits at req_out_ and is taken in cycle H, with
+    // three entries in its bank's buffer whose drains never come. X counts in
+    // the output register up to H and in the insert register in H+1, so Y of
+    // the same bank leaves the stamp stage only in H+2, when the count of
+    // three stands for the table's four.
+    task automatic release_by_bank();
+        int x_stream;
+        int y_stream;
+        int bank;
+        int start;
+        int taken;
+
+        x_stream = 33;
+        bank = (int'(seq_model[x_stream][1:0]) + x_stream) % 4;
+        y_stream = -1;
+        for (int s = 0; s < 64; s++) begin
+            if (y_stream < 0 && s != x_stream && configured[s] && (int'(seq_model[s][1:0]) + s) % 4 == bank) begin
+                y_stream = s;
+            end
+        end
+        start = cycle;
+        force_used[bank] = 3;
+        ready_force = 0;
+        source_mode = 3;
+        directed_tids = '{x_stream, y_stream};
+        source_on = 1'b1;
+        idle(12);
+        if (!req_out_tvalid || req_out_tid != 6'(x_stream) || left_cycle[x_stream] <= start) begin
+            fail("release by bank: X is not waiting at req_out_");
+        end
+        if (left_cycle[y_stream] > start) begin
+            fail("release by bank: Y left beside X with its bank full");
+        end
+        pulse_ready(taken);
+        idle(6);
+        if (left_cycle[y_stream] != taken + 2) begin
+            fail($sformatf("release by bank: Y left the stamp stage %0d cycles after X's handshake, expected 2",
+                           left_cycle[y_stream] - taken));
+        end
+        force_used[bank] = -1;
+        ready_force = -1;
+        drain();
+    endtask
+
+    // Release by stream. X of stream s waits at req_out_, then the count of s
+    // stands at 13 and Y of s comes behind X. With the sweeper's probe busy,
+    // Y must wait while X is in the output register (H) and in the insert
+    // register (H+1). Without the probe there is room for Y beside X.
+    task automatic release_by_stream(input bit probe);
+        int stream;
+        int start;
+        int taken;
+
+        stream = 21;
+        ready_force = 0;
+        source_mode = 3;
+        directed_tids = '{stream};
+        source_on = 1'b1;
+        idle(8);
+        if (!req_out_tvalid || req_out_tid != 6'(stream)) begin
+            fail("release by stream: X is not waiting at req_out_");
+        end
+        start = cycle;
+        pend_force_stream = stream;
+        pend_force_value = 4'd13;
+        probe_force = probe;
+        directed_tids.push_back(stream);
+        idle(8);
+        if (probe && left_cycle[stream] > start) begin
+            fail("release by stream: Y left beside X and a probe with 13 pending losses");
+        end
+        pulse_ready(taken);
+        idle(4);
+        if (probe && left_cycle[stream] != taken + 2) begin
+            fail($sformatf("release by stream: with a probe busy, Y left %0d cycles after X's handshake, expected 2",
+                           left_cycle[stream] - taken));
+        end
+        if (!probe && (left_cycle[stream] <= start || left_cycle[stream] > taken + 1)) begin
+            fail("release by stream: without a probe, Y did not leave by the cycle after X's handshake");
+        end
+        probe_force = 1'b0;
+        pend_force_stream = -1;
+        pend_force_value = 4'd15;
+        ready_force = -1;
+        drain();
+    endtask
+
     initial begin
         int seed;
 
@@ -470,9 +610,10 @@ module tb_req_path;
             configured[s] = (s % 9) != 4;
         end
         for (int b = 0; b < 4; b++) begin
-            force_full[b] = 1'b0;
+            force_used[b] = -1;
         end
         pend_force_stream = -1;
+        pend_force_value = 4'd15;
         storm_bank = -1;
         flush_on = 1'b1;
         sweep_on = 1'b0;
@@ -499,7 +640,9 @@ module tb_req_path;
         configured = '1;
         reset_all();
         source_on = 1'b1;
+        now_every_cycle = 1'b1;
         throughput("random packets", 2000, 99);
+        now_every_cycle = 1'b0;
         drain();
         if (lookup_misses != 0) begin
             fail($sformatf("%0d played-back lookups missed", lookup_misses));
@@ -526,7 +669,7 @@ module tb_req_path;
         // a full write buffer holds its header in the stamp stage
         source_mode = 2;
         fixed_tid = 5;
-        force_full[(5 + int'(seq_model[5][1:0])) % 4] = 1'b1;
+        force_used[(5 + int'(seq_model[5][1:0])) % 4] = 4;
         source_on = 1'b1;
         begin
             int held;
@@ -536,7 +679,7 @@ module tb_req_path;
                 fail("header went past a full write buffer");
             end
             for (int b = 0; b < 4; b++) begin
-                force_full[b] = 1'b0;
+                force_used[b] = -1;
             end
             idle(10);
             if (out_beats == held) begin
@@ -586,6 +729,11 @@ module tb_req_path;
         pend_force_value = 4'd15;
         drain();
 
+        // reservations released in the cycle after the insert commits
+        release_by_bank();
+        release_by_stream(1'b1);
+        release_by_stream(1'b0);
+
         // random traffic and back pressure, with evictions filling the
         // pending-loss counts, a busy sweeper and closing of the path
         source_mode = 0;
@@ -631,8 +779,12 @@ module tb_req_path;
 
         $display("beats out %0d, stamped %0d, lookups matched %0d, missed %0d, waits for the buffer %0d, for loss room %0d, full skid pops %0d",
                  out_beats, stamped_beats, lookup_matches, lookup_misses, bank_waits, pend_waits, full_skid_pops);
+        $display("stamped headers held back %0d cycles, unstamped beats taken %0d", held_back, plain_taken);
         if (full_skid_pops == 0) begin
             fail("no run popped a full input skid with the input register loaded");
+        end
+        if (held_back < 100 || plain_taken < 100) begin
+            fail("too few held-back stamped headers or unstamped beats to check the insert register");
         end
         if (errors != 0) begin
             $display("FAIL tb_req_path: %0d errors", errors);

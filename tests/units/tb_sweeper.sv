@@ -141,7 +141,7 @@ module tb_sweeper;
                 if (in_flight != 0) begin
                     fail("probe offered while one is in flight");
                 end
-                if (pend_count[4*pr_stream +: 4] > 4'd11) begin
+                if (pend_count[4*pr_stream +: 4] > 4'd10) begin
                     fail($sformatf("probe of stream %0d with %0d pending losses", pr_stream, pend_count[4*pr_stream +: 4]));
                 end
                 if (!time_valid || !core_ready) begin
@@ -155,7 +155,7 @@ module tb_sweeper;
                 end
             end
             if (held_valid && (!pr_valid || pr_stream != held_stream || pr_slot != held_slot || pr_timeout != held_timeout)) begin
-                if (pr_valid || (time_valid && core_ready && pend_count[4*held_stream +: 4] <= 4'd11)) begin
+                if (pr_valid || (time_valid && core_ready && pend_count[4*held_stream +: 4] <= 4'd10)) begin
                     fail("refused probe changed");
                 end
             end
@@ -329,14 +329,14 @@ module tb_sweeper;
 
         // no probe of a stream without room for a loss
         idle(20);
-        pend_count = {64{4'd12}};
+        pend_count = {64{4'd11}};
         idle(3);
         probes_before = taken.size();
         idle(200);
         if (taken.size() > probes_before) begin
             fail("probes went on with full pending-loss counts");
         end
-        pend_count = {64{4'd11}};
+        pend_count = {64{4'd10}};
         idle(200);
         if (taken.size() == probes_before) begin
             fail("probes did not resume with room for a loss");
