@@ -248,13 +248,12 @@ passes on route-9's final netlist (1,635 cycles).
 Power
 -----
 
-VDD and VSS reach the block on its M9 straps, 2 um wide and running north to
-south, one strap of each net every 8 um with 2 um between a VDD and a VSS
-strap (route-9). M8 rails 0.2 um wide double the M2 rails under the cells, and
-via stacks join M9 to the rails and to the macros' M4 supply pins. No M8 runs
-over the macro row, which takes its current through the M9 straps alone. The
-power grid is being redesigned, so these figures will change with the final
-layout.
+VDD and VSS reach the block on its M9 straps, 2 um wide and 8 um apart for
+each net, running north to south. Below them M8 runs east to west, a rail
+0.2 um wide over every cell rail and, across the macro row in the north, a
+line of each net 0.3 um wide every 0.768 um over the SRAMs' M4 supply pins,
+so the block leaves little M8 free for the chip. Via stacks join M9 to the
+rails, and the M8 lines to M9 and to the macros' pins.
 
 The drop analysis assumes flip-chip bumps over the block on a 50 um pitch,
 VDD and VSS alternating, each feeding the M9 straps under a 16 um pad
@@ -263,21 +262,18 @@ bump map is an assumption, and the chip's real one must be checked against
 it. The limit of 3% static drop for each rail belongs to the block, and a
 drop in the chip's own grid adds to it.
 
-.. list-table:: Static drop (estimates)
+.. list-table:: Static drop with the SRAMs at the specification's power (estimates)
    :header-rows: 1
 
-   * - Case
+   * - Grid
      - Drop
      - Run
-   * - SRAMs at the specification's power, committed grid, VDD
-     - 3.50%
-     - grid-3, on route-6's database
-   * - SRAMs at their Liberty power plus the specification's
-     - 15.5% VDD, 14.4% VSS
-     - signoff-6, on route-9
-
-The first case is the one the specification means, and it misses 3% with the
-committed grid.
+   * - M9 straps alone over the macro row (route-9)
+     - 3.61% VDD, 3.42% VSS
+     - sign-off on route-9 with SRAM views without power
+   * - M8 lines over the macro row
+     - see runs/grid-5.rst
+     - grid-5, on its own placed database
 
 SRAM views
 ----------

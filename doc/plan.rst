@@ -738,11 +738,21 @@ Power grid and routing
 VDD and VSS run on M1 and M2 rails under the cells. Above them, M9 straps
 2 um wide stand every 8 um for each net, and an M8 rail 0.2 um wide doubles
 each M2 rail, so that M8 and M9 form the mesh that spreads current from the
-bumps. No rows run over the macros, so no M8 does either, and the macro row
-takes its current through the M9 straps alone. That is why they have the
-deck's largest width. Via stacks two cuts wide join the rails to the M9 straps, and the
+bumps. Via stacks two cuts wide join the rails to the M9 straps, and the
 macros' M4 supply pins reach M9 through stacks of their own. M3 to M7 carry
 only the landings of those stacks, and signals use M2 to M7.
+
+No rows run over the macro row, so its M8 is drawn apart from the rails. M8
+lines of both nets, 0.3 um wide, follow the supply pin rows of the histogram
+banks (0.768 um apart for each net) from the west edge of the core through
+every macro and channel of the row, and end where the rows east of the row
+begin. Where a line crosses an M9 strap of its net, a V8 joins the two,
+either one of its own or the one in a macro's via stack. In the channels a
+line is notched around the other net's via stacks, and the channel rails
+carry no M8 of their own. The lines let the straps under the top row of bumps
+feed the whole macro row. Without them, a macro whose straps lie under no
+bump of its net draws its current down those straps from the rows below, 10
+to 40 um away. The lines add nothing on M2 to M7.
 
 The static drop analysis assumes flip-chip bumps over the block on a 50 um
 pitch, VDD and VSS alternating, each feeding the M9 straps under a 16 um pad.

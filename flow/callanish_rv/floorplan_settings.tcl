@@ -51,12 +51,11 @@ for {set word 0} {$word < 8} {incr word} {
 lappend pins_east_lower rsp_in_tlast rsp_in_tvalid rsp_in_tready
 
 # Power straps. M9 straps of each net are 8 um apart and 2 um wide, the
-# widest the deck allows, because the macro row draws its current through
-# them. Every macro of the row (8.36 um and wider) lies under at least 0.5 um
-# of a strap of each net. M8 rails are 0.2 um wide over the 0.27 um rail
-# pitch, which leaves the 0.04 um spacing the deck asks of them.
-# The offset keeps every strap edge off the ends of the channel rails in the
-# macro band: a strap that overlaps a rail end by less than a via stack
+# widest the deck allows. Every macro of the row (8.36 um and wider) lies
+# under at least 0.5 um of a strap of each net. M8 rails are 0.2 um wide over
+# the 0.27 um rail pitch, which leaves the 0.04 um spacing the deck asks of
+# them. The offset keeps every strap edge off the ends of the channel rails in
+# the macro band: a strap that overlaps a rail end by less than a via stack
 # leaves that channel's rails without a via and without pdngen's repair.
 set m9_width 2.0
 set m9_spacing 2.0
@@ -65,3 +64,11 @@ set m9_offset 2.0
 set m8_width 0.2
 set stack_cut_pitch 0.34
 set stack_columns 2
+
+# M8 lines over the macro band follow the supply pin rows of the histogram
+# banks, 0.768 um apart for each net, and the table banks' rows lie 0.048 um
+# off them. At 0.3 um a line clears the other net's lines by 0.084 um.
+set band_line_master fakeregfile_128x64
+set band_line_width 0.3
+set band_via_rows 2
+set band_via_columns 6
