@@ -745,8 +745,8 @@ only the landings of those stacks, and signals use M2 to M7.
 No rows run over the macro row, so its M8 is drawn apart from the rails. M8
 lines of both nets, 0.3 um wide, follow the supply pin rows of the histogram
 banks (0.768 um apart for each net) from the west edge of the core through
-every macro and channel of the row, and end where the rows east of the row
-begin. Where a line crosses an M9 strap of its net, a V8 joins the two,
+every macro and channel of the row, and end where the rows east of the
+macros begin. Where a line crosses an M9 strap of its net, a V8 joins the two,
 either one of its own or the one in a macro's via stack. In the channels a
 line is notched around the other net's via stacks, and the channel rails
 carry no M8 of their own. The lines let the straps under the top row of bumps

@@ -438,3 +438,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - n/a
      - eco-checks.rst
+   * - M8 lines across the macro band, drop estimate and global route
+     - 7bec4e6 with the grid changed
+     - global route
+     - -2.8
+     - -0.013
+     - 3.8
+     - 0
+     - n/a
+     - 16,063
+     - grid-5.rst

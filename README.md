@@ -39,11 +39,11 @@ its Liberty states, so it now reads SRAM views without power groups
 (`make sram-views`), and the ten SRAMs count the specification's 25 mW
 ([runs/sram-views.rst](runs/sram-views.rst)). With them route-9's drop is
 3.61% on VDD and 3.42% on VSS against 3%, at histogram bank 2, and every
-slack is as it was. The grid feeds the histogram banks through M9 straps
-that no bump pad covers. 1 um M9 straps every 4 um in place of 2 um every
-8 um gave 2.84% in the estimate ([runs/grid-3.rst](runs/grid-3.rst)), and
-that grid's detailed route was down to 31 markers when the machine ran out
-of memory beside a sign-off run ([runs/grid-4.rst](runs/grid-4.rst)). The
+slack is as it was. The grid fed the macro row through M9 straps alone, and
+two thirds of them lie under no bump pad, so an SRAM drew its current down
+one strap from the rows below. The committed grid adds M8 lines across the
+macro row that join every strap of a net, estimated at 1.99% on VDD and
+2.20% on VSS at global route ([runs/grid-5.rst](runs/grid-5.rst)). The
 detailed router's memory was traced to its worker batches
 ([runs/drt-memory.rst](runs/drt-memory.rst)).
 
@@ -56,6 +56,17 @@ one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
 from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
 macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
+
+One RTL change has been made since freeze (2bb0240). Signoff-6's worst setup
+path ran from the input `req_out_tready`, which arrives 360 ps into the
+cycle, through the combinational table insert into
+`u_otable.slot_valid[335]_reg/D`, at +0.26 ps at SS, and the review's rule
+R2 lets a ready input drive only its output register and skid buffer. The
+insert is now registered and commits a cycle after its handshake, with the
+forwarding that the specification gives. The change was reviewed from its
+specification and table model before its RTL was written (rows T1 to T4 of
+the review table) and checked by `make model`, the unit benches and the
+top-level bench.
 
 ## Targets and results
 
@@ -80,7 +91,7 @@ power and IR drop included, is an estimate.
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-6 |
-| IR drop | 3% static per rail | 3.61% VDD, 3.42% VSS with the SRAMs at the specification's 25 mW (estimate, typical SRAM views); 2.84% with 1 um M9 straps every 4 um (estimate, route-6's database) | sram-views on route-9; grid-3 |
+| IR drop | 3% static per rail | 3.61% VDD, 3.42% VSS on route-9 with the SRAMs at the specification's 25 mW; 1.99% VDD, 2.20% VSS with the committed grid's M8 lines over the macro row (estimates, typical SRAM views) | sram-views on route-9; grid-5 |
 | Power | (reported) | 73.3 mW at the workload: 25.0 mW SRAMs (the specification's estimate), 17.4 mW clock tree and gates, 0.2 mW leakage (estimate, typical SRAM views) | sram-views on route-9 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
 | Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
