@@ -289,7 +289,7 @@ apart from the design's own state, and compare every outcome with it.
        fields also hold a header that waits at ``req_out_``, a pending-loss
        count of 4, a starvation limit of 2 cycles instead of 16, sweeper
        probes of one slot
-     - 6,001,044 states in 243 s, no error
+     - 6,001,044 states in 203 s, no error
 
 Both check ownership (every insert ends exactly once, as a match, a retire
 or an eviction, or is still live), data (every lookup, probe and retire
