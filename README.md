@@ -94,7 +94,7 @@ power and IR drop included, is an estimate.
 | IR drop | 3% static per rail | 3.61% VDD, 3.42% VSS on route-9 with the SRAMs at the specification's 25 mW; 1.99% VDD, 2.20% VSS with the committed grid's M8 lines over the macro row (estimates, typical SRAM views) | sram-views on route-9; grid-5 |
 | Power | (reported) | 73.3 mW at the workload: 25.0 mW SRAMs (the specification's estimate), 17.4 mW clock tree and gates, 0.2 mW leakage (estimate, typical SRAM views) | sram-views on route-9 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
-| Verdict bound | one-beat verdict within 13 cycles | 10 cycles at 8 lanes, 12 or 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s) | `make bench-lanes`, 5190d8d |
+| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). At 6 and 7 lanes a forced gap followed by a cycle of `lane_ready` low gives 13 + N, one past the bound, in a unit-level run only (review row T4) | `make bench-lanes`, 2bb0240 |
 | Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed | signoff-6; route-9 |
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
