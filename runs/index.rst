@@ -448,3 +448,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,063
      - grid-5.rst
+   * - registered insert and M8 lines over the macro row, rebuilt from synthesis
+     - 43d2fb1
+     - global route (detailed route running)
+     - -2.8
+     - -0.020
+     - 5.0
+     - 0
+     - n/a
+     - 16,093
+     - route-10.rst

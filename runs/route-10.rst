@@ -1,0 +1,89 @@
+Route-10: the registered insert and the M8 lines, rebuilt from synthesis
+=========================================================================
+
+Route-10 rebuilds the block from synthesis at 43d2fb1 in a clean clone, at
+the freeze outline, with the two changes that signoff-6 called for: the
+table insert registered after the ``req_out_`` handshake (2bb0240) and the
+M8 lines over the macro row (43d2fb1). It ran ``make gds`` with the flow's
+pinned threads (8 for placement and routing, 6 for the clock tree).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 89,372 cells and 19,834 scan flops, 65 more flops than
+before (the insert register's valid, stream, sequence, send time and bank
+bits) and one more clock gate. The netlist's fan-out cone of
+``req_out_tready`` now ends at seven endpoints: the output register's valid,
+skid and pointer flops, its clock gate's enable, and ``insert_valid``. Before
+the change it ended at 1,441, among them the 1,024 valid flops of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-8 (0494579)
+     - Route-10 (43d2fb1)
+   * - global route, setup WNS / TNS before repair
+     - -79.6 ps / -28.0 ns
+     - -70.9 ps / -21.0 ns
+   * - global route, setup WNS / TNS after repair
+     - -2.8 ps / -13.0 ps
+     - -2.8 ps / -20.2 ps
+   * - global route, hold WNS
+     - +3.8 ps
+     - +5.0 ps
+   * - overflow, share of resources
+     - 0, 23.45%
+     - 0, 23.61%
+   * - cells, cell area, utilization
+     - 104,653, 16,063.0 um2, 52.7%
+     - 104,835, 16,093.3 um2, 52.8%
+
+Timing is estimated on global-route parasitics at SS in the functional mode.
+The worst endpoints at global route no longer include the table's valid
+flops. The twenty worst are the stamp stage into the output register and its
+skid entries (-2.8 ps), the compare's popcount sums (-1.8 ps), the
+sweeper's stream into table bank 3 (-0.9 ps), ``vrd_ready`` into the verdict
+skid (-0.6 ps) and the insert register's stream into the statistics
+pending-loss counts (-0.5 ps). At signoff-6 the slowest twenty setup
+endpoints at SS were sixteen valid flops from ``req_out_tready`` (+0.3 to
++7.2 ps), and these no longer appear.
+
+A finding at the clock tree
+---------------------------
+
+After the clock tree the functional repair left +0.1 ps, and the shift-mode
+hold repair that follows then added 1,016 hold buffers. One of them
+(``hold22950``) sits on the ``req_out_tready`` net at the port, because in
+shift mode the functional inputs have a minimum input delay of 0 and the
+port now reaches ``insert_valid`` and the output register's control flops
+through a gate or two. That buffer is in every functional path from the
+ready, and the stage ended at -19.3 ps, from ``req_out_tready`` through a
+five-level buffer tree into the enables of the output register's clock gate
+copies::
+
+    req_out_tready (in)                         683.0
+    hold22950/Y (BUFx2_ASAP7_75t_R)       28.4  711.4
+    input656/Y (BUFx4_ASAP7_75t_SL)       38.5  749.9
+    ...
+    u_req_path.u_gate_out.u_icg_267/ENA          1072.5
+    slack (VIOLATED)                             -19.3
+
+The global route's repair mended it (its setup repair ends at +0.04 ps
+before the hold repair and the incremental route). The cause stays in the
+flow: a shift-mode hold buffer on a ready input's port net costs functional
+setup that the shift session cannot see. The fix, left for the next
+rebuild, is to keep the shift-mode hold repair off the functional input
+ports' nets, so that it buffers the flop's own input instead.
+
+Detailed routing
+----------------
+
+Detailed routing started at 12:19 with nothing else of the flow beside it.
+Its memory by iteration is in reports/route.memory.txt of the run; the first
+fifth of iteration 0 read 13.1 GB at 10% and 23.1 GB at 20%, as route-9's
+did (runs/drt-memory.rst).
+
+Not run in this record: detailed routing to its end, the ECO, the final
+database, the views and the sign-off. The drop of the new grid has no
+sign-off figure yet.
