@@ -104,10 +104,12 @@ bit req_out_block = 0;
 int unsigned req_out_beats = 0;
 
 // While req_out_block is set, tready still rises for req_out_credit beats
-// and in cycle req_out_pulse_at. With req_out_stepped, tready drops at the
-// start of every 7 cycles for 0, 1, 2 and 3 cycles in turn.
+// and for req_out_pulse_cycles cycles from cycle req_out_pulse_at. With
+// req_out_stepped, tready drops at the start of every 7 cycles for 0, 1, 2
+// and 3 cycles in turn.
 int req_out_credit = 0;
 int req_out_pulse_at = -1;
+int req_out_pulse_cycles = 1;
 bit req_out_stepped = 0;
 
 // longest run of cycles with req_in_tvalid high and req_in_tready low
@@ -258,13 +260,17 @@ endtask
 // synchronizers have not acted on a random power-on state.
 bit judged = 0;
 
+function automatic bit in_pulse();
+    return req_out_pulse_at >= 0 && int'(cyc) >= req_out_pulse_at && int'(cyc) < req_out_pulse_at + req_out_pulse_cycles;
+endfunction
+
 task automatic req_out_drive();
     bit open;
     open = judged && !req_out_block && chance(req_out_ready_pct);
     if (req_out_stepped) begin
         open = judged && (cyc % 7) >= ((cyc / 7) % 4);
     end
-    if (judged && req_out_block && (req_out_credit > 0 || int'(cyc) == req_out_pulse_at)) begin
+    if (judged && req_out_block && (req_out_credit > 0 || in_pulse())) begin
         open = 1;
     end
     req_out_tready <= open;

@@ -493,8 +493,6 @@ task automatic scenario_insert_beside_lookup();
     bit first [int];
     bit lookup_first;
     bit placed;
-    int changes;
-    int change_at;
     string row;
     for (int d = -2; d <= 8; d++) begin
         for (int attempt = 0; attempt < 3 && !first.exists(d); attempt++) begin
@@ -505,28 +503,19 @@ task automatic scenario_insert_beside_lookup();
         end
         if (!first.exists(d)) begin
             fail($sformatf("scenario 1: B's handshake could not be placed %0d cycles after A's header", d));
-            first[d] = (d > 2);
+            first[d] = (d >= 2);
         end
     end
 
-    // insert first up to d = 1, then the lookup, with one change only
-    changes = 0;
-    change_at = 99;
+    // B's insert commits in d + 1, so the lookup of cycle 3 goes first from d = 2
     row = "";
     for (int d = -2; d <= 8; d++) begin
         row = {row, first[d] ? "L" : "I"};
-        if (d > -2 && first[d] != first[d - 1]) begin
-            changes++;
-            change_at = d;
-        end
-        if (d <= 1 && first[d]) begin
-            fail($sformatf("scenario 1: the lookup went before an insert whose handshake came %0d cycles after its header", d));
-        end
     end
-    if (changes != 1 || !first[8]) begin
-        fail($sformatf("scenario 1: order over d = -2..8 is %s, expected one change from insert first (I) to lookup first (L)", row));
-    end else if (change_at != 2 && change_at != 3) begin
-        fail($sformatf("scenario 1: order over d = -2..8 is %s, changing at d = %0d, expected 2 or 3", row, change_at));
+    for (int d = -2; d <= 8; d++) begin
+        if (first[d] != (d >= 2)) begin
+            fail($sformatf("scenario 1, d = %0d: %s went first, expected %s (order over d = -2..8 is %s, expected IIIILLLLLLL)", d, first[d] ? "A's lookup" : "B's insert", first[d] ? "B's insert" : "A's lookup", row));
+        end
     end
     note($sformatf("scenario 1: order over d = -2..8 is %s", row));
 endtask
@@ -796,6 +785,133 @@ task automatic scenario_buffered_probe();
     set_configured(64'h0000_0000_0000_FFFF);
 endtask
 
+// ---------------------------------------------------------------- counterexample scenario 9
+
+// Scenario 9. A (stream 11, seq 16k) is answered, and C (stream 15, slot 0)
+// and B (stream 11, seq 16k + 16) wait in the req_out_ register and its skid
+// buffer. Slot 0 of both streams lies in bank 3. C leaves d - 1 and B d
+// cycles after A's header handshake, so at A's read stage both forwarding
+// sources hold an insert of bank 3 for d = 1, and the older one holds B for
+// d = 0.
+task automatic forwarded_pair(int d, output bit lookup_first, output bit placed);
+    request_info a;
+    request_info b;
+    request_info c;
+    request_info rest [$];
+    record_t ra;
+    record_t rb;
+    record_t rc;
+    longint unsigned loss_b;
+    longint unsigned loss_c;
+    logic [31:0] flags;
+    int base;
+    align_stream(11, 16, 0);
+    align_stream(15, 16, 0);
+    clear_loss(11);
+    clear_loss(15);
+    clear_overrun(11);
+    clear_overrun(15);
+    for (int i = 0; i < 16; i++) begin
+        send_request(11, 1);
+    end
+    wait_issued(11, 16);
+    a = take_issued(11);
+    rest.delete();
+    for (int i = 0; i < 15; i++) begin
+        rest.push_back(take_issued(11));
+    end
+
+    // C in the req_out_ register, B behind it, then two cycles of tready
+    req_out_block = 1;
+    send_request(15, 1);
+    send_request(11, 1);
+    wait_out_valid();
+    tick(4);
+    base = int'(cyc) + 4 + ((d < 1) ? 1 - d : 0);
+    rsp_at(response_to(a), base);
+    req_out_pulse_at = base + d - 1;
+    req_out_pulse_cycles = 2;
+    while ((issued[11].size() == 0 || issued[15].size() == 0) && int'(cyc) <= base + d + 2) begin
+        tick(1);
+    end
+    req_out_block = 0;
+    req_out_pulse_at = -1;
+    req_out_pulse_cycles = 1;
+    wait_issued(15, 1);
+    wait_issued(11, 1);
+    c = take_issued(15);
+    b = take_issued(11);
+    wait_record(11, a.seq, ra);
+    rsp_q.push_back(response_to(c));
+    rsp_q.push_back(response_to(b));
+    wait_quiet();
+    wait_record(15, c.seq, rc);
+    wait_record(11, b.seq, rb);
+    read_loss(11, loss_b);
+    read_loss(15, loss_c);
+    reg_read(REG_OVERRUN_LO, flags);
+    placed = (c.out_cycle - ra.hs_cycle == d - 1) && (b.out_cycle - ra.hs_cycle == d);
+    lookup_first = (ra.status == PASS);
+
+    // outcomes that hold whatever the order
+    if (rb.status != PASS) begin
+        fail($sformatf("scenario 9, d = %0d: B (stream 11 seq %0d) got %s, expected PASS", b.out_cycle - ra.hs_cycle, b.seq, status_name(rb.status)));
+    end
+    if (rc.status != PASS) begin
+        fail($sformatf("scenario 9, d = %0d: C (stream 15 seq %0d) got %s, expected PASS", b.out_cycle - ra.hs_cycle, c.seq, status_name(rc.status)));
+    end
+    if (loss_c != 0 || flags[15]) begin
+        fail($sformatf("scenario 9, d = %0d: LOSS(15) %0d and overrun flag %0d, expected 0 and 0", b.out_cycle - ra.hs_cycle, loss_c, flags[15]));
+    end
+    if (ra.status == PASS && (loss_b != 0 || flags[11])) begin
+        fail($sformatf("scenario 9, d = %0d: A got PASS with LOSS(11) %0d and overrun flag %0d, expected 0 and 0", b.out_cycle - ra.hs_cycle, loss_b, flags[11]));
+    end else if (ra.status == UNKNOWN && (loss_b != 1 || !flags[11] || ra.latency != 0)) begin
+        fail($sformatf("scenario 9, d = %0d: A got UNKNOWN with latency %0d, LOSS(11) %0d and overrun flag %0d, expected 0, 1 and 1", b.out_cycle - ra.hs_cycle, ra.latency, loss_b, flags[11]));
+    end else if (ra.status != PASS && ra.status != UNKNOWN) begin
+        fail($sformatf("scenario 9, d = %0d: A got %s", b.out_cycle - ra.hs_cycle, status_name(ra.status)));
+    end
+    clear_overrun(11);
+    clear_overrun(15);
+    foreach (rest[i]) begin
+        rsp_q.push_back(response_to(rest[i]));
+    end
+    wait_quiet();
+endtask
+
+task automatic scenario_forwarded_pair();
+    bit first [int];
+    bit lookup_first;
+    bit placed;
+    string row;
+    write_context(11, key_plan[11], 0);
+    write_context(15, key_plan[15], 0);
+    go_busy();
+    for (int d = -1; d <= 3; d++) begin
+        for (int attempt = 0; attempt < 3 && !first.exists(d); attempt++) begin
+            forwarded_pair(d, lookup_first, placed);
+            if (placed) begin
+                first[d] = lookup_first;
+            end
+        end
+        if (!first.exists(d)) begin
+            fail($sformatf("scenario 9: C and B could not be placed %0d and %0d cycles after A's header", d - 1, d));
+            first[d] = (d >= 2);
+        end
+    end
+
+    // B's insert commits in d + 1, after A's lookup from d = 2
+    row = "";
+    for (int d = -1; d <= 3; d++) begin
+        row = {row, first[d] ? "L" : "I"};
+    end
+    for (int d = -1; d <= 3; d++) begin
+        if (first[d] != (d >= 2)) begin
+            fail($sformatf("scenario 9, d = %0d: %s went first, expected %s (order over d = -1..3 is %s, expected IIILL)", d, first[d] ? "A's lookup" : "B's insert", first[d] ? "B's insert" : "A's lookup", row));
+        end
+    end
+    note($sformatf("scenario 9: order over d = -1..3 is %s", row));
+endtask
+
 // ---------------------------------------------------------------- 4. table races
 
 task automatic test_table_races();
@@ -901,12 +1017,13 @@ task automatic test_table_races();
     overrun_model[31:0] = '0;
     check_overrun();
 
-    // counterexample scenarios 1, 2 and 4
+    // counterexample scenarios 1, 2, 4 and 9
     go_busy();
     scenario_insert_beside_lookup();
     scenario_retire_beside_insert();
     scenario_buffered_lookup();
     scenario_buffered_probe();
+    scenario_forwarded_pair();
     check_overrun();
 endtask
 
@@ -2309,6 +2426,226 @@ task automatic scenario_one_bank_buffer();
     go_busy();
 endtask
 
+// ---------------------------------------------------------------- reservations at the ports
+
+// wait for the first forced gap, so that the sweeper's next one is at least
+// 64 cycles away
+task automatic wait_forced_gap(int limit = 40);
+    int n;
+    n = 0;
+    gap_log.delete();
+    gap_logging = 1;
+    while (gap_log.size() == 0 && n < limit) begin
+        tick(1);
+        n++;
+    end
+    gap_logging = 0;
+endtask
+
+// Lookups hold table bank 0 in every cycle, so its write buffer drains only
+// in cycles without one. From an empty buffer exactly four bank-0 headers
+// leave before the first such cycle, and the fifth waits in the stamp stage
+// with req_in_tready low. The sweeper's gap is let pass first, because a
+// drain in it would add a fifth before the buffer's own gap.
+task automatic bank_reservation();
+    int streams [$];
+    int start;
+    int out;
+    int idle;
+    int first_idle;
+    int out_at_idle;
+    bit held;
+    bit over;
+    for (int s = 16; s < 28; s++) begin
+        align_stream(s, 4, (4 - (s & 3)) & 3);
+        streams.push_back(s);
+    end
+    go_busy();
+    fill_on(1, 0);
+    tick(8);
+    wait_forced_gap();
+    tick(2);
+
+    gap_log.delete();
+    rsp_open_cycles = 0;
+    gap_logging = 1;
+    start = int'(cyc);
+    foreach (streams[k]) begin
+        send_request(streams[k], 1);
+    end
+    out = 0;
+    first_idle = -1;
+    out_at_idle = -1;
+    held = 0;
+    over = 0;
+    while (out < streams.size() && int'(cyc) - start < 2000) begin
+        tick(1);
+        out = 0;
+        foreach (streams[k]) begin
+            out += issued[streams[k]].size();
+        end
+        idle = (int'(cyc) - start) - int'(rsp_open_cycles);
+        if (out > 4 + idle && !over) begin
+            fail($sformatf("bank reservation: %0d bank-0 inserts left with %0d idle lookup cycles, at most 4 can be buffered", out, idle));
+            over = 1;
+        end
+        if (idle == 0) begin
+            held |= req_in_tvalid && !req_in_tready && !req_out_tvalid;
+        end else if (first_idle < 0) begin
+            first_idle = int'(cyc) - start;
+            out_at_idle = out;
+        end
+    end
+    fill_off();
+    gap_logging = 0;
+
+    if (out < streams.size()) begin
+        fail($sformatf("bank reservation: %0d of %0d bank-0 headers left in 2,000 cycles", out, streams.size()));
+    end
+    if (first_idle < 12) begin
+        fail($sformatf("bank reservation: bank 0 was idle %0d cycles after the headers started, too soon to judge the buffer", first_idle));
+    end else if (out_at_idle != 4) begin
+        fail($sformatf("bank reservation: %0d bank-0 headers left before the first idle cycle of bank 0 (%0d cycles in), expected 4", out_at_idle, first_idle));
+    end
+    if (!held) begin
+        fail("bank reservation: req_in_tready never fell with req_out_ empty while bank 0's buffer was full");
+    end
+    note($sformatf("bank reservation: %0d bank-0 headers before the first idle cycle (%0d cycles in), all %0d out after %0d cycles with %0d idle", out_at_idle, first_idle, streams.size(), int'(cyc) - start, idle));
+    foreach (streams[k]) begin
+        answer_issued(streams[k]);
+    end
+    go_quiet();
+    for (int k = 0; k < streams.size(); k += 4) begin
+        check_counters(streams[k]);
+    end
+    go_busy();
+endtask
+
+// a PASS or CORRUPT record leaving on vrd_ in this cycle, whose mismatch add
+// takes the statistics port
+function automatic bit matched_record();
+    return vrd_valid && vrd_ready && (int'(vrd_data[63:62]) == PASS || int'(vrd_data[63:62]) == CORRUPT);
+endfunction
+
+// Stream 20 has every slot live and timeout 0, so each of its inserts adds
+// one pending loss. CORRUPT responses of streams 21 to 24 keep the
+// statistics port busy, so no flush can fold the count until the response
+// path leaves a gap. The pending losses and the held headers of the stream
+// count together against the 4-bit count, so exactly 15 headers leave while
+// the port stays busy, and the sixteenth waits in the stamp stage with
+// req_in_tready low. A verdict cycle without a matched record is a port
+// cycle open to a flush, and it ends the window.
+task automatic loss_reservation(output bit judged_once);
+    request_info answers [$];
+    int first_record;
+    int first_out;
+    int window_end;
+    int out;
+    int out_at_end;
+    bit matched;
+    bit held;
+    bit open;
+    bit over;
+    judged_once = 0;
+    for (int i = 0; i < 16; i++) begin
+        send_request(20, 1);
+    end
+    for (int s = 21; s <= 24; s++) begin
+        for (int i = 0; i < 16; i++) begin
+            send_request(s, 1);
+        end
+    end
+    wait_quiet();
+    issued[20].delete();
+    for (int i = 0; i < 16; i++) begin
+        for (int s = 21; s <= 24; s++) begin
+            answers.push_back(take_issued(s));
+        end
+    end
+
+    // responses first, and the burst once the sweeper's gap has passed the verdict
+    foreach (answers[i]) begin
+        rsp_q.push_back(response_to(answers[i], 1, 0, 1 + rnd(8)));
+    end
+    first_record = -1;
+    first_out = -1;
+    window_end = -1;
+    out_at_end = -1;
+    held = 0;
+    open = 0;
+    over = 0;
+    for (int n = 0; n < 48 && !open; n++) begin
+        tick(1);
+        matched = matched_record();
+        if (matched && first_record < 0) begin
+            first_record = int'(cyc);
+        end
+        open = first_record >= 0 && !matched;
+    end
+    for (int i = 0; i < 24; i++) begin
+        send_request(20, 1);
+    end
+    out = 0;
+    for (int n = 0; n < 2000 && out < 24; n++) begin
+        tick(1);
+        out = issued[20].size();
+        matched = matched_record();
+        if (out > 0 && first_out < 0) begin
+            first_out = int'(cyc);
+        end
+        if (first_out >= 0 && window_end < 0) begin
+            if (!matched) begin
+                window_end = int'(cyc);
+                out_at_end = out;
+            end else begin
+                held |= req_in_tvalid && !req_in_tready && !req_out_tvalid;
+                if (out > 15 && !over) begin
+                    fail($sformatf("loss reservation: %0d headers of stream 20 left with every earlier one evicting and the statistics port busy, at most 15 fit the pending-loss count", out));
+                    over = 1;
+                end
+            end
+        end
+    end
+    if (out < 24) begin
+        fail($sformatf("loss reservation: %0d of 24 headers of stream 20 left in 2,000 cycles", out));
+    end
+
+    // The count cannot fill within 20 cycles of the first insert, so a
+    // shorter window says nothing and the run is repeated.
+    if (first_out >= 0 && window_end >= first_out + 20) begin
+        judged_once = 1;
+        if (out_at_end != 15) begin
+            fail($sformatf("loss reservation: %0d headers of stream 20 left while the statistics port was busy (%0d cycles from the first), expected 15", out_at_end, window_end - first_out));
+        end
+        if (!held) begin
+            fail("loss reservation: req_in_tready never fell with req_out_ empty while stream 20's pending-loss count was full");
+        end
+        note($sformatf("loss reservation: %0d headers of stream 20 left in the %0d cycles that the statistics port stayed busy after the first", out_at_end, window_end - first_out));
+    end else begin
+        note("loss reservation: the statistics port did not stay busy for 20 cycles after the first header of stream 20 left, so this run is not judged");
+    end
+    go_quiet();
+    check_counters(20);
+    check_counters(21);
+    check_overrun();
+    clear_overrun(20);
+    answer_issued(20);
+    go_quiet();
+    go_busy();
+endtask
+
+task automatic reservations_at_ports();
+    bit judged_once;
+    bank_reservation();
+    judged_once = 0;
+    for (int attempt = 0; attempt < 3 && !judged_once; attempt++) begin
+        loss_reservation(judged_once);
+    end
+    if (!judged_once) begin
+        fail("loss reservation: the statistics port never stayed busy for 20 cycles after the first insert, so the pending-loss hold was not judged");
+    end
+endtask
+
 // ---------------------------------------------------------------- 9. one bank
 
 task automatic test_one_bank();
@@ -2389,6 +2726,7 @@ task automatic test_one_bank();
     scenario_drain_reuse();
     scenario_starved_drain();
     scenario_one_bank_buffer();
+    reservations_at_ports();
 endtask
 
 // ---------------------------------------------------------------- 10. losses and timeouts

@@ -47,6 +47,12 @@ macro row that join every strap of a net, estimated at 1.99% on VDD and
 detailed router's memory was traced to its worker batches
 ([runs/drt-memory.rst](runs/drt-memory.rst)).
 
+Route-10 rebuilds the block from synthesis with the registered table insert
+(below) and the new grid ([runs/route-10.rst](runs/route-10.rst)). At global
+route it reads -2.8 ps with no overflow, and the table's valid flops are no
+longer among the worst endpoints. Its detailed route, ECO and sign-off have
+not run to the end, so every signed-off figure below is still route-9's.
+
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off call
 for no RTL change, and neither do the routes and sign-offs after it, whose
