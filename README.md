@@ -22,8 +22,7 @@ in [views/](views/), and the review table in
 ## Status
 
 The design is **not signed off**. The one check that stands open is IR
-drop. Route-9 is the
-current layout: route-8's routed database (commit 0494579) with the ECO of
+drop. Route-9 is the current signed-off layout: route-8's routed database (commit 0494579) with the ECO of
 6bc8326, which adds a hold buffer on the one scan input that flavour swaps
 could not mend and routes its nets incrementally
 ([runs/route-9.rst](runs/route-9.rst)). Its full `signoff run`
@@ -54,9 +53,9 @@ longer among the worst endpoints. Its detailed route, ECO and sign-off have
 not run to the end, so every signed-off figure below is still route-9's.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
-(the request path's registered feed stream). Route-6 and its sign-off call
-for no RTL change, and neither do the routes and sign-offs after it, whose
-misses are the flow's. From here on an RTL change needs a reason from a
+(the request path's registered feed stream). Route-6 and its sign-off
+called for no RTL change, and nor did the routes after it up to route-9,
+whose misses were the flow's. From here on an RTL change needs a reason from a
 report, a review or a failing test, recorded with it. The outline is the
 one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
