@@ -79,11 +79,45 @@ ports' nets, so that it buffers the flop's own input instead.
 Detailed routing
 ----------------
 
-Detailed routing started at 12:19 with nothing else of the flow beside it.
-Its memory by iteration is in reports/route.memory.txt of the run; the first
-fifth of iteration 0 read 13.1 GB at 10% and 23.1 GB at 20%, as route-9's
-did (runs/drt-memory.rst).
+Detailed routing started at 12:19, with a bench run beside it for its first
+45 minutes and nothing else after. The memory after each iteration, from the
+route log (the stage's reports/route.memory.txt is written when it ends):
 
-Not run in this record: detailed routing to its end, the ECO, the final
-database, the views and the sign-off. The drop of the new grid has no
-sign-off figure yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers after it
+     - Time
+     - Memory, peak so far
+   * - 0, optimization
+     - 27,671
+     - 26 min 22 s
+     - 34.4 GB, 35.3 GB
+   * - 1, optimization
+     - 3,893
+     - 34 min 8 s
+     - 35.1 GB, 37.7 GB
+   * - 2, optimization
+     - 3,059
+     - 24 min 2 s
+     - 34.4 GB, 37.7 GB
+   * - 3, optimization
+     - 162
+     - 18 min 25 s
+     - 34.4 GB, 37.7 GB
+   * - 4, optimization
+     - 35
+     - 2 min 40 s
+     - 34.4 GB, 37.7 GB
+   * - 5 and 6, guides tiles
+     - 12, 12
+     - 43 s together
+     - 34.4 GB, 37.7 GB
+
+Twelve markers survived the optimization iterations, so at 14:06 the router
+started its first stubborn-tiles iteration, the case that added 10 to 13 GB
+on route-6 and route-7 (runs/drt-memory.rst). The session ended during it,
+so whether it fits, the end of the route, the ECO, the final database, the
+views and the sign-off are not in this record. The twelve markers were not
+traced, and the route stays to be finished and signed off.
