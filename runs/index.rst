@@ -450,7 +450,7 @@ clock tree exists; hold is at the fast corner.
      - grid-5.rst
    * - registered insert and M8 lines over the macro row, rebuilt from synthesis
      - 43d2fb1
-     - detailed route, 12 markers after iteration 6 (stubborn tiles running)
+     - detailed route, 2 markers after iteration 7 (still routing), peak 37.7 GB
      - -2.8
      - -0.020
      - 5.0

@@ -117,7 +117,10 @@ route log (the stage's reports/route.memory.txt is written when it ends):
 
 Twelve markers survived the optimization iterations, so at 14:06 the router
 started its first stubborn-tiles iteration, the case that added 10 to 13 GB
-on route-6 and route-7 (runs/drt-memory.rst). The session ended during it,
-so whether it fits, the end of the route, the ECO, the final database, the
-views and the sign-off are not in this record. The twelve markers were not
-traced, and the route stays to be finished and signed off.
+on route-6 and route-7 (runs/drt-memory.rst). Here it took 7 min 40 s, left
+2 markers and added nothing: the memory stayed at 34.4 GB and the peak at
+37.7 GB. The router was in its later guides- and stubborn-tiles iterations
+on those 2 markers when the session ended, so the end of the route, the
+ECO, the final database, the views and the sign-off are not in this record.
+The markers were not traced, and the route stays to be finished and signed
+off.
