@@ -100,12 +100,12 @@ power and IR drop included, is an estimate.
 | Power | (reported) | 73.3 mW at the workload: 25.0 mW SRAMs (the specification's estimate), 17.4 mW clock tree and gates, 0.2 mW leakage (estimate, typical SRAM views) | sram-views on route-9 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). At 6 and 7 lanes a forced gap followed by a cycle of `lane_ready` low gives 13 + N, one past the bound, in a unit-level run only (review row T4) | `make bench-lanes`, 2bb0240 |
-| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed | signoff-6; route-9 |
+| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed; 89,372 at synthesis with the registered insert | signoff-6; route-9; route-10, 43d2fb1 |
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%; one survivor, listed in runs/function.rst | signoff-6 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%, one survivor (sweeper.sv:138); with the pause check that followed, 30 of 30 and 20 of 20 in a mutants run | signoff-6; 386330f |
 | Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-9's final netlist (1,635 cycles) | route-9 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: IR open, every other check passes | signoff-6 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: IR open, every other check passes; the record's power figure moves with the SRAM views until the next recorded run (signoff/pending) | signoff-6 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
