@@ -450,11 +450,11 @@ clock tree exists; hold is at the fast corner.
      - grid-5.rst
    * - registered insert and M8 lines over the macro row, rebuilt from synthesis
      - 43d2fb1
-     - detailed route, 2 markers after iteration 7 (still routing), peak 37.7 GB
-     - -2.8
+     - detailed route, 0 markers after 19 iterations, peak 37.7 GB (ECO running)
+     - -2.8 (global route)
      - -0.020
      - 5.0
      - 0
-     - n/a
+     - 0 router markers
      - 16,093
      - route-10.rst

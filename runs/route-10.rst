@@ -118,9 +118,17 @@ route log (the stage's reports/route.memory.txt is written when it ends):
 Twelve markers survived the optimization iterations, so at 14:06 the router
 started its first stubborn-tiles iteration, the case that added 10 to 13 GB
 on route-6 and route-7 (runs/drt-memory.rst). Here it took 7 min 40 s, left
-2 markers and added nothing: the memory stayed at 34.4 GB and the peak at
-37.7 GB. The router was in its later guides- and stubborn-tiles iterations
-on those 2 markers when the session ended, so the end of the route, the
-ECO, the final database, the views and the sign-off are not in this record.
-The markers were not traced, and the route stays to be finished and signed
-off.
+2 markers and added nothing. The later guides- and stubborn-tiles
+iterations (8 to 19, 4 min 30 s together) cleared them, and the route ended
+with no marker after 1 h 58 min. The stage's reports/route.memory.txt reads::
+
+    7th stubborn tiles cpu time = 00:49:26, elapsed time = 00:07:40, memory = 34415.05 (MB), peak = 37661.07 (MB)
+    19th stubborn tiles cpu time = 00:04:05, elapsed time = 00:00:40, memory = 34415.10 (MB), peak = 37661.07 (MB)
+
+The whole route stayed at or under 37.7 GB, with the bench beside it for its
+first 45 minutes, and left 750,113 um of wire and 1,058,214 vias (route-8:
+750,782 um). The two markers of iteration 7 were not traced.
+
+Not in this record: the ECO, which was running when the session ended, the
+final database, the views and the sign-off. The new grid's drop has no
+sign-off figure yet.

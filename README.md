@@ -49,8 +49,9 @@ detailed router's memory was traced to its worker batches
 Route-10 rebuilds the block from synthesis with the registered table insert
 (below) and the new grid ([runs/route-10.rst](runs/route-10.rst)). At global
 route it reads -2.8 ps with no overflow, and the table's valid flops are no
-longer among the worst endpoints. Its detailed route, ECO and sign-off have
-not run to the end, so every signed-off figure below is still route-9's.
+longer among the worst endpoints. Its detailed route ended with no marker
+in 1 h 58 min and peaked at 37.7 GB. Its ECO and sign-off have not run to
+the end, so every signed-off figure below is still route-9's.
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off
