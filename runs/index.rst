@@ -450,7 +450,7 @@ clock tree exists; hold is at the fast corner.
      - grid-5.rst
    * - registered insert and M8 lines over the macro row, rebuilt from synthesis
      - 43d2fb1
-     - detailed route, 0 markers after 19 iterations, peak 37.7 GB (ECO running)
+     - ECO swaps (+3.5 ps setup, +3.1 ps hold; 2 scan inputs for hold buffers, running); route 0 markers, peak 37.7 GB
      - -2.8 (global route)
      - -0.020
      - 5.0

@@ -129,6 +129,22 @@ The whole route stayed at or under 37.7 GB, with the bench beside it for its
 first 45 minutes, and left 750,113 um of wire and 1,058,214 vias (route-8:
 750,782 um). The two markers of iteration 7 were not traced.
 
-Not in this record: the ECO, which was running when the session ended, the
-final database, the views and the sign-off. The new grid's drop has no
-sign-off figure yet.
+The ECO stage, with its checks now in flow/lib/eco_checks.tcl, read the
+extracted route and swapped 40 cells, and its swap checks passed::
+
+    eco_before: setup WNS 2.1 ps TNS 0.0 ps (slow), hold WNS -1.6 ps (fast)
+    eco_shift_before: setup WNS 797.8 ps TNS 0.0 ps (slow), hold WNS -4.9 ps (fast)
+    ECO: 40 cells changed master, no wire changed
+    eco_after: setup WNS 3.5 ps TNS 0.0 ps (slow), hold WNS 3.1 ps (fast)
+    eco_shift_after: setup WNS 797.8 ps TNS 0.0 ps (slow), hold WNS -1.3 ps (fast)
+    ECO: 2 scan inputs short of shift-mode hold after the swaps
+
+On route-9 the same view read -2.1 ps of setup before the ECO, so the
+registered insert leaves functional setup positive on the extracted route
+before any swap. These figures are the ECO's own session (extracted
+parasitics, no OCV derate), not the sign-off.
+
+Not in this record: the ECO's hold buffers on the two scan inputs and their
+incremental route, which were running when the session ended, the final
+database, the views and the sign-off. The new grid's drop has no sign-off
+figure yet.
