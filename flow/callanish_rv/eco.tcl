@@ -1,7 +1,7 @@
 # Timing ECO on the routed block: setup and hold repair on extracted
 # parasitics by threshold-flavour swaps, which keep every pin and wire where
 # the router left them, then hold buffers on the scan inputs that the swaps
-# leave short, with only their nets routed again
+# leave short, with the block routed again from its global route
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir place_settings.tcl]
@@ -266,8 +266,14 @@ if {[llength $hold_pins] == 0} {
 
 # Each of them gets a hold buffer ahead of the pin. A scan input is timed in
 # shift alone, so functional timing stays as it is. The other cells are
-# locked while the buffer is legalised, and only the split nets lose their
-# wires, so that the detailed router keeps the rest of the block's routing.
+# locked while the buffer is legalised.
+#
+# The detailed router cannot take up a finished route again. Its first pass
+# visits every routing window, and a net whose M2 wire ends on the net's own
+# M2 pin (the flops' D, SI and SE) inside a window that holds none of that
+# pin's access points stops it (DRT-1231 on route-10, on the routed database
+# as it was). So every wire is removed and the block is routed again from the
+# guides of its global route, with new guides for the split nets alone.
 set routed_spef [file rootname $output].spef
 session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [list $output] \
     REPORTS [list $reports] SPEF [list $routed_spef]] {
@@ -315,15 +321,16 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach name $split_nets {
-        set wire [[$block findNet $name] getWire]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental
     set drc_file [file join REPORTS eco_route.drc.rpt]
-    detailed_route -output_drc $drc_file -droute_end_iter $droute_end_iteration -verbose 1
+    detailed_route -output_drc $drc_file -droute_end_iter $droute_end_iteration \
+        -drc_report_iter_step 8 -verbose 1
     check_markers $drc_file
     filler_placement $fill_cells
     global_connect
