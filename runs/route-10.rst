@@ -144,7 +144,47 @@ registered insert leaves functional setup positive on the extracted route
 before any swap. These figures are the ECO's own session (extracted
 parasitics, no OCV derate), not the sign-off.
 
-Not in this record: the ECO's hold buffers on the two scan inputs and their
-incremental route, which were running when the session ended, the final
-database, the views and the sign-off. The new grid's drop has no sign-off
-figure yet.
+The ECO's route of the hold buffers
+----------------------------------
+
+The stage was stopped by the end of a session in its incremental route, and
+run again from the routed database at dd1b7a2. It made the same 40 swaps and
+found the same two scan inputs short, and its detailed route stopped in
+iteration 0::
+
+    [ERROR DRT-1231] Pin u_verdict_out.g_row\[4\].row_data\[1\]_reg/SE does not have access point
+    Error: eco.tcl, 350 child process exited abnormally
+
+That flop is nowhere near the two new buffers. A trial that kept registers
+out of the swaps (33 swaps, 5 scan inputs left for buffers) stopped on the
+same pin, so the swaps were not the cause, and the change was dropped. Two
+plain ``detailed_route -droute_end_iter 1`` runs on 5_route.odb as routed,
+with no ECO change at all, one with the router's own pin access and one with
+``-no_pin_access`` (the access points stored by the route), stopped on the
+same pin in the same way. So the router cannot take up this finished route
+again, whatever the ECO does to it.
+
+The cause is in the geometry. The flop's SE pin is an M2 bar from x = 27.913
+to 28.931 um. Iteration 0 cuts the block into routing windows of 7 global
+routing cells (3.99 um) from the origin, so x = 27.930 um is a window edge,
+17 nm inside the pin. The route left an M2 wire of the scan-enable net
+(net13849) that ends on the pin at (27.930, 138.195) um, and the pin's
+preferred access point lies at x = 28.917 um. In the router's source a
+window takes every pin that a wire end of its net touches inside the
+window, keeps only the pin's access points that lie inside it, and stops
+when none is left. On a route from nothing no wire exists yet, so the case
+cannot arise, and route-9's single-buffer ECO did not meet it.
+
+A selective rip-up was looked at and not taken. Counting the nets whose M2
+wire touches an M2 pin of their own outside the window of the pin's
+preferred access point, with the windows shifted by 0, 2 and 5 routing
+cells, gives
+3,139 nets, among them flop D and clock nets, and only the preferred access
+point of each pin can be read through the database's scripting interface, so the count is a coarse bound that
+cannot name the few nets that stop the router.
+
+The ECO now routes the block again from its global route when it inserts
+hold buffers (60dfc01): every wire is removed after the buffers are placed,
+the split nets get new guides from the incremental global route, and the
+detailed router runs as in the route stage with the other guides as they
+were.
