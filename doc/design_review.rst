@@ -242,15 +242,16 @@ Findings
        cycles.
      - low
      - The Pipelines section counts two gearbox cycles between issue and
-       the packet result and one in the issue registers while
-       ``lane_ready`` is low. It also gives the case that the RTL takes
-       past the bound: at 6 and 7 lanes a forced gap followed by a cycle of
-       ``lane_ready`` low holds the last beat two cycles, and its verdict
-       comes at 13 + N.
-     - the bound assertion, ``make bench-lanes``, ``tb_lane_array``,
-       ``tb_response_chain``
-     - passes at 8 lanes; at 6 and 7 lanes the bound is missed by one cycle
-       behind a forced gap (open)
+       the packet result and one in the issue registers, where the last
+       beat waits for ``lane_ready`` or a forced gap. The gearbox registers
+       its throttle decision both for a cycle that issues a beat and for one
+       that does not, and ``iss_valid`` picks one. A forced gap is then
+       followed by ``lane_ready`` high, so a last beat held by the gap
+       issues in the next cycle and its packet finishes by 12 + N.
+     - the bound assertion, ``make bench-lanes``, ``tb_issue_bound`` (a
+       forced gap at every phase of the throttle, at 6, 7 and 8 lanes),
+       ``tb_lane_array``, ``tb_response_chain``
+     - passes
 
 Power feed
 ----------

@@ -580,12 +580,15 @@ Below 8 lanes a packet can take three cycles more. Between issue and the
 packet result the gearbox adds up to two, because the lanes take their
 operands from registers of their own and the eight words of a beat need two
 cycles of ``LANES`` words. The third is a cycle in the issue registers, where
-the last beat waits when it arrives with ``lane_ready`` low. A packet then
-finishes at 12 + N, and the bound holds with no cycle to spare. The
-throttle counts a beat as issued in every cycle in which ``lane_ready`` is
-high, so a forced gap that holds the last beat can be followed by a cycle of
-``lane_ready`` low. That beat waits two cycles, and its packet finishes at
-13 + N, one cycle past the bound. This happens only at 6 and 7 lanes.
+the last beat waits when it arrives with ``lane_ready`` low or while a gap is
+forced. A packet then finishes at 12 + N, and the bound holds with no cycle to
+spare. The throttle registers two decisions for the next cycle, one for a
+beat issued in this cycle and one for none, and ``iss_valid`` picks between
+them. A cycle in which ``lane_ready`` is high and no beat issues, such as a
+forced gap, is therefore followed by ``lane_ready`` high, and a last beat held
+by the gap issues in the next cycle. Counting every cycle with ``lane_ready``
+high as an issue would be simpler, but that beat could then wait a second
+cycle and finish at 13 + N.
 
 With ``LANES`` below 8, each lane keeps its own seed register, so words of two
 packets can share a cycle. A gearbox assembles expected beats from
@@ -646,7 +649,7 @@ Sizes and margins
      - one round a stage
    * - verdict bound
      - header to ``vrd_valid`` of a one-beat packet: 10 cycles at 8 lanes
-       and 13 at 6 and 7, one more behind a forced gap
+       (11 behind a forced gap) and at most 13 at 6 and 7
      - 13 allowed
    * - size
      - trial synthesis at ``LANES = 8`` (fewer lanes gave more cells)

@@ -65,7 +65,8 @@ Response path
    * - ``lane_ready``
      - ``lane_array`` to ``rsp_path``
      - any
-     - a beat may issue (always 1 at ``LANES = 8``)
+     - a beat may issue (always 1 at ``LANES = 8``). Below 8 lanes it is
+       selected by ``iss_valid`` within the cycle
    * - ``ctx_key``
      - ``ctx_store`` to ``lane_array``
      - I+1

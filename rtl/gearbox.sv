@@ -140,18 +140,28 @@ module gearbox #(
         assign lane_seed[l] = seed_value[second ? queue_tag[1] : queue_tag[0]];
     end
 
-    // issue throttle
+    // Issue throttle. Whether a beat issues in this cycle is not known here,
+    // so the decision is registered both ways and next cycle's iss_valid,
+    // which is that issue, picks one. Counting every cycle with lane_ready
+    // high as an issue would drop lane_ready after a forced gap and hold a
+    // packet's last beat for a second cycle, past the verdict bound.
     logic [5:0] words_ahead;
+    logic       ready_idle;
+    logic       ready_issued;
 
-    assign words_ahead = 6'({iss_valid, 3'b0}) + 6'({queued_next, 3'b0}) - 6'(offset_next) + 6'({lane_ready, 3'b0});
+    assign words_ahead = 6'({iss_valid, 3'b0}) + 6'({queued_next, 3'b0}) - 6'(offset_next);
 
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
-            lane_ready <= 1'b1;
+            ready_idle <= 1'b1;
+            ready_issued <= 1'b1;
         end else begin
-            lane_ready <= words_ahead <= 6'(WORD_LIMIT);
+            ready_idle <= words_ahead <= 6'(WORD_LIMIT);
+            ready_issued <= words_ahead <= 6'(WORD_LIMIT - 8);
         end
     end
+
+    assign lane_ready = iss_valid ? ready_issued : ready_idle;
 
     // assembly: lane l's result lands at position fill + l
     logic [2:0]  fill;

@@ -64,6 +64,17 @@ lane_array6_SRC  := tb_lane_array.sv $(DATAPATH)
 lane_array6_TOP  := tb_lane_array
 lane_array6_FLAGS := -GLANES=6
 
+BENCHES += issue_bound8 issue_bound7 issue_bound6
+issue_bound8_SRC   := tb_issue_bound.sv $(RTL)/rsp_path.sv $(DATAPATH)
+issue_bound8_TOP   := tb_issue_bound
+issue_bound8_FLAGS := -GLANES=8
+issue_bound7_SRC   := tb_issue_bound.sv $(RTL)/rsp_path.sv $(DATAPATH)
+issue_bound7_TOP   := tb_issue_bound
+issue_bound7_FLAGS := -GLANES=7
+issue_bound6_SRC   := tb_issue_bound.sv $(RTL)/rsp_path.sv $(DATAPATH)
+issue_bound6_TOP   := tb_issue_bound
+issue_bound6_FLAGS := -GLANES=6
+
 LINTED := clock_gate clock_mux reset_sync sync_bit ctx_ram clock_reset time_sync ctx_store core_requests axil_regs \
 	tbl_ram otable sweeper req_path hist_ram stats_ram hist_bank hist_store stats_store latency_bin verdict_track verdict_out rsp_path \
 	prefix_adder seed_mix arx_lane data_buffer compare lane_array

@@ -139,7 +139,6 @@ module tb_lane_array;
 
         offer = (running || (draining && beats_left != 0)) && $urandom_range(99) < offer_percent;
         iss_valid = offer && ready_before;
-        ready_before = lane_ready;
 
         if (!iss_valid) begin
             iss_data = {16{$urandom}};
@@ -259,8 +258,13 @@ module tb_lane_array;
             drive_cycle();
         end else begin
             iss_valid = 1'b0;
-            ready_before = 1'b0;
         end
+    end
+
+    // lane_ready of the cycle before, taken at the clock edge because it
+    // follows iss_valid within its own cycle below eight lanes
+    always @(posedge core_ck) begin
+        ready_before <= lane_ready && !core_rst;
     end
 
     // beat rate with the source never idle

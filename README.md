@@ -100,7 +100,7 @@ power and IR drop included, is an estimate.
 | IR drop | 3% static per rail | 3.61% VDD, 3.42% VSS on route-9 with the SRAMs at the specification's 25 mW; 1.99% VDD, 2.20% VSS with the committed grid's M8 lines over the macro row (estimates, typical SRAM views) | sram-views on route-9; grid-5 |
 | Power | (reported) | 73.3 mW at the workload: 25.0 mW SRAMs (the specification's estimate), 17.4 mW clock tree and gates, 0.2 mW leakage (estimate, typical SRAM views) | sram-views on route-9 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
-| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). At 6 and 7 lanes a forced gap followed by a cycle of `lane_ready` low gives 13 + N, one past the bound, in a unit-level run only (review row T4) | `make bench-lanes`, 2bb0240 |
+| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4; the gearbox before the fix gave 13 + N at 6 and 7) | `make bench-lanes`, `make unit-tests`, gearbox fix |
 | Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed; 89,372 at synthesis with the registered insert | signoff-6; route-9; route-10, 43d2fb1 |
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
@@ -133,7 +133,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with only the split nets routed again and every other cell kept in place ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst)); the final database takes its output |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst)); the final database takes its output |
 | `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
 | `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
 | `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
@@ -162,8 +162,8 @@ link to a folder outside the checkout. Detailed routing runs on 8 threads
 and takes about 1 h 30 min to 1 h 45 min; its memory grows to 39 GB in
 most iterations and reached 47.8 GB in one iteration of route-6 and of
 route-7 (36.8 GB on route-8), so a machine of 48 GB needs some swap for it.
-The ECO's hold buffers, when there are any, add a detailed route of about
-40 minutes (39.2 GB on route-9).
+The ECO's hold buffers, when there are any, add a second detailed route of
+the whole block.
 
 ## Tools
 
