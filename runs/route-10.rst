@@ -188,3 +188,29 @@ hold buffers (60dfc01): every wire is removed after the buffers are placed,
 the split nets get new guides from the incremental global route, and the
 detailed router runs as in the route stage with the other guides as they
 were.
+
+The ECO ran again with that change at 60dfc01. Its swaps and its two scan
+inputs were as before, and the reroute of the whole block from the guides
+ended with no marker after 34 iterations in 2 h 36 min::
+
+    0th optimization iteration -> 27865, 1st -> 3974, 2nd -> 3057, 3rd -> 143, 4th -> 16
+    7th stubborn tiles iteration -> 1 ... 32nd stubborn tiles iteration -> 1
+    33rd optimization iteration -> 0
+    cpu time = 16:33:03, elapsed time = 02:36:18, memory = 35555.26 (MB), peak = 38589.69 (MB)
+    ECO: 2 hold buffers on scan inputs, 33562 other nets rerouted
+    eco_route: setup WNS 0.7 ps TNS 0.0 ps (slow), hold WNS 2.7 ps (fast)
+    eco_shift_route: setup WNS 797.9 ps TNS 0.0 ps (slow), hold WNS 2.7 ps (fast)
+
+The first iterations followed the route stage's own (27,671, 3,893 and
+3,059 markers there). One marker then held from iteration 7 to iteration 32,
+about half an hour, and was not traced. The router peaked at 38.6 GB, with
+the ECO's parent session holding another 4.4 GB beside it, which left about
+2 GB of the machine free. Of the block's nets, 33,562 came out with a wire
+different from the first route's, and 750,071 um of wire and 1,057,923 vias
+in all (first route: 750,113 um).
+
+The reroute cost setup margin. The ECO's view after the swaps read +3.5 ps
+on the first route and reads +0.7 ps on the second, and shift-mode hold
+ended at +2.7 ps, under the ECO's 3 ps target. The swaps were chosen on the
+first route's parasitics, and the stage makes no second pass after the
+reroute. The sign-off of this database is signoff-7 (signoff-7.rst).
