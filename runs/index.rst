@@ -450,11 +450,21 @@ clock tree exists; hold is at the fast corner.
      - grid-5.rst
    * - registered insert and M8 lines over the macro row, rebuilt from synthesis
      - 43d2fb1
-     - ECO swaps (+3.5 ps setup, +3.1 ps hold; 2 scan inputs for hold buffers, running); route 0 markers, peak 37.7 GB
-     - -2.8 (global route)
-     - -0.020
-     - 5.0
+     - GDS; ECO with 2 hold buffers and a whole-block reroute (0 markers, 34 iterations, 2 h 36 min, 38.6 GB) after two stops on DRT-1231
+     - +0.7 (ECO view)
+     - 0.0
+     - 2.7
      - 0
      - 0 router markers
      - 16,093
      - route-10.rst
+   * - seventh full sign-off, route-10
+     - b57f19c
+     - sign-off (see record for the verdict)
+     - +3.9
+     - 0.0
+     - 2.7 (func); -2.2 shift at SS
+     - 0
+     - see record
+     - 16,093
+     - signoff-7.rst

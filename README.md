@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-9, signal layers M2 to M7](runs/route-9.png)
+![routed layout of route-10, signal layers M2 to M7](runs/route-10.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -21,37 +21,29 @@ in [views/](views/), and the review table in
 
 ## Status
 
-The design is **not signed off**. The one check that stands open is IR
-drop. Route-9 is the current signed-off layout: route-8's routed database (commit 0494579) with the ECO of
-6bc8326, which adds a hold buffer on the one scan input that flavour swaps
-could not mend and routes its nets incrementally
-([runs/route-9.rst](runs/route-9.rst)). Its full `signoff run`
-([runs/signoff-6.rst](runs/signoff-6.rst)) passes every timing item: setup
-and hold in both modes at SS, TT and FF (setup +0.3 ps at SS, shift-mode
-hold +2.6 ps at FF). Slew, capacitance, routing, DRC, LVS, the gate-level
-runs, equivalence, crossings, clocks, coverage and mutants pass, and so do
-the project's clock report (52 lines), floorplan check and scan shift
-simulation on the final database.
+The design is **not signed off**. Route-10 is the current layout: the block
+rebuilt from synthesis with the registered table insert and the M8 lines
+over the macro row, then its ECO with two scan-input hold buffers and a
+reroute of the whole block ([runs/route-10.rst](runs/route-10.rst)). Its
+full sign-off is signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst)). Setup
+passes in both modes at SS, TT and FF, and so does every hold item but one:
+shift-mode hold at SS misses by 2.2 ps on four `ts_time` inputs into the
+time synchroniser's first flops, which stands in signoff/pending with its
+cause.
 
-The sign-off adds the specification's power for each SRAM to whatever power
-its Liberty states, so it now reads SRAM views without power groups
-(`make sram-views`), and the ten SRAMs count the specification's 25 mW
-([runs/sram-views.rst](runs/sram-views.rst)). With them route-9's drop is
-3.61% on VDD and 3.42% on VSS against 3%, at histogram bank 2, and every
-slack is as it was. The grid fed the macro row through M9 straps alone, and
-two thirds of them lie under no bump pad, so an SRAM drew its current down
-one strap from the rows below. The committed grid adds M8 lines across the
-macro row that join every strap of a net, estimated at 1.99% on VDD and
-2.20% on VSS at global route ([runs/grid-5.rst](runs/grid-5.rst)). The
-detailed router's memory was traced to its worker batches
-([runs/drt-memory.rst](runs/drt-memory.rst)).
+The ECO's hold buffers could not be routed incrementally on route-10: the
+detailed router stops on the finished route itself (DRT-1231), because a
+scan-enable wire ends on its flop's M2 pin at the edge of a routing window
+that holds none of the pin's access points. The ECO now routes the whole
+block again from its global route when it inserts hold buffers. That
+reroute moved the four `ts_time` paths below zero, and the cells on them
+are at the slowest flavour already, so the swaps cannot mend them.
 
-Route-10 rebuilds the block from synthesis with the registered table insert
-(below) and the new grid ([runs/route-10.rst](runs/route-10.rst)). At global
-route it reads -2.8 ps with no overflow, and the table's valid flops are no
-longer among the worst endpoints. Its detailed route ended with no marker
-in 1 h 58 min and peaked at 37.7 GB. Its ECO and sign-off have not run to
-the end, so every signed-off figure below is still route-9's.
+The SRAMs count the specification's 25 mW through views without power
+groups ([runs/sram-views.rst](runs/sram-views.rst)), and the grid now has
+M8 lines across the macro row that join every M9 strap of a net
+([runs/grid-5.rst](runs/grid-5.rst)). The detailed router's memory was
+traced to its worker batches ([runs/drt-memory.rst](runs/drt-memory.rst)).
 
 **RTL freeze** is declared at commit 688fed3, whose RTL is that of 150006f
 (the request path's registered feed stream). Route-6 and its sign-off
@@ -63,7 +55,7 @@ one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
 macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
 
-One RTL change has been made since freeze (2bb0240). Signoff-6's worst setup
+An RTL change has been made since freeze (2bb0240). Signoff-6's worst setup
 path ran from the input `req_out_tready`, which arrives 360 ps into the
 cycle, through the combinational table insert into
 `u_otable.slot_valid[335]_reg/D`, at +0.26 ps at SS, and the review's rule
@@ -74,24 +66,31 @@ specification and table model before its RTL was written (rows T1 to T4 of
 the review table) and checked by `make model`, the unit benches and the
 top-level bench.
 
+A second RTL change (ac8d81c) touches only the gearbox, which exists below
+8 lanes: its issue throttle no longer counts a forced gap as an issue, so the
+verdict bound now holds at 6 and 7 lanes (review row T4). The reason is the
+unit run that gave 13 + N there. The 8-lane netlist that synthesis writes
+is byte-identical to route-10's, so the layout did not change.
+
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-9 is the current layout, routed at the fixed outline
-and signed off in full (signoff-6). The SRAMs have typical views only, so every figure that rests on them,
+that made them. Route-10 is the current layout, routed at the fixed outline
+and signed off in full (signoff-7); rows that still name route-9 or
+signoff-6 were not yet renewed from signoff-7's report. The SRAMs have typical views only, so every figure that rests on them,
 power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +0.3 ps (+97.2 ps at TT, +142.2 ps at FF), shift +796.8 ps; route-7 +5.9 ps | signoff-6 on route-9, 0494579 (ECO 6bc8326); signoff-4 |
-| Hold at FF | no violation, 8 ps uncertainty | func +3.3 ps at FF, +10.2 ps at TT, +19.1 ps at SS; shift +2.6 ps at FF, +7.0 ps at TT, +1.2 ps at SS | signoff-6 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; route-9 +0.3 ps | signoff-7 on route-10, b57f19c; signoff-6 |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +1.6 ps at FF, +5.4 ps at TT, **-2.2 ps at SS** on four `ts_time` inputs (pending) | signoff-7 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-6 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 301.3 ps at SS and 220.4 ps at FF, cfg_clk 310.0 / 182.6 ps (extracted) | route-9 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 49.7 ps at SS, 34.4 ps at FF; with cfg_clk 49.7 ps at SS and 66.3 ps at FF | route-9 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -89.4 to -66.6 ps and context -73.5 ps at SS (intended -80), histogram -3.1 to +13.6 ps and statistics -13.8 ps (intended 0); at FF table -62.1 to -41.7 and context -58.2 (intended -58.5); adjacent registers' means -7.8 to +0.3 ps at SS (intended 0); latest sink 328.3 ps at SS, 239.6 ps at FF | route-9 clock report |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | route-10 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | route-10 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF | route-10 clock report |
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
-| Hold buffers | under 8% of cell area | 3.90% (8,596 cells, one of them the ECO's, 626.6 of 16,063 um2) | route-9 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.64% | route-9 clock report |
+| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | route-10 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.55% (5,820 of 104,837) | route-10 clock report |
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-9 floorplan check |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
