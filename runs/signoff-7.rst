@@ -77,3 +77,21 @@ worst at FF in shift mode is +1.6 ps (``rsp_in_tdata[110]`` into
 
 The figures that rest on the SRAMs (their paths, power and drop) are
 estimates, since the SRAMs have typical views only.
+
+Other checks
+------------
+
+Before this record was written the run had passed lock (2 of 2, the lock
+compared), rebuilt (8 of 8, the committed views against the ones just
+built), placement, size, design, structure, grid (7 of 7), crossings,
+equivalence (6 of 6), parasitics, electrical (13 of 13), corners (11 of 11),
+LVS (7 of 7) and the bench (18 of 18). Antenna and frozen are not
+applicable. ``make signoff``'s views step wrote 16 of 16 files and its
+timing model check passed 45 of 45 at SS, TT and FF.
+
+DRC, routing, power, the drop, the gate-level runs, coverage, mutants and
+the record, with the clock report, floorplan check and scan shift
+simulation steps after them, were still running. Their figures and the
+verdict line are not in this record. The clock report figures above come
+from the same script run by ``make views`` on the same database (60 of 60
+lines pass).
