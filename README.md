@@ -25,8 +25,10 @@ The design is **not signed off**. Route-10 is the current layout: the block
 rebuilt from synthesis with the registered table insert and the M8 lines
 over the macro row, then its ECO with two scan-input hold buffers and a
 reroute of the whole block ([runs/route-10.rst](runs/route-10.rst)). Its
-full sign-off is signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst)). Setup
-passes in both modes at SS, TT and FF, and so does every hold item but one:
+full sign-off is signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst)):
+SIGNOFF OPEN, with 28 checks passed and slack alone open. The drop now passes
+(2.19% on VDD, 2.34% on VSS). Setup passes in both modes at SS, TT and FF,
+and so does every hold item but one:
 shift-mode hold at SS misses by 2.2 ps on four `ts_time` inputs into the
 time synchroniser's first flops, which stands in signoff/pending with its
 cause.
@@ -96,8 +98,8 @@ power and IR drop included, is an estimate.
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-6 |
-| IR drop | 3% static per rail | 3.61% VDD, 3.42% VSS on route-9 with the SRAMs at the specification's 25 mW; 1.99% VDD, 2.20% VSS with the committed grid's M8 lines over the macro row (estimates, typical SRAM views) | sram-views on route-9; grid-5 |
-| Power | (reported) | 73.3 mW at the workload: 25.0 mW SRAMs (the specification's estimate), 17.4 mW clock tree and gates, 0.2 mW leakage (estimate, typical SRAM views) | sram-views on route-9 |
+| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-7 on route-10 |
+| Power | (reported) | 72.7 mW at the workload, the SRAMs at the specification's 25.0 mW (estimate, typical SRAM views) | signoff-7 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4; the gearbox before the fix gave 13 + N at 6 and 7) | `make bench-lanes`, `make unit-tests`, gearbox fix |
 | Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed; 89,372 at synthesis with the registered insert | signoff-6; route-9; route-10, 43d2fb1 |
@@ -105,7 +107,7 @@ power and IR drop included, is an estimate.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%, one survivor (sweeper.sv:138); with the pause check that followed, 30 of 30 and 20 of 20 in a mutants run | signoff-6; 386330f |
 | Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-9's final netlist (1,635 cycles) | route-9 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: IR open, every other check passes; the record's power figure moves with the SRAM views until the next recorded run (signoff/pending) | signoff-6 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: SIGNOFF OPEN, 28 checks pass and only slack is open (shift-mode hold at SS, -2.2 ps on four `ts_time` inputs, signoff/pending) | signoff-7 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
