@@ -460,11 +460,11 @@ clock tree exists; hold is at the fast corner.
      - route-10.rst
    * - seventh full sign-off, route-10
      - b57f19c
-     - sign-off (see record for the verdict)
+     - sign-off: SIGNOFF OPEN, 28 passed, slack open (shift hold at SS); drop 2.19% / 2.34%
      - +3.9
      - 0.0
      - 2.7 (func); -2.2 shift at SS
      - 0
-     - see record
+     - DRC and LVS pass
      - 16,093
      - signoff-7.rst
