@@ -101,9 +101,15 @@ applicable, and the record check wrote runs/signoff.csv (18 figures, power
 command took 1 h 54 min on 8 jobs, beside the test command's dry run for
 its first 80 minutes.
 
-``make signoff``'s views step wrote 16 of 16 files and its timing model
-check passed 45 of 45 at SS, TT and FF. Its clock report, floorplan check
-and scan shift simulation steps were still running when this record was
-written, so their lines are not here. The clock report figures above come
-from the same script run by ``make views`` on the same database (60 of 60
-lines pass).
+``make signoff``'s own steps::
+
+    views          PASS views: 16 of 16 files in build/callanish_rv/views
+    model-check    PASS model check: 45 PASS, 0 FAIL at SS TT FF
+    signoff        FAIL SIGNOFF OPEN callanish_rv (not signed off): 28 passed; open: slack; ...
+    clock-report   PASS clock report: 60 PASS, 0 FAIL
+    floorplan      PASS floorplan check: 20 PASS, 0 FAIL, 0 NOT CHECKED
+    scan-sim       PASS SCAN PASS: 16 chains, 19834 flops, 1639 cycles
+    sign-off: 5 of 6 steps passed, logs in build/callanish_rv/logs/signoff
+
+``make signoff`` fails, as it must while the command gives OPEN rather than
+PASS.

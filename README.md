@@ -93,7 +93,7 @@ power and IR drop included, is an estimate.
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
 | Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | route-10 clock report |
 | Vt mix | SLVT at most 25% of cells | 5.55% (5,820 of 104,837) | route-10 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.7% routed | route-9 floorplan check |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10; signoff-7 (make signoff) |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
@@ -106,7 +106,7 @@ power and IR drop included, is an estimate.
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%, one survivor (sweeper.sv:138); with the pause check that followed, 30 of 30 and 20 of 20 in a mutants run | signoff-6; 386330f |
-| Scan | 16 chains, shift simulation | 16 chains (14/1/1) on 19,769 flops; SCAN PASS on route-9's final netlist (1,635 cycles) | route-9 |
+| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on route-10's final netlist (1,639 cycles) | signoff-7 (make signoff) |
 | Sign-off | SIGNOFF PASS in both modes at both corners | not passed: SIGNOFF OPEN, 28 checks pass and only slack is open (shift-mode hold at SS, -2.2 ps on four `ts_time` inputs, signoff/pending) | signoff-7 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
