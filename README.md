@@ -85,21 +85,21 @@ power and IR drop included, is an estimate.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; route-9 +0.3 ps | signoff-7 on route-10, b57f19c; signoff-6 |
-| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +1.6 ps at FF, +5.4 ps at TT, **-2.2 ps at SS** on four `ts_time` inputs (pending) | signoff-7 |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +1.6 ps at FF, +5.4 ps at TT, **-2.2 ps at SS** on four `ts_time` inputs (pending) | signoff-7, b57f19c |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-6 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | route-10 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | route-10 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF | route-10 clock report |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | route-10 clock report (make signoff), b57f19c |
+| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | route-10 clock report (make signoff), b57f19c |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF | route-10 clock report (make signoff), b57f19c |
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
-| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | route-10 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.55% (5,820 of 104,837) | route-10 clock report |
+| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | route-10 clock report (make signoff), b57f19c |
+| Vt mix | SLVT at most 25% of cells | 5.55% (5,820 of 104,837) | route-10 clock report (make signoff), b57f19c |
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10; signoff-7 (make signoff) |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-6 |
 | IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-7 on route-10 |
-| Power | (reported) | 72.7 mW at the workload, the SRAMs at the specification's 25.0 mW (estimate, typical SRAM views) | signoff-7 |
+| Power | (reported) | 72.7 mW at the workload, the SRAMs at the specification's 25.0 mW (estimate, typical SRAM views) | signoff-7, b57f19c |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4; the gearbox before the fix gave 13 + N at 6 and 7) | `make bench-lanes`, `make unit-tests`, gearbox fix |
 | Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed; 89,372 at synthesis with the registered insert | signoff-6; route-9; route-10, 43d2fb1 |
@@ -107,7 +107,7 @@ power and IR drop included, is an estimate.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%, one survivor (sweeper.sv:138); with the pause check that followed, 30 of 30 and 20 of 20 in a mutants run | signoff-6; 386330f |
 | Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on route-10's final netlist (1,639 cycles) | signoff-7 (make signoff) |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: SIGNOFF OPEN, 28 checks pass and only slack is open (shift-mode hold at SS, -2.2 ps on four `ts_time` inputs, signoff/pending) | signoff-7 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: SIGNOFF OPEN, 28 checks pass and only slack is open (shift-mode hold at SS, -2.2 ps on four `ts_time` inputs, signoff/pending) | signoff-7, b57f19c |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
@@ -160,9 +160,10 @@ Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 8 threads
-and takes about 1 h 30 min to 1 h 45 min; its memory grows to 39 GB in
-most iterations and reached 47.8 GB in one iteration of route-6 and of
-route-7 (36.8 GB on route-8), so a machine of 48 GB needs some swap for it.
+and takes about 2 hours; route-10's route peaked at 37.7 GB and the ECO's
+reroute at 38.6 GB, with 4.4 GB more in the ECO's own session, so it must
+run with nothing large beside it on a machine of 48 GB (runs/drt-memory.rst,
+runs/route-10.rst).
 The ECO's hold buffers, when there are any, add a second detailed route of
 the whole block.
 
