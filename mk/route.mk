@@ -5,6 +5,8 @@ GRT_INPUTS := constraints/func.sdc flow/$(TOP)/global_route.tcl flow/$(TOP)/plac
 DRT_INPUTS := constraints/func.sdc flow/$(TOP)/detail_route.tcl $(ROUTE_LIB)
 ECO_INPUTS := constraints/func.sdc flow/$(TOP)/eco.tcl flow/$(TOP)/extract.tcl flow/$(TOP)/place_settings.tcl \
 	flow/lib/eco_checks.tcl $(ROUTE_LIB)
+CLOCK_ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/clock_eco.tcl flow/$(TOP)/cts_settings.tcl \
+	flow/lib/eco_checks.tcl $(ROUTE_LIB)
 FINAL_INPUTS := constraints/func.sdc flow/$(TOP)/final.tcl $(ROUTE_LIB)
 STREAM_INPUTS := flow/lib/stream.py
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -13,11 +15,12 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: grt route eco final gds
+.PHONY: grt route eco clock-eco final gds
 
 grt: $(BLOCK_BUILD)/5_1_grt.odb
 route: $(BLOCK_BUILD)/5_route.odb
 eco: $(BLOCK_BUILD)/5_2_eco.odb
+clock-eco: $(BLOCK_BUILD)/5_3_clock_eco.odb
 final: $(BLOCK_BUILD)/final.odb
 gds: $(BLOCK_BUILD)/final.gds
 
@@ -69,8 +72,19 @@ eco-checks-selftest:
 	@BUILD=$(BLOCK_BUILD) $(OPENROAD) -threads 1 tests/eco/bad_inputs.tcl > $(BLOCK_BUILD)/eco_checks/selftest.log 2>&1; \
 		status=$$?; grep -E '^(pair |bad |eco checks|Error)' $(BLOCK_BUILD)/eco_checks/selftest.log; exit $$status
 
-# The final database takes the routed block after its timing ECO.
-FINAL_SOURCE ?= $(BLOCK_BUILD)/5_2_eco.odb
+# Test clock muxes in their planned flavour, on the routed block
+$(BLOCK_BUILD)/clock_eco.stamp: $(BLOCK_BUILD)/5_2_eco.odb FORCE
+	@sha256sum $(CLOCK_ECO_INPUTS) $(BLOCK_BUILD)/5_2_eco.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/5_3_clock_eco.odb: $(BLOCK_BUILD)/clock_eco.stamp
+	INPUT=$(BLOCK_BUILD)/5_2_eco.odb OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		$(OPENROAD) flow/$(TOP)/clock_eco.tcl > $(BLOCK_BUILD)/logs/5_3_clock_eco.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/5_3_clock_eco.log; exit 1)
+	@grep -E '^clock( ECO|_eco)' $(BLOCK_BUILD)/logs/5_3_clock_eco.log
+
+# The final database takes the routed block after its timing and clock ECOs.
+FINAL_SOURCE ?= $(BLOCK_BUILD)/5_3_clock_eco.odb
 
 $(BLOCK_BUILD)/final.stamp: $(FINAL_SOURCE) FORCE
 	@sha256sum $(FINAL_INPUTS) $(FINAL_SOURCE) > $@.new

@@ -25,8 +25,6 @@ write_def [file rootname $output].def
 
 # Extraction drops the router's patches from the database in memory, so it
 # comes after both are written.
-set ::clock_tree_built 1
-read_sdc $func_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef [file rootname $output].spef
@@ -34,4 +32,9 @@ write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so the parasitics come first.
+set ::clock_tree_built 1
+read_sdc $func_sdc
 report_stage_timing $reports final

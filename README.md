@@ -133,8 +133,9 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst)); the final database takes its output |
+| `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make clock-eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst)) |
+| `make clock-eco` | the clock ECO on the timing ECO's database: every test clock mux gets the SLVT master of the clock plan (the tree stage sets it on the core_clk and cfg_clk muxes only), with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-5.rst](runs/eco-5.rst)); the final database takes its output |
 | `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
 | `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
 | `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
