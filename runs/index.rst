@@ -468,3 +468,13 @@ clock tree exists; hold is at the fast corner.
      - DRC and LVS pass
      - 16,093
      - signoff-7.rst
+   * - clock ECO on route-10, the ts_clk test clock mux in SLVT
+     - 4a0befa
+     - final database and GDS; one cell changed master, no wire changed
+     - +3.9 (one-corner STA on sign-off's parasitics)
+     - 0.0
+     - 2.7 (func); +1.7 shift at SS
+     - 0
+     - n/a
+     - 16,093
+     - eco-5.rst
