@@ -7,8 +7,8 @@ note is for whoever places the block and closes the chip around it. The
 ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
-Figures below name the run they come from. Route-9 is the current layout,
-and signoff-6 is its sign-off run.
+Figures below name the run they come from. Route-10, with its clock ECO,
+is the current layout, and signoff-8 is its sign-off run.
 
 Placement and pins
 ------------------
@@ -21,7 +21,7 @@ bits on each layer. Signal routing inside the block uses M1 to M7, and the
 block's own power mesh runs on M8 and M9. The abstract obstructs every layer
 from M1 to M9, so the chip routes around the block, not over it.
 
-.. list-table:: Pins by side, from north to south (route-9)
+.. list-table:: Pins by side, from north to south (route-10 abstract)
    :header-rows: 1
 
    * - Side
@@ -89,7 +89,7 @@ generator and the transport engine balance their own registers to the mean
 below, because every port budget counts from the mean arrival at the port
 registers. The cap of 350 ps applies to every sink at both corners.
 
-.. list-table:: Clock insertion (route-9 clock report, extracted parasitics)
+.. list-table:: Clock insertion (route-10 skew schedule, extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -100,16 +100,16 @@ registers. The cap of 350 ps applies to every sink at both corners.
      - Latest at FF
    * - ``core_clk``
      - 1.125 GHz
-     - 301.3 ps
-     - 328.3 ps
-     - 220.4 ps
-     - 239.6 ps
+     - 300.4 ps
+     - 329.9 ps
+     - 219.6 ps
+     - 241.2 ps
    * - ``cfg_clk``
      - 562.5 MHz, 2:1 from ``core_clk``
-     - 310.0 ps
-     - 326.6 ps
-     - 182.6 ps
-     - 192.6 ps
+     - 302.8 ps
+     - 311.2 ps
+     - 176.6 ps
+     - 180.5 ps
    * - ``ts_clk``
      - 156.25 MHz, asynchronous
      - padded to the ``core_clk`` target, not reported
@@ -218,7 +218,7 @@ through its synchronizer and the synchronous resets behind it.
 Test
 ----
 
-.. list-table:: Test controls and scan chains (route-9)
+.. list-table:: Test controls and scan chains (route-10)
    :header-rows: 1
 
    * - Item
@@ -232,14 +232,14 @@ Test
    * - ``scan_clk``
      - clocks every flop in shift, 100 MHz
    * - chains 0 to 13
-     - ``core_clk`` flops, 1,378 or 1,379 each, ``scan_in[i]`` to
+     - ``core_clk`` flops, 1,382 or 1,383 each, ``scan_in[i]`` to
        ``scan_out[i]``
    * - chain 14
      - 375 ``cfg_clk`` flops
    * - chain 15
      - 98 ``ts_clk`` flops
 
-Every one of the 19,769 flops is an SDFH scan flop with QN only, so a chain of
+Every one of the 19,834 flops is an SDFH scan flop with QN only, so a chain of
 odd length inverts its data. No chain crosses a domain, and none starts or
 ends on a synchronizer's first stage. In scan shift ``test_mode`` and
 ``scan_en`` are both 1. The shift simulation through all sixteen chains
@@ -387,7 +387,7 @@ Both sides report the slack at every port, and the check takes the model's
 slack less the flat block's. A positive difference on a clock-to-output arc
 means the model has the output arrive earlier than the flat block does.
 
-.. list-table:: Model check (route-9 views)
+.. list-table:: Model check (route-10 views after the clock ECO, signoff-8's make signoff)
    :header-rows: 1
 
    * - Corner
@@ -396,16 +396,16 @@ means the model has the output arrive earlier than the flat block does.
      - Early output arrival, model later by
    * - SS
      - under 0.01 ps
-     - 0.3 to 6.9 ps, the most on ``rsp_in_tready``
-     - 18 to 61 ps, and 161 ps on ``req_in_tready``
+     - 0.3 to 6.3 ps, the most on ``rsp_in_tready``
+     - 20 to 53 ps, and 138 ps on ``req_in_tready``
    * - TT
      - under 0.01 ps
-     - 0.3 to 8.2 ps, the most on ``rsp_in_tready``
-     - 11 to 47 ps, and 113 ps on ``req_in_tready``
+     - 0.3 to 7.5 ps, the most on ``rsp_in_tready``
+     - 13 to 39 ps, and 99 ps on ``req_in_tready``
    * - FF
      - under 0.01 ps
-     - 0.3 to 8.9 ps, the most on ``rsp_in_tready``
-     - 7 to 40 ps, and 84 ps on ``req_in_tready``
+     - 0.3 to 8.2 ps, the most on ``rsp_in_tready``
+     - 9 to 34 ps, and 75 ps on ``req_in_tready``
 
 ``req_in_tready`` is its own register ANDed with the core's readiness flags,
 so its earliest and latest arrivals are far apart. ``rsp_in_tready`` crosses
