@@ -243,7 +243,7 @@ Every one of the 19,834 flops is an SDFH scan flop with QN only, so a chain of
 odd length inverts its data. No chain crosses a domain, and none starts or
 ends on a synchronizer's first stage. In scan shift ``test_mode`` and
 ``scan_en`` are both 1. The shift simulation through all sixteen chains
-passes on route-9's final netlist (1,635 cycles).
+passes on route-10's final netlist after its clock ECO (1,639 cycles).
 
 Power
 -----
@@ -271,9 +271,9 @@ drop in the chip's own grid adds to it.
    * - M9 straps alone over the macro row (route-9)
      - 3.61% VDD, 3.42% VSS
      - sign-off on route-9 with SRAM views without power
-   * - M8 lines over the macro row
-     - see runs/grid-5.rst
-     - grid-5, on its own placed database
+   * - M8 lines over the macro row (route-10)
+     - 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV)
+     - signoff-8, the release run
 
 SRAM views
 ----------

@@ -478,3 +478,13 @@ clock tree exists; hold is at the fast corner.
      - n/a
      - 16,093
      - eco-5.rst
+   * - eighth full sign-off, route-10 after its clock ECO, release 1.0
+     - 5a6ca83
+     - sign-off with --release: SIGNOFF PASS, 30 passed; make signoff 6 of 6; drop 2.19% / 2.34%
+     - +3.9
+     - 0.0
+     - 2.7 (func); +1.7 shift at SS, +2.5 at FF
+     - 0
+     - DRC and LVS pass
+     - 16,093
+     - signoff-8.rst, release-1.0.rst

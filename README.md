@@ -21,29 +21,46 @@ in [views/](views/), and the review table in
 
 ## Status
 
-The design is **not signed off**. Route-10 is the current layout: the block
-rebuilt from synthesis with the registered table insert and the M8 lines
-over the macro row, then its ECO with two scan-input hold buffers and a
-reroute of the whole block ([runs/route-10.rst](runs/route-10.rst)). Its
-full sign-off is signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst)):
-SIGNOFF OPEN, with 28 checks passed and slack alone open. The drop now passes
-(2.19% on VDD, 2.34% on VSS). Setup passes in both modes at SS, TT and FF,
-and so does every hold item but one:
-shift-mode hold at SS misses by 2.2 ps on four `ts_time` inputs into the
-time synchroniser's first flops, which stands in signoff/pending with its
-cause.
+**Release 1.0 is commit 5a6ca83, signed off.** `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS callanish_rv: 30 passed` and
+passed all six of its steps (views, timing model check, sign-off, clock
+report, floorplan check, scan shift simulation) on route-10 after its clock
+ECO ([runs/signoff-8.rst](runs/signoff-8.rst),
+[runs/release-1.0.rst](runs/release-1.0.rst)). signoff/pending is empty.
 
-The ECO's hold buffers could not be routed incrementally on route-10: the
-detailed router stops on the finished route itself (DRT-1231), because a
-scan-enable wire ends on its flop's M2 pin at the edge of a routing window
-that holds none of the pin's access points. The ECO now routes the whole
-block again from its global route when it inserts hold buffers. That
-reroute moved the four `ts_time` paths below zero, and the cells on them
-are at the slowest flavour already, so the swaps cannot mend them.
+Route-10 rebuilt the block from synthesis with the registered table insert
+and the M8 lines over the macro row. Its timing ECO added two scan-input
+hold buffers and routed the whole block again, because the detailed router
+cannot take up a finished route (DRT-1231 on a scan-enable wire that ends
+on its flop's M2 pin at the edge of a routing window;
+[runs/route-10.rst](runs/route-10.rst)). Its sign-off, signoff-7, missed
+shift-mode hold at SS by 2.2 ps on four `ts_time` inputs. The cause was the
+ts_clk test clock mux, which the tree stage had left in RVT while it gives
+the other two the clock plan's SLVT, so in shift mode the ts_clk tree
+reached `time_q` 87 ps after the mean scan_clk arrival. The clock ECO
+(`make clock-eco`) gives that mux its planned flavour on the routed block,
+with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
+
+What stays open:
+
+- The tree stage itself still leaves the ts_clk mux in RVT, and the clock
+  ECO mends it after routing. Moving the swap into the tree stage would
+  rebuild the block from the clock tree, so it waits for the next rebuild.
+- The timing ECO reads its constraints before its parasitics, so its port
+  delays count from another register than sign-off's, and its shift-mode
+  sessions choose that register without the gated registers. The final
+  stage and the clock ECO now read the parasitics first, and their
+  functional figures match sign-off's. The ECO was left as it is because
+  changing it reruns its reroute of the whole block.
+- The release run reused route-10's build folder. `make signoff` from an
+  empty build folder rebuilds every stage from synthesis and was not run for
+  this release.
+- The SRAMs have typical views only, so every figure that passes through
+  them, power and the drop included, is an estimate.
 
 The SRAMs count the specification's 25 mW through views without power
-groups ([runs/sram-views.rst](runs/sram-views.rst)), and the grid now has
-M8 lines across the macro row that join every M9 strap of a net
+groups ([runs/sram-views.rst](runs/sram-views.rst)), and the grid has M8
+lines across the macro row that join every M9 strap of a net
 ([runs/grid-5.rst](runs/grid-5.rst)). The detailed router's memory was
 traced to its worker batches ([runs/drt-memory.rst](runs/drt-memory.rst)).
 
@@ -76,38 +93,38 @@ is byte-identical to route-10's, so the layout did not change.
 
 ## Targets and results
 
-Figures name the run (records in [runs/](runs/index.rst)) and the commit
-that made them. Route-10 is the current layout, routed at the fixed outline
-and signed off in full (signoff-7); rows that still name route-9 or
-signoff-6 were not yet renewed from signoff-7's report. The SRAMs have typical views only, so every figure that rests on them,
-power and IR drop included, is an estimate.
+Figures are from the release run, signoff-8 on route-10 after its clock ECO
+(5a6ca83), unless a row names another run (records in
+[runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
+that rests on them, power and IR drop included, is an estimate.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; route-9 +0.3 ps | signoff-7 on route-10, b57f19c; signoff-6 |
-| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +1.6 ps at FF, +5.4 ps at TT, **-2.2 ps at SS** on four `ts_time` inputs (pending) | signoff-7, b57f19c |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc, constrained, exceptions and clocks checks pass (port registers near their mean arrival) | signoff-6 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | route-10 clock report (make signoff), b57f19c |
-| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | route-10 clock report (make signoff), b57f19c |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF | route-10 clock report (make signoff), b57f19c |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes | signoff-6 |
-| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | route-10 clock report (make signoff), b57f19c |
-| Vt mix | SLVT at most 25% of cells | 5.55% (5,820 of 104,837) | route-10 clock report (make signoff), b57f19c |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10; signoff-7 (make signoff) |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20 on the final database; routing check passes | route-9; signoff-6 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow (23.4% of resources); 0 router markers after 21 iterations and after the ECO's 4, no opens or shorts; 750,787 um of wire | route-9; signoff-6 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS passes | signoff-6 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-6 |
-| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-7 on route-10 |
-| Power | (reported) | 72.7 mW at the workload, the SRAMs at the specification's 25.0 mW (estimate, typical SRAM views) | signoff-7, b57f19c |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-6 |
-| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4; the gearbox before the fix gave 13 + N at 6 and 7) | `make bench-lanes`, `make unit-tests`, gearbox fix |
-| Size | about 50,000 cells planned; bar 100,000 | 89,030 cells at synthesis, 104,654 placed and routed; 89,372 at synthesis with the registered insert | signoff-6; route-9; route-10, 43d2fb1 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-6 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | signoff-6 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100%, one survivor (sweeper.sv:138); with the pause check that followed, 30 of 30 and 20 of 20 in a mutants run | signoff-6; 386330f |
-| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on route-10's final netlist (1,639 cycles) | signoff-7 (make signoff) |
-| Sign-off | SIGNOFF PASS in both modes at both corners | not passed: SIGNOFF OPEN, 28 checks pass and only slack is open (shift-mode hold at SS, -2.2 ps on four `ts_time` inputs, signoff/pending) | signoff-7, b57f19c |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; TNS 0 | signoff-8 |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +2.5 ps at FF, +6.7 ps at TT, +1.7 ps at SS | signoff-8 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers near their mean arrival | signoff-8 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | signoff-8 clock report |
+| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | signoff-8 clock report |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-8 clock report |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes (16 of 16) | signoff-8 |
+| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | signoff-8 clock report |
+| Vt mix | SLVT at most 25% of cells | 5.55% (5,821 of 104,837) | signoff-8 clock report |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10; signoff-8 |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-8 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the ECO's reroute (34 iterations); 0 violations, 0 of 106,952 nets open; 750,072 um of wire | route-10; signoff-8 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-8 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-8 |
+| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-8 |
+| Power | (reported) | 72.7 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-8 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-8 |
+| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes`, `make unit-tests`, ac8d81c |
+| Size | about 50,000 cells planned; bar 100,000 | 89,372 cells at synthesis, 84,307 in the final netlist with buffers and ties aside, 104,837 with the tree, repair and taps | signoff-8 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-8 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-8 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-8 |
+| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-8 |
+| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-8 (make signoff) |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release` | signoff-8, 5a6ca83 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
