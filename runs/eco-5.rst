@@ -63,7 +63,8 @@ swap:
 
 The worst shift-mode hold at SS is now a scan input of the AXI4-Lite
 register bank (``byte_q[6]`` SI, from ``scan_in[14]``), 0.3 ps below its
-signoff-7 figure. The mux sits only on the ts_clk tree, so functional timing
+signoff-7 figure. Signoff-8, the release run on this database, gave every
+figure of the right-hand column (signoff-8.rst). The mux sits only on the ts_clk tree, so functional timing
 is unchanged. The Gray bits into the core synchronizers lose in shift-mode
 hold what the ts_clk tree gained. In a two-corner session of the flow on
 its own parasitics they went from 185.4 to 165.6 ps at SS and from 24.4 to
