@@ -143,7 +143,7 @@ model's tests, the unit benches, the four-state reset check and
 `signoff run --only lock,design,bench,coverage,mutants`, and beside them
 synthesis, floorplan, global placement, scan stitching,
 `signoff run --early` on the stitched database and the floorplan and scan
-target check; it ends with a line of passes and failures (about 20 minutes on
+target check; it ends with a line of passes and failures (about 28 minutes on
 15 cores).
 
 Other targets:
