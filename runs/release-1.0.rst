@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of callanish_rv is commit 5a6ca83: route-10, rebuilt from
 synthesis at 43d2fb1, with its timing ECO and its clock ECO (route-10.rst,
 eco-5.rst). It was signed off by ``make signoff SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=8`` in a clean clone of that commit, with the shared lock beside
+SIGNOFF_JOBS=8`` in a clean clone of that commit, with the locked limits beside
 it and nothing else running (signoff-8.rst). The command's closing lines::
 
     PASS  goals        6 of 6 items passed, 0 s

@@ -2,7 +2,7 @@ Eighth full sign-off run: route-10 after its clock ECO, release 1.0
 ====================================================================
 
 ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` in route-10's clean
-clone at 5a6ca83, with the shared lock beside it and nothing else running.
+clone at 5a6ca83, with the locked limits beside it and nothing else running.
 The build folder held route-10's databases, so make redid only what the
 clock ECO changed: the clock ECO stage itself (eco-5.rst), the final
 database, the GDS and the views. The command gave::
