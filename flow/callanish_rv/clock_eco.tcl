@@ -59,12 +59,7 @@ puts "clock ECO: $swapped cells changed master, no wire changed"
 save_stage $output
 
 # Extraction drops the router's patches from the database in memory, so it
-# comes after the database is written. The RC rules give no via resistance,
-# so the cuts get the kit's (ohms), as for the hand-off parasitics.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-}
+# comes after the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef [file rootname $output].spef

@@ -98,32 +98,32 @@ Figures are from the release run, signoff-8 on route-10 after its clock ECO
 [runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
 that rests on them, power and IR drop included, is an estimate.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; TNS 0 | signoff-8 |
-| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +2.5 ps at FF, +6.7 ps at TT, +1.7 ps at SS | signoff-8 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers near their mean arrival | signoff-8 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | signoff-8 clock report |
-| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | signoff-8 clock report |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-8 clock report |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes (16 of 16) | signoff-8 |
-| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | signoff-8 clock report |
-| Vt mix | SLVT at most 25% of cells | 5.55% (5,821 of 104,837) | signoff-8 clock report |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10; signoff-8 |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-8 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the ECO's reroute (34 iterations); 0 violations, 0 of 106,952 nets open; 750,072 um of wire | route-10; signoff-8 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-8 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-8 |
-| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-8 |
-| Power | (reported) | 72.7 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-8 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-8 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; TNS 0 | signoff-8, 5a6ca83 |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +2.5 ps at FF, +6.7 ps at TT, +1.7 ps at SS | signoff-8, 5a6ca83 |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers near their mean arrival | signoff-8, 5a6ca83 |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | signoff-8 clock report, 5a6ca83 |
+| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | signoff-8 clock report, 5a6ca83 |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-8 clock report, 5a6ca83 |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes (16 of 16) | signoff-8, 5a6ca83 |
+| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | signoff-8 clock report, 5a6ca83 |
+| Vt mix | SLVT at most 25% of cells | 5.55% (5,821 of 104,837) | signoff-8 clock report, 5a6ca83 |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10, 43d2fb1; signoff-8, 5a6ca83 |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-8, 5a6ca83 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the ECO's reroute (34 iterations); 0 violations, 0 of 106,952 nets open; 750,072 um of wire | route-10, 43d2fb1; signoff-8, 5a6ca83 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-8, 5a6ca83 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-8, 5a6ca83 |
+| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-8, 5a6ca83 |
+| Power | (reported) | 72.7 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-8, 5a6ca83 |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-8, 5a6ca83 |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes`, `make unit-tests`, ac8d81c |
-| Size | about 50,000 cells planned; bar 100,000 | 89,372 cells at synthesis, 84,307 in the final netlist with buffers and ties aside, 104,837 with the tree, repair and taps | signoff-8 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-8 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-8 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-8 |
-| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-8 |
-| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-8 (make signoff) |
+| Size | about 50,000 cells planned; bar 100,000 | 89,372 cells at synthesis, 84,307 in the final netlist with buffers and ties aside, 104,837 with the tree, repair and taps | signoff-8, 5a6ca83 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-8, 5a6ca83 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-8, 5a6ca83 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-8, 5a6ca83 |
+| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-8, 5a6ca83 |
+| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-8 (make signoff), 5a6ca83 |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release` | signoff-8, 5a6ca83 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
