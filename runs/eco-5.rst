@@ -92,3 +92,8 @@ Two faults of the flow's own timing reports came out of the comparison:
 The tree stage still leaves the ts_clk mux in RVT. A rebuild from the
 clock tree would take it into that stage, but route-10 would then no
 longer rebuild from its committed scripts, so the stage was not changed.
+
+After the release, the stage's copy of the views script's via resistances
+was dropped from its own extraction (6bf4460). Run again on route-10's ECO
+database, the stage wrote a database with the same SHA-256 (0e54e1bf...)
+and the same eight timing figures, and the final stage did not rerun.
