@@ -225,6 +225,7 @@ module callanish_rv #(
     logic         hole_req_hist;
     logic         hole_req_stats;
     logic         verdict_credit;
+    logic         verdict_room;
     logic         lane_ready;
 
     logic         iss_valid;
@@ -250,6 +251,7 @@ module callanish_rv #(
         .rsp_in_tready   (rsp_in_tready),
         .hole_req        ({hole_req_stats, hole_req_hist, hole_req_ctx, hole_req_table}),
         .verdict_credit  (verdict_credit),
+        .verdict_room    (verdict_room),
         .lane_ready      (lane_ready),
         .iss_valid       (iss_valid),
         .iss_first       (iss_first),
@@ -520,6 +522,7 @@ module callanish_rv #(
         .rec_valid      (rec_valid),
         .rec_data       (rec_data),
         .verdict_credit (verdict_credit),
+        .verdict_room   (verdict_room),
         .vrd_data       (vrd_data),
         .vrd_valid      (vrd_valid),
         .vrd_ready      (vrd_ready)

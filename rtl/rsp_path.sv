@@ -21,6 +21,7 @@ module rsp_path (
     // issue conditions
     input  logic [3:0]   hole_req,
     input  logic         verdict_credit,
+    input  logic         verdict_room,
     input  logic         lane_ready,
 
     // issue stage
@@ -67,11 +68,13 @@ module rsp_path (
 
     // held beat and ready
     //
-    // Ready is registered and high only while no beat will be held, so an
-    // accepted beat that cannot issue always finds room. One entry is enough
-    // because whenever ready is low a beat is held and can take the next issue
-    // cycle. A deeper buffer would only keep a standing queue, and a cycle of
-    // latency, while lane_ready throttles the stage.
+    // Ready is registered and high only while no beat will be held and a
+    // header taken next would have a verdict credit, so an accepted beat that
+    // cannot issue always finds room and waits only for lane_ready or a hole.
+    // One entry is enough because whenever ready is low for a held beat, that
+    // beat can take the next issue cycle. A deeper buffer would only keep a
+    // standing queue, and a cycle of latency, while lane_ready throttles the
+    // stage.
     logic held_next;
 
     assign held_next = head_valid && !may_issue;
@@ -82,7 +85,7 @@ module rsp_path (
             rsp_in_tready <= 1'b0;
         end else begin
             held <= held_next;
-            rsp_in_tready <= path_open && !held_next;
+            rsp_in_tready <= path_open && !held_next && verdict_room;
         end
     end
 

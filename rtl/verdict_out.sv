@@ -15,6 +15,7 @@ module verdict_out (
     input  logic        rec_valid,
     input  logic [63:0] rec_data,
     output logic        verdict_credit,
+    output logic        verdict_room,
 
     // verdict port
     output logic [63:0] vrd_data,
@@ -55,6 +56,15 @@ module verdict_out (
     assign feed_data = fifo_empty ? rec_data : fifo_row[rd_ptr];
     assign fifo_push = rec_valid && !(feed_room && fifo_empty);
 
+    // Room for a header that arrives in the next cycle. rsp_in_tready is
+    // registered, so it must know a cycle ahead that any beat it takes can
+    // issue, or a header would wait in the issue registers for vrd_ready and
+    // its lookup would take a late now.
+    logic [4:0] owed_next;
+
+    assign owed_next = owed + 5'(header) - 5'(feed_valid);
+    assign verdict_room = owed_next <= 5'd14;
+
     always_ff @(posedge core_ck) begin
         if (core_rst) begin
             owed <= '0;
@@ -62,7 +72,7 @@ module verdict_out (
             rd_ptr <= '0;
             fifo_count <= '0;
         end else begin
-            owed <= owed + 5'(header) - 5'(feed_valid);
+            owed <= owed_next;
             if (fifo_push) begin
                 wr_ptr <= wr_ptr + 4'd1;
             end

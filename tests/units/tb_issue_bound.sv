@@ -50,6 +50,7 @@ module tb_issue_bound;
         .rsp_in_tready   (rsp_in_tready),
         .hole_req        (hole_req),
         .verdict_credit  (1'b1),
+        .verdict_room    (1'b1),
         .lane_ready      (lane_ready),
         .iss_valid       (iss_valid),
         .iss_first       (iss_first),

@@ -1,5 +1,6 @@
 // Unit bench for rsp_path, verdict_track and verdict_out together, with stand-ins for the table
-// and the lane array: verdict bound, full rate, lane_ready throttling and record order under random vrd_ready
+// and the lane array: verdict bound, full rate, lane_ready throttling, record order under random vrd_ready
+// and headers that never wait for a verdict credit
 module tb_response_chain;
 
     logic clk = 1'b0;
@@ -19,6 +20,7 @@ module tb_response_chain;
     logic         rsp_in_tvalid;
     logic         rsp_in_tready;
     logic         verdict_credit;
+    logic         verdict_room;
     logic         iss_valid;
     logic         iss_first;
     logic         iss_last;
@@ -59,6 +61,7 @@ module tb_response_chain;
         .rsp_in_tready   (rsp_in_tready),
         .hole_req        (4'd0),
         .verdict_credit  (verdict_credit),
+        .verdict_room    (verdict_room),
         .lane_ready      (lane_ready),
         .iss_valid       (iss_valid),
         .iss_first       (iss_first),
@@ -104,6 +107,7 @@ module tb_response_chain;
         .rec_valid      (rec_valid),
         .rec_data       (rec_data),
         .verdict_credit (verdict_credit),
+        .verdict_room   (verdict_room),
         .vrd_data       (vrd_data),
         .vrd_valid      (vrd_valid),
         .vrd_ready      (vrd_ready)
@@ -250,12 +254,49 @@ module tb_response_chain;
         end
     end
 
+    // A header taken at rsp_in_ issues in its handshake cycle, or later only
+    // because lane_ready held it. The verdict credit must never hold it, since
+    // ready was raised on verdict_room a cycle earlier. hole_req is tied low.
+    logic taken_first [$];
+    logic next_first = 1'b1;
+    logic header_due = 1'b0;
+    int   headers_taken = 0;
+    int   stalled_headers = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            taken_first.delete();
+            next_first = 1'b1;
+            header_due <= 1'b0;
+        end else begin
+            if (header_due && !(iss_valid && iss_first)) begin
+                $display("ERROR cycle %0d: header taken at rsp_in_ waits in the issue registers for a verdict credit", cycle);
+                errors++;
+            end
+            if (iss_valid && taken_first.size() != 0) begin
+                void'(taken_first.pop_front());
+            end
+            if (rsp_in_tvalid && rsp_in_tready) begin
+                taken_first.push_back(next_first);
+                if (next_first) begin
+                    headers_taken++;
+                    if (vrd_valid && !vrd_ready) begin
+                        stalled_headers++;
+                    end
+                end
+                next_first = rsp_in_tlast;
+            end
+            header_due <= taken_first.size() != 0 && taken_first[0] && lane_ready;
+        end
+    end
+
     task automatic idle(input int cycles);
         repeat (cycles) @(negedge clk);
     endtask
 
     initial begin
         int seed;
+        int filled;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -310,9 +351,36 @@ module tb_response_chain;
             beats_max = $urandom_range(1, 4);
             idle(300);
         end
+
+        // vrd_ready held low from empty: exactly the 19 headers the block holds
+        // records for are taken, first one-beat packets at full lane rate, then
+        // longer ones with lane_ready throttled. The room assumes a header in
+        // the issue registers ahead of the next one, and ready falls without it
+        // for any beat, so with gaps between headers the fill can stop at 18.
+        for (int pass = 0; pass < 2; pass++) begin
+            valid_rate = 0;
+            ready_rate = 100;
+            idle(100);
+            lane_depth = pass == 0 ? 8 : 10;
+            throttle = pass == 0 ? 0 : 4;
+            beats_max = pass == 0 ? 1 : 4;
+            ready_rate = 0;
+            idle(2);
+            filled = headers_taken;
+            valid_rate = 100;
+            idle(300);
+            filled = headers_taken - filled;
+            if (filled > 19 || filled < 19 - pass) begin
+                $display("ERROR %0d headers taken with vrd_ready low and up to %0d beats a packet, expected at least %0d and at most 19",
+                         filled, beats_max, 19 - pass);
+                errors++;
+            end
+        end
         ready_rate = 100;
         valid_rate = 0;
         idle(100);
+        lane_depth = 8;
+        throttle = 0;
         if (sent.size() != 0) begin
             $display("ERROR %0d packets without a record", sent.size());
             errors++;
@@ -332,9 +400,13 @@ module tb_response_chain;
             $display("ERROR one-beat verdict %0d cycles after the handshake, the pipeline gives 10", one_beat_worst);
             errors++;
         end
+        if (stalled_headers < 200) begin
+            $display("ERROR only %0d headers taken with the verdict port stalled", stalled_headers);
+            errors++;
+        end
         if (errors == 0) begin
-            $display("PASS tb_response_chain: %0d records, one-beat verdict %0d cycles after the handshake, %0d inside the bound at worst, %0d cycles after the last beat when throttled",
-                     records, one_beat_worst, -worst_excess, throttled_worst);
+            $display("PASS tb_response_chain: %0d records, one-beat verdict %0d cycles after the handshake, %0d inside the bound at worst, %0d cycles after the last beat when throttled, %0d headers taken with the verdict port stalled and none held for a credit",
+                     records, one_beat_worst, -worst_excess, throttled_worst, stalled_headers);
         end else begin
             $display("FAIL tb_response_chain: %0d errors", errors);
         end

@@ -20,6 +20,7 @@ module tb_rsp_path;
     logic         rsp_in_tready;
     logic [3:0]   hole_req;
     logic         verdict_credit;
+    logic         verdict_room;
     logic         lane_ready;
     logic         iss_valid;
     logic         iss_first;
@@ -44,6 +45,7 @@ module tb_rsp_path;
         .rsp_in_tready   (rsp_in_tready),
         .hole_req        (hole_req),
         .verdict_credit  (verdict_credit),
+        .verdict_room    (verdict_room),
         .lane_ready      (lane_ready),
         .iss_valid       (iss_valid),
         .iss_first       (iss_first),
@@ -60,6 +62,9 @@ module tb_rsp_path;
     // traffic settings
     int valid_rate = 100;
     int credit_rate = 100;
+    int room_rate = 100;
+    logic credit_follows_room = 1'b0;
+    logic credit_from_room = 1'b0;
     int lane_rate = 100;
     int hole_rate = 0;
     int open_rate = 100;
@@ -110,9 +115,12 @@ module tb_rsp_path;
         rsp_in_tlast <= source.last;
     end
 
-    // issue conditions
+    // Issue conditions. With credit_follows_room the credit is high in every
+    // cycle after one with room, as verdict_out gives it.
     always @(posedge clk) begin
-        verdict_credit <= $urandom_range(1, 100) <= credit_rate;
+        verdict_credit <= (credit_follows_room && verdict_room) || $urandom_range(1, 100) <= credit_rate;
+        credit_from_room <= credit_follows_room;
+        verdict_room <= $urandom_range(1, 100) <= room_rate;
         lane_ready <= $urandom_range(1, 100) <= lane_rate;
         hole_req <= $urandom_range(1, 100) <= hole_rate ? 4'(1 << $urandom_range(0, 3)) : 4'd0;
         path_open <= $urandom_range(1, 100) <= open_rate;
@@ -138,6 +146,8 @@ module tb_rsp_path;
     int    headers = 0;
     int    gaps = 0;
     int    window = 0;
+    int    room_holds = 0;
+    int    followed_headers = 0;
     int    configured_checks [2] = '{0, 0};
 
     always @(posedge clk) begin
@@ -199,6 +209,16 @@ module tb_rsp_path;
             if (rsp_in_tvalid && rsp_in_tready) begin
                 accepted.push_back('{rsp_in_tdata, rsp_in_tkeep, rsp_in_tlast});
                 waiting++;
+
+                // While the credit follows the room, a header taken with nothing
+                // ahead of it may wait for lane_ready or a hole, never for a credit.
+                if (credit_from_room && waiting == 1 && !in_packet) begin
+                    followed_headers++;
+                    if (lane_ready && !(hole_req != '0 && iss_valid) && !verdict_credit) begin
+                        $display("ERROR header taken at the pins waits for a verdict credit");
+                        errors++;
+                    end
+                end
             end
 
             // the decision this cycle: the oldest beat issues whenever the rules allow it
@@ -210,8 +230,12 @@ module tb_rsp_path;
             expect_first <= !in_packet;
             configured_before <= configured;
 
-            // one beat may wait, so ready is high only while none is left
-            expect_ready <= path_open && waiting - int'(waiting > 0 && allow) == 0;
+            // one beat may wait, so ready is high only while none is left and
+            // the verdict side has room for a header next cycle
+            expect_ready <= path_open && verdict_room && waiting - int'(waiting > 0 && allow) == 0;
+            if (path_open && !verdict_room && waiting - int'(waiting > 0 && allow) == 0) begin
+                room_holds++;
+            end
         end
     end
 
@@ -267,6 +291,8 @@ module tb_rsp_path;
         for (int phase = 0; phase < 60; phase++) begin
             valid_rate = $urandom_range(30, 100);
             credit_rate = $urandom_range(0, 100);
+            room_rate = $urandom_range(0, 1) == 0 ? 100 : $urandom_range(30, 100);
+            credit_follows_room = $urandom_range(0, 1);
             lane_rate = $urandom_range(50, 100);
             hole_rate = $urandom_range(0, 1) * $urandom_range(0, 50);
             open_rate = $urandom_range(0, 3) == 0 ? $urandom_range(50, 100) : 100;
@@ -279,12 +305,13 @@ module tb_rsp_path;
             end
         end
 
-        if (errors == 0 && headers > 1000 && gaps > 100 && configured_checks[0] > 200 && configured_checks[1] > 200) begin
-            $display("PASS tb_rsp_path: %0d beats, %0d headers (%0d configured, %0d not), %0d gaps",
-                     issued, headers, configured_checks[1], configured_checks[0], gaps);
+        if (errors == 0 && headers > 1000 && gaps > 100 && configured_checks[0] > 200 && configured_checks[1] > 200
+                && room_holds > 200 && followed_headers > 200) begin
+            $display("PASS tb_rsp_path: %0d beats, %0d headers (%0d configured, %0d not), %0d gaps, ready held by room %0d cycles, %0d headers with the credit following the room",
+                     issued, headers, configured_checks[1], configured_checks[0], gaps, room_holds, followed_headers);
         end else begin
-            $display("FAIL tb_rsp_path: %0d errors, %0d beats, %0d headers (%0d configured, %0d not), %0d gaps",
-                     errors, issued, headers, configured_checks[1], configured_checks[0], gaps);
+            $display("FAIL tb_rsp_path: %0d errors, %0d beats, %0d headers (%0d configured, %0d not), %0d gaps, ready held by room %0d cycles, %0d headers with the credit following the room",
+                     errors, issued, headers, configured_checks[1], configured_checks[0], gaps, room_holds, followed_headers);
         end
         $finish;
     end

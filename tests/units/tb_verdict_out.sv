@@ -1,4 +1,4 @@
-// Unit bench for verdict_out: order and data under random vrd_ready, credits, full rate
+// Unit bench for verdict_out: order and data under random vrd_ready, credits, room, full rate
 module tb_verdict_out;
 
     logic clk = 1'b0;
@@ -16,6 +16,7 @@ module tb_verdict_out;
     logic        rec_valid;
     logic [63:0] rec_data;
     logic        verdict_credit;
+    logic        verdict_room;
     logic [63:0] vrd_data;
     logic        vrd_valid;
     logic        vrd_ready;
@@ -29,6 +30,7 @@ module tb_verdict_out;
         .rec_valid      (rec_valid),
         .rec_data       (rec_data),
         .verdict_credit (verdict_credit),
+        .verdict_room   (verdict_room),
         .vrd_data       (vrd_data),
         .vrd_valid      (vrd_valid),
         .vrd_ready      (vrd_ready)
@@ -40,11 +42,15 @@ module tb_verdict_out;
     int min_delay = 8;
     int max_delay = 8;
     int beats_max = 1;
+    logic follow_room = 1'b0;
 
-    // issue stage: headers and further beats, a header only with credit
+    // Issue stage: headers and further beats, a header only with credit. With
+    // follow_room a header also needs verdict_room from the cycle before, as
+    // rsp_path takes a beat only on the registered ready built from it.
     int beats_left = 0;
     int cycle = 0;
     int due [$];
+    logic room_before = 1'b0;
 
     always @(posedge clk) begin
         logic issue;
@@ -55,7 +61,7 @@ module tb_verdict_out;
         if (!rst) begin
             if (beats_left > 0) begin
                 issue = 1'b1;
-            end else if ($urandom_range(1, 100) <= header_rate && verdict_credit) begin
+            end else if ($urandom_range(1, 100) <= header_rate && verdict_credit && (room_before || !follow_room)) begin
                 issue = 1'b1;
                 first = 1'b1;
                 beats_left = $urandom_range(1, beats_max);
@@ -69,6 +75,7 @@ module tb_verdict_out;
         end
         iss_valid <= issue;
         iss_first <= first;
+        room_before <= verdict_room && !rst;
         vrd_ready <= $urandom_range(1, 100) <= ready_rate;
     end
 
@@ -93,6 +100,7 @@ module tb_verdict_out;
     int received = 0;
     int taken_in_window = 0;
     int fifo_peak = 0;
+    int headers = 0;
     logic        held_valid = 1'b0;
     logic [63:0] held_data;
 
@@ -100,6 +108,20 @@ module tb_verdict_out;
         if (rst) begin
             held_valid <= 1'b0;
         end else begin
+            // Room in one cycle means credit in the next. With a header in
+            // the issue registers the credit counts it, so it must then equal
+            // the room of the cycle before, or the room gave away a slot.
+            if (room_before && !verdict_credit) begin
+                $display("ERROR verdict_room high in cycle %0d, verdict_credit low in the next", cycle - 1);
+                errors++;
+            end
+            if (iss_valid && iss_first) begin
+                headers <= headers + 1;
+                if (verdict_credit && !room_before) begin
+                    $display("ERROR verdict_room low in cycle %0d with a credit left for the next header", cycle - 1);
+                    errors++;
+                end
+            end
             if (held_valid && (!vrd_valid || vrd_data != held_data)) begin
                 $display("ERROR record changed or dropped while vrd_ready was low");
                 errors++;
@@ -145,6 +167,7 @@ module tb_verdict_out;
 
     int window_start;
     int latency;
+    int filled;
 
     initial begin
         int seed;
@@ -152,7 +175,7 @@ module tb_verdict_out;
             void'($urandom(seed));
         end
         idle(4);
-        if (vrd_valid || verdict_credit !== 1'b1) begin
+        if (vrd_valid || verdict_credit !== 1'b1 || verdict_room !== 1'b1) begin
             $display("ERROR port state in reset");
             errors++;
         end
@@ -193,6 +216,7 @@ module tb_verdict_out;
 
         // random ready, random packet lengths and record delays
         for (int phase = 0; phase < 40; phase++) begin
+            follow_room = phase % 2 == 1;
             header_rate = $urandom_range(10, 100);
             ready_rate = $urandom_range(0, 100);
             min_delay = $urandom_range(8, 12);
@@ -202,25 +226,39 @@ module tb_verdict_out;
         end
         drain();
 
-        // long stall, the FIFO and skid fill and the credit holds headers back
-        header_rate = 100;
-        ready_rate = 0;
-        min_delay = 8;
-        max_delay = 8;
-        beats_max = 1;
-        idle(100);
-        if (verdict_credit) begin
-            $display("ERROR credit still given with the port stalled");
-            errors++;
+        // Long stall from empty, headers by credit alone and then by room.
+        // The FIFO, the output register and the skid buffer hold 19 records,
+        // and following the room must not give up any of them.
+        for (int pass = 0; pass < 2; pass++) begin
+            follow_room = pass == 1;
+            ready_rate = 0;
+            min_delay = 8;
+            max_delay = 8;
+            beats_max = 1;
+            idle(2);
+            filled = headers;
+            header_rate = 100;
+            idle(100);
+            filled = headers - filled;
+            if (filled != 19) begin
+                $display("ERROR %0d headers issued into a stalled port with follow_room %0d, expected 19", filled, follow_room);
+                errors++;
+            end
+            if (verdict_credit || verdict_room) begin
+                $display("ERROR credit or room still given with the port stalled");
+                errors++;
+            end
+            drain();
         end
-        drain();
+        follow_room = 1'b0;
 
         if (fifo_peak != 16) begin
             $display("ERROR the FIFO peaked at %0d records", fifo_peak);
             errors++;
         end
         if (errors == 0 && received > 1000) begin
-            $display("PASS tb_verdict_out: %0d records in order, FIFO peak %0d", received, fifo_peak);
+            $display("PASS tb_verdict_out: %0d records in order, FIFO peak %0d, 19 headers into a stalled port, room against credit for %0d headers",
+                     received, fifo_peak, headers);
         end else begin
             $display("FAIL tb_verdict_out: %0d errors, %0d records", errors, received);
         end
