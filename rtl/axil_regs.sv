@@ -206,14 +206,16 @@ module axil_regs #(
                     end
                 end
 
+                // A master in reset drops its valids while our readies are
+                // high, and then no handshake has taken place.
                 TakeWrite: begin
-                    state <= Execute;
+                    state <= axil_awvalid && axil_wvalid ? Execute : Idle;
                     axil_awready <= 1'b0;
                     axil_wready <= 1'b0;
                 end
 
                 TakeRead: begin
-                    state <= Execute;
+                    state <= axil_arvalid ? Execute : Idle;
                     axil_arready <= 1'b0;
                 end
 

@@ -306,6 +306,61 @@ module tb_axil_regs;
         end
     endtask
 
+    // A master in reset drops its valids in the cycle our readies are high.
+    // No transfer has taken place then, so for the next 20 cycles no response
+    // and no core request may follow.
+    task automatic watch_dropped(input string kind, input logic [13:0] addr);
+        logic seen_response = 1'b0;
+        logic seen_request = 1'b0;
+        repeat (20) begin
+            @(negedge cfg_ck);
+            seen_response |= bvalid || rvalid;
+            seen_request |= ctx_wr_req || cnt_req;
+        end
+        if (seen_response) begin
+            fail($sformatf("%s %h with its valids dropped got a response", kind, addr));
+        end
+        if (seen_request) begin
+            fail($sformatf("%s %h with its valids dropped made a core request", kind, addr));
+        end
+
+        // take a stray response, so the checks that follow stay in step
+        bready = bvalid;
+        rready = rvalid;
+        while (bvalid || rvalid || ctx_wr_req || cnt_req) begin
+            @(negedge cfg_ck);
+        end
+        bready = 1'b0;
+        rready = 1'b0;
+    endtask
+
+    task automatic dropped_write(input logic [13:0] addr, input logic [31:0] data);
+        @(negedge cfg_ck);
+        awaddr = addr;
+        wdata = data;
+        wstrb = 4'hF;
+        awvalid = 1'b1;
+        wvalid = 1'b1;
+        do @(negedge cfg_ck); while (!awready);
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        @(negedge cfg_ck);
+        awaddr = 14'($urandom);
+        wdata = $urandom;
+        watch_dropped("write", addr);
+    endtask
+
+    task automatic dropped_read(input logic [13:0] addr);
+        @(negedge cfg_ck);
+        araddr = addr;
+        arvalid = 1'b1;
+        do @(negedge cfg_ck); while (!arready);
+        arvalid = 1'b0;
+        @(negedge cfg_ck);
+        araddr = 14'($urandom);
+        watch_dropped("read", addr);
+    endtask
+
     // protocol: a response stays put until taken, and comes only when asked
     logic        bvalid_last = 1'b0;
     logic        rvalid_last = 1'b0;
@@ -409,6 +464,7 @@ module tb_axil_regs;
         logic [127:0] rows_key [64];
         logic [31:0]  rows_timeout [64];
         time         start;
+        int          ops;
 
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
@@ -712,6 +768,47 @@ module tb_axil_regs;
             endcase
         end
         check_rw_model();
+
+        // valids dropped while the readies are high, then normal transfers
+        for (int r = 0; r < 7; r++) begin
+            dropped_write(rw_addr[r], ~rw_model[r]);
+            if (configured !== {rw_model[1], rw_model[0]} || ctx_wr_data !== {rw_model[6], rw_model[5], rw_model[4], rw_model[3], rw_model[2]}) begin
+                fail($sformatf("write %h with its valids dropped changed the register", rw_addr[r]));
+            end
+            dropped_read(rw_addr[r]);
+            expect_read(rw_addr[r], rw_model[r], Okay);
+            value = $urandom;
+            expect_write(rw_addr[r], value, 4'hF, Okay);
+            rw_model[r] = value;
+        end
+        check_rw_model();
+
+        stream = 6'd21;
+        bin = 4'd6;
+        hist_count[stream][bin] = 32'h0BAD_CAFE;
+        ops = target_ops;
+        dropped_write(14'h1000 + 14'(64 * stream) + 14'(4 * bin), 32'd0);
+        dropped_read(14'h1000 + 14'(64 * stream) + 14'(4 * bin));
+        dropped_write(14'h2000 + 14'(8 * stream), 32'd0);
+        dropped_read(14'h2004 + 14'(8 * stream));
+        dropped_write(14'h0018, 32'hFFFF_FFFF);
+        if (target_ops != ops) begin
+            fail($sformatf("%0d counter operations from transfers with their valids dropped", target_ops - ops));
+        end
+        expect_read(14'h1000 + 14'(64 * stream) + 14'(4 * bin), 32'h0BAD_CAFE, Okay);
+        expect_read(14'h2000 + 14'(8 * stream), mismatch_count[stream], Okay);
+        expect_read(14'h0018, overrun[31:0], Okay);
+        expect_write(14'h1000 + 14'(64 * stream) + 14'(4 * bin), 32'd0, 4'hF, Okay);
+        expect_read(14'h1000 + 14'(64 * stream) + 14'(4 * bin), 32'd0, Okay);
+        expect_read(14'h2004 + 14'(8 * stream), loss_count[stream], Okay);
+
+        dropped_write(14'h0034, 32'd40);
+        check_row(6'd40, rows_key[40], rows_timeout[40]);
+        expect_write(14'h0034, 32'd40, 4'hF, Okay);
+        check_row(6'd40, {rw_model[5], rw_model[4], rw_model[3], rw_model[2]}, rw_model[6]);
+        if (target_ops - ops != 5) begin
+            fail($sformatf("%0d counter operations for the 5 counter transfers after the dropped ones", target_ops - ops));
+        end
 
         if (target_ops < 150) begin
             fail($sformatf("only %0d counter operations", target_ops));
