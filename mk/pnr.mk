@@ -4,9 +4,11 @@ OPENROAD := openroad -exit -no_init
 PNR_LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/reports.tcl
 FLOORPLAN_INPUTS := $(BLOCK_SETUP) flow/$(TOP)/floorplan.tcl flow/$(TOP)/floorplan_settings.tcl \
 	flow/$(TOP)/pdn.tcl $(PNR_LIB)
-GPLACE_INPUTS := constraints/func.sdc flow/$(TOP)/global_place.tcl flow/$(TOP)/place_settings.tcl $(PNR_LIB)
+GPLACE_INPUTS := constraints/func.sdc $(BLOCK_SETUP) flow/$(TOP)/global_place.tcl flow/$(TOP)/floorplan_settings.tcl \
+	flow/$(TOP)/place_settings.tcl $(PNR_LIB)
 SCAN_INPUTS := flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/setup.tcl flow/lib/kit.tcl
-PLACE_INPUTS := constraints/func.sdc flow/$(TOP)/place.tcl flow/$(TOP)/place_settings.tcl $(PNR_LIB)
+PLACE_INPUTS := constraints/func.sdc $(BLOCK_SETUP) flow/$(TOP)/place.tcl flow/$(TOP)/floorplan_settings.tcl \
+	flow/$(TOP)/place_settings.tcl $(PNR_LIB)
 
 .PHONY: floorplan gplace scan place picture
 
