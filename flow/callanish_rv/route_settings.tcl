@@ -1,5 +1,5 @@
 # Routing settings
-set route_threads 8
+set route_threads 12
 
 # Share of each layer's tracks kept back from global routing. M2 carries the
 # pin access of every cell, so it keeps the most free to spare the detailed
