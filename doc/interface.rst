@@ -229,13 +229,20 @@ output drives 5 fF. The west side has 850 pins and the east side 1,164.
      - 3.2 ns (half a period)
 
 ``ts_time`` must advance by at most one per ``ts_clk`` cycle, because it
-crosses into the core in Gray code. Only bits [31:0] are used, so every time
-below is a 32-bit tick count that wraps after 2^32 ticks (27.5 s). The core's
-time ``now`` trails ``ts_time`` at the pins by the crossing (callanish-rv
-specification, section Time). A testbench that compares a stamp with
-``ts_time`` should accept a value up to three ticks behind it and never one
-ahead, and should allow one tick either way on a latency that it computes
-from ``ts_time`` at two handshakes.
+crosses into the core in Gray code. While ``ts_rst_n`` is low, ``ts_time`` may
+take any value. Only bits [31:0] are used, so every time below is a 32-bit
+tick count that wraps after 2^32 ticks (27.5 s). The core's time ``now``
+trails ``ts_time`` at the pins by the crossing (callanish-rv specification,
+section Time). A testbench that compares a stamp with ``ts_time`` should
+accept a value up to three ticks behind it and never one ahead. It should
+allow one tick below and two above on a latency that it computes from
+``ts_time`` at two handshakes, while ``ts_time`` advances every ``ts_clk``
+cycle. The send time is the ``now`` of the ``req_out_`` handshake cycle, and
+the lookup takes ``now`` three cycles after its header's handshake, later by
+any cycle that the header waits at the input (at most two, see Where
+requests meet). So the latency is ``D`` or ``D + 1``, where ``D`` is the
+difference of ``ts_time`` at the two handshakes, and can be ``D + 2`` after a
+wait.
 
 Modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both
 at 1). In ``shift`` every flop is clocked by ``scan_clk`` and the sixteen
@@ -279,7 +286,9 @@ answered at tick 350 reports a latency of 50.
   bank and room in its stream's pending-loss count are free (see Where
   requests meet).
 * ``req_out_`` is held back, and the request pipeline and its skid buffers
-  are full.
+  are full. The path holds seven beats: the input register and its two skid
+  entries, the stamp stage, and the output register and its two skid
+  entries.
 
 Response stream
 ---------------
@@ -290,7 +299,8 @@ must be the header as stamped into the request::
 
     {2'b00, stream[5:0], seq[23:0], send_time[31:0]}
 
-Bits [63:62] are not checked. Word ``k`` of beat ``b`` is
+The header word is read whatever its ``tkeep``. Bits [63:62] are not
+checked. Word ``k`` of beat ``b`` is
 ``tdata[64k+63:64k]`` with word index ``w = (8b + k) mod 2^16``, so the index
 wraps after 8,192 beats. Every word but the header word (beat 0, word 0) is
 compared with the expected word for ``w``, and byte ``j`` of a beat only where
@@ -309,7 +319,13 @@ of beats from one up.
 
 * The core is in reset or its clearing walk is running.
 * Time is not valid.
-* The records of the packets already inside could fill the verdict FIFO.
+* A header taken in the next cycle might find no record slot. The block
+  holds 19 records (16 in the verdict FIFO, one in the ``vrd_`` output
+  register and two in its skid buffer). The ready is decided a cycle ahead
+  as if a header issued in every cycle, so while ``vrd_ready`` is low the
+  block takes the headers of 19 packets when they come back to back and of
+  18 or 19 otherwise, never more. The further beats of the last packet
+  taken then wait until a record leaves on ``vrd_``.
 * A background user has been refused a port 16 cycles in a row, and the
   response path leaves an empty issue slot for it (one cycle).
 * ``LANES`` is below 8 and the gearbox has no room for another beat.
@@ -381,9 +397,13 @@ Register map
 The AXI4-Lite slave runs on ``cfg_clk`` with 14-bit byte addresses and
 32-bit data, without ``awprot`` and ``arprot``. It takes one transaction at a
 time, and a new one only after the response of the last has been taken. A
-write is accepted with ``awready`` and ``wready`` in the same cycle, once both
-``awvalid`` and ``wvalid`` are high. A read and a write that arrive in the
-same cycle are done write first. Responses are OKAY (0) or SLVERR (2).
+write arrives when both ``awvalid`` and ``wvalid`` are high, and is accepted
+with ``awready`` and ``wready`` in the same cycle. A read and a write that
+arrive in the same cycle are done write first. A read whose ``arvalid`` is
+high while only one of ``awvalid`` and ``wvalid`` is high arrives alone and
+is done first. A transfer takes place only in a cycle with its valid and
+ready both high, so a write or read whose valids fall while the readies are
+high (a master in reset) has no effect. Responses are OKAY (0) or SLVERR (2).
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +534,8 @@ or still initializing.
    * - ``ts_rst_n``
      - time is invalid from within three ``core_clk`` cycles of the pin
        falling until the synchronized reset has been high for 64
-       ``core_clk`` cycles, and both treadies are low meanwhile. ``req_out_``
+       ``core_clk`` cycles, and both treadies are low from within four
+       cycles of the pin falling until then. ``req_out_``
        and ``vrd_`` keep draining. ``now`` holds its last value
      - STATUS bit 1 is low while time is invalid
 
@@ -634,12 +655,13 @@ insert. Between these the order is free.
        the new timeout from its next read of the stream's row, which is not
        fixed.
    * - A CONFIGURED write and headers of that stream
-     - The bit is sampled when a request header is stamped and in the cycle
-       after a response header issues. Headers whose handshake follows the
-       write's B handshake see the new bit. Headers whose handshake comes
-       before its AW handshake see the old one, unless a response header is
-       still held at the input when the register changes. Between these it
-       is free.
+     - A request header sees the bit as it stands when it is stamped, which
+       can be as late as its ``req_out_`` handshake. A response header's bit
+       is sampled in the cycle after it issues, and it issues at most two
+       cycles after its handshake. A response header whose handshake follows
+       the write's B handshake sees the new bit, and one whose handshake
+       comes before the AW handshake sees the old one. Between these it is
+       free.
    * - A response of an unconfigured stream and the table
      - UNCONFIGURED. No slot or counter is touched, and the stream's entries
        stay valid. The sweeper skips the stream while it is unconfigured.

@@ -117,9 +117,11 @@ domain alone has these effects on the others:
   AXI4-Lite response is dropped.
 * ``ts_rst_n`` alone. The core clears time-valid within three ``core_clk``
   cycles of the pin falling, before the Gray register resets, and ``now``
-  holds its last good value. While time-valid is low both ``req_in_tready``
-  and ``rsp_in_tready`` are low, the sweeper pauses, and an insert made at a
-  ``req_out_`` handshake takes the held ``now``. Time-valid rises again once
+  holds its last good value. ``req_in_tready`` falls with time-valid, and the
+  registered ``rsp_in_tready`` a cycle later, so both are low from within four
+  cycles of the pin falling. A response beat taken in that cycle is looked up
+  with the held ``now``. While time-valid is low the sweeper pauses, and an
+  insert made at a ``req_out_`` handshake takes the held ``now``. Time-valid rises again once
   the synchronized ``ts_rst_n`` has been high for 64 ``core_clk`` cycles,
   which is over eight ``ts_clk`` cycles, so the Gray value seen in the core is
   settled and single-bit-changing again.
@@ -480,8 +482,12 @@ reset). An UNKNOWN record still carries its mismatch count.
 Records leave in the order of the responses. ``vrd_valid`` rises for a
 one-beat response within 13 cycles of its header's handshake on ``rsp_in_``,
 and for an N-beat response within 13 + (N - 1) cycles, with ``vrd_ready`` held
-high. The verdict FIFO holds 16 records, and ``rsp_in_tready`` falls when the
-records of the packets already in the pipeline could fill it.
+high. The verdict FIFO holds 16 records, and with the ``vrd_`` output
+register and its two-entry skid buffer the block holds 19. ``rsp_in_tready``
+is registered, and it is low in any cycle in which a header taken could not
+issue for want of a record slot, so a header never waits at the input for
+``vrd_ready`` and its lookup takes ``now`` within a cycle or two of its
+handshake.
 
 Histogram
 ~~~~~~~~~

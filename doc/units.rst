@@ -62,6 +62,12 @@ Response path
      - ``verdict_out`` to ``rsp_path``
      - any
      - a header may issue
+   * - ``verdict_room``
+     - ``verdict_out`` to ``rsp_path``
+     - any
+     - a header that issues in the next cycle will have a credit.
+       ``rsp_in_tready`` is registered from it, so no header is taken that
+       must wait for a record slot
    * - ``lane_ready``
      - ``lane_array`` to ``rsp_path``
      - any
@@ -98,7 +104,8 @@ the bin with ``latency_bin``, queues header results in packet order, and
 assembles the record when the packet's ``pkt_valid`` arrives.
 ``verdict_out`` holds the 16-record FIFO and the ``vrd_`` output register and
 skid buffer, and counts headers issued (``iss_valid && iss_first``) against
-records written to give ``verdict_credit``.
+records written to give ``verdict_credit``, and the same count one cycle
+ahead to give ``verdict_room``.
 
 Table and request path
 ----------------------
