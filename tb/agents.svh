@@ -12,6 +12,8 @@ class stream_packet;
     logic [511:0] data [$];
     logic [63:0] keep [$];
     int epoch;
+    // exact latency of its record, where the test holds ts_time still
+    int expect_latency = -1;
 endclass
 
 class request_info;
@@ -43,6 +45,7 @@ class verdict_expect;
     int loss_if_unknown;
     bit overrun_if_unknown;
     bit claim_late;
+    int expect_latency;
 endclass
 
 class axi_txn;

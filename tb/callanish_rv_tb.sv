@@ -192,8 +192,27 @@ module callanish_rv_tb;
         end
     end
 
+    // ts_time stands still while ts_hold is set, apart from ts_advance more
+    // ticks. The falling edges that did not count are kept as ranges of edge
+    // numbers, so that ts_at stays exact.
+    bit ts_hold = 0;
+    int ts_advance = 0;
+    int ts_edges = 0;
+    int ts_skip_from [$];
+    int ts_skip_to [$];
+
+    task automatic ts_skip(int edge_number);
+        if (ts_skip_to.size() > 0 && ts_skip_to[ts_skip_to.size() - 1] == edge_number) begin
+            ts_skip_to[ts_skip_to.size() - 1] = edge_number + 1;
+        end else begin
+            ts_skip_from.push_back(edge_number);
+            ts_skip_to.push_back(edge_number + 1);
+        end
+    endtask
+
     // ts_clk is asynchronous, with a random phase. ts_time counts on the
-    // falling edge, so the block registers ts_start + k at rising edge k.
+    // falling edge, so the block registers ts_start + k at rising edge k
+    // unless the count was held.
     initial begin
         #0;
         ts_phase_ns = real'(rnd(6400)) / 1000.0 + 0.05;
@@ -208,7 +227,15 @@ module callanish_rv_tb;
             ts_clk = 1'b1;
             #(tick_ns / 2.0);
             ts_clk = 1'b0;
-            ts_time = ts_time + 48'd1;
+            if (!ts_hold || ts_advance > 0) begin
+                ts_time = ts_time + 48'd1;
+                if (ts_hold) begin
+                    ts_advance--;
+                end
+            end else begin
+                ts_skip(ts_edges);
+            end
+            ts_edges++;
             #(tick_ns / 2.0);
         end
     end
@@ -216,11 +243,18 @@ module callanish_rv_tb;
     // registered ts_time at time t
     function automatic logic [31:0] ts_at(real t);
         longint k;
+        longint held;
         if (t < ts_phase_ns) begin
             return ts_start[31:0] - 32'd1;
         end
         k = longint'($floor((t - ts_phase_ns) / tick_ns));
-        return ts_start[31:0] + 32'(k);
+        held = 0;
+        foreach (ts_skip_from[i]) begin
+            if (ts_skip_from[i] < k) begin
+                held += ((ts_skip_to[i] < k) ? ts_skip_to[i] : k) - ts_skip_from[i];
+            end
+        end
+        return ts_start[31:0] + 32'(k - held);
     endfunction
 
     always @(posedge cfg_clk) begin

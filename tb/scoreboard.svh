@@ -395,6 +395,7 @@ function automatic verdict_expect predict(stream_packet p, real t_hs, int c);
     e.bound_armed = vrd_clean;
     e.conf_ok = cfg_on[s] || cfg_open(s);
     e.unconf_ok = !cfg_on[s] || cfg_open(s);
+    e.expect_latency = p.expect_latency;
     e.mism_a = count_mismatch(p, key_now[s]);
     if (key_unsure[s]) begin
         e.mism_b = count_mismatch(p, key_alt[s]);
@@ -479,8 +480,12 @@ task automatic check_record(verdict_expect e, logic [63:0] rec, real t_rec, int 
         if (lat_lo < 0) begin
             lat_lo = 0;
         end
+        if (e.expect_latency >= 0) begin
+            lat_lo = e.expect_latency;
+            lat_hi = e.expect_latency;
+        end
         if (latency < lat_lo || latency > lat_hi) begin
-            fail($sformatf("vrd: %s latency %0d ticks, expected %0d..%0d", tag, latency, lat_lo, lat_hi));
+            fail($sformatf("vrd: %s latency %0d ticks (bin %0d), expected %s", tag, latency, latency_bin(latency), (lat_lo == lat_hi) ? $sformatf("%0d (bin %0d)", lat_lo, latency_bin(lat_lo)) : $sformatf("%0d..%0d", lat_lo, lat_hi)));
         end
         if (e.claim_late && slot_valid[e.stream][e.seq & 15] && slot_seq[e.stream][e.seq & 15] == e.seq) begin
             slot_valid[e.stream][e.seq & 15] = 0;

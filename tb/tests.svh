@@ -376,6 +376,133 @@ endtask
 
 // ---------------------------------------------------------------- 2. back-pressure
 
+// records that fit behind vrd_ with vrd_ready low: the 16-entry FIFO, the
+// output register and its two-entry skid buffer
+localparam int RECORD_ROOM = 19;
+
+// With vrd_ready low, nineteen one-beat responses of stream s that find no
+// entry are sent back to back, then `last`. Exactly RECORD_ROOM headers have
+// a record slot, so rsp_in_tready must fall before the header of `last`,
+// which is taken once vrd_ready rises. We return right after that handshake, with
+// vrd_ready still low if the block took the header early.
+task automatic fill_verdict_path(int s, stream_packet last);
+    int unsigned base;
+    int taken;
+    int n;
+    vrd_block = 1;
+    tick(2);
+    base = responses_sent;
+    for (int i = 0; i < RECORD_ROOM; i++) begin
+        rsp_q.push_back(make_response(s, 24'hF0_0000 + i, last.hdr_time, epoch, key_now[s], 1, 0, 0));
+    end
+    rsp_q.push_back(last);
+    n = 0;
+    while (int'(responses_sent - base) <= RECORD_ROOM && n < 100) begin
+        tick(1);
+        n++;
+    end
+    taken = int'(responses_sent - base);
+    note($sformatf("stream %0d: %0d response headers taken with vrd_ready low", s, taken));
+    if (taken > RECORD_ROOM) begin
+        fail($sformatf("stream %0d: %0d response headers taken with vrd_ready low, only %0d have a record slot", s, taken, RECORD_ROOM));
+    end else if (taken < RECORD_ROOM) begin
+        fail($sformatf("stream %0d: only %0d response headers taken back to back with vrd_ready low, expected %0d", s, taken, RECORD_ROOM));
+    end
+    if (taken <= RECORD_ROOM) begin
+        vrd_block = 0;
+        n = 0;
+        while (int'(responses_sent - base) <= RECORD_ROOM && n < 200) begin
+            tick(1);
+            n++;
+        end
+        if (n >= 200) begin
+            fail($sformatf("stream %0d: last header not taken after vrd_ready rose", s));
+        end
+    end
+endtask
+
+// The request leaves with ts_time held, and its response, the last of
+// twenty, meets the full verdict path 100 ticks later. From 13 cycles after
+// that header's handshake ts_time runs on for 83 ticks, and vrd_ready is high
+// 40 cycles later at the latest. The lookup must follow the handshake within
+// a few cycles, so the latency is exactly 100 (bin 2). A header kept waiting
+// for a record slot would see 183 (bin 3).
+task automatic header_without_record_slot();
+    request_info r;
+    stream_packet p;
+    record_t rec;
+    logic [31:0] bin_before [2:3];
+    logic [31:0] v;
+    for (int b = 2; b <= 3; b++) begin
+        reg_read(hist_addr(3, b), bin_before[b]);
+    end
+
+    ts_hold = 1;
+    tick(ticks_to_cycles(4.0));
+    send_request(3, 1);
+    wait_issued(3, 1);
+    r = take_issued(3);
+    if (r.hdr_time != ts_time[31:0]) begin
+        fail($sformatf("stream 3 stamped %h with ts_time held at %h", r.hdr_time, ts_time[31:0]));
+    end
+    ts_advance = 100;
+    while (ts_advance > 0) begin
+        tick(1);
+    end
+    tick(ticks_to_cycles(4.0));
+
+    p = response_to(r);
+    p.expect_latency = 100;
+    fill_verdict_path(3, p);
+    tick(13);
+    ts_advance = 83;
+    while (ts_advance > 0) begin
+        tick(1);
+    end
+    tick(40);
+    vrd_block = 0;
+    wait_record(3, r.seq, rec);
+    wait_quiet();
+    ts_hold = 0;
+
+    note($sformatf("stream 3 seq %0d: %s, latency %0d (bin %0d)", r.seq, status_name(rec.status), rec.latency, latency_bin(rec.latency)));
+    if (rec.status != PASS || rec.latency != 100) begin
+        fail($sformatf("stream 3 seq %0d behind a full verdict path: %s with latency %0d, expected PASS with 100", r.seq, status_name(rec.status), rec.latency));
+    end
+    for (int b = 2; b <= 3; b++) begin
+        reg_read(hist_addr(3, b), v);
+        if (v != bin_before[b] + 32'(b == 2)) begin
+            fail($sformatf("histogram stream 3 bin %0d reads %0d after a latency of 100 ticks, expected %0d", b, v, bin_before[b] + 32'(b == 2)));
+        end
+        hist_model[3][b] = longint'(v);
+    end
+endtask
+
+// Stream 7 is answered with a three-beat packet generated with key A, and
+// its key is rewritten as B after the header's handshake and before
+// vrd_ready rises. The header came before the CTX_WRITE's AW handshake, so
+// the packet must be judged with key A.
+task automatic key_behind_waiting_header();
+    request_info r;
+    stream_packet p;
+    record_t rec;
+    write_context(7, key_plan[7], 0);
+    set_configured(cfg_on | (64'd1 << 7));
+    send_request(7, 1);
+    wait_issued(7, 1);
+    r = take_issued(7);
+    p = response_to(r, 3);
+    fill_verdict_path(7, p);
+    write_context(7, rnd128(), 0);
+    vrd_block = 0;
+    wait_record(7, r.seq, rec);
+    wait_quiet();
+    note($sformatf("stream 7 seq %0d after a key change: %s with %0d mismatched bits", r.seq, status_name(rec.status), rec.mismatch));
+    if (rec.status != PASS || rec.mismatch != 0) begin
+        fail($sformatf("stream 7 seq %0d, header taken before a CTX_WRITE: %s with %0d mismatched bits, expected PASS with the old key", r.seq, status_name(rec.status), rec.mismatch));
+    end
+endtask
+
 task automatic test_backpressure();
     bit [63:0] mask;
     mask = 64'h0000_0000_FFFF_0000 | 64'hF;
@@ -415,6 +542,17 @@ task automatic test_backpressure();
         end
     end
     check_overrun();
+
+    // the verdict path full
+    auto_respond = 0;
+    drain_issued();
+    rsp_gap_pct = 0;
+    axi_ready_pct = 100;
+    axi_gap_pct = 0;
+    header_without_record_slot();
+    key_behind_waiting_header();
+    check_counters(3, 1);
+    check_counters(7);
 endtask
 
 // ---------------------------------------------------------------- counterexample scenarios 1, 2 and 4
@@ -1702,6 +1840,115 @@ endtask
 
 // ---------------------------------------------------------------- 7b. resets against transfers between clocks
 
+// AXI4-Lite signals as the next cfg_clk edge samples them, while drop_watch is set
+bit drop_watch = 0;
+int drop_ready_alone = 0;
+int drop_handshakes = 0;
+int drop_responses = 0;
+
+always @(step_ev) begin
+    if (drop_watch && !cfg_clk) begin
+        if ((axil_awready && axil_wready && !axil_awvalid && !axil_wvalid) || (axil_arready && !axil_arvalid)) begin
+            drop_ready_alone++;
+        end
+        if ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready)) begin
+            drop_handshakes++;
+        end
+        if (axil_bvalid || axil_rvalid) begin
+            drop_responses++;
+        end
+    end
+end
+
+// The master presents t in cfg cycle n, while the slave's readies are low.
+// cfg_rst_n falls before edge n + 1, and the master drops its valids, so the
+// readies that rise in cycle n + 1 meet no valid and no transfer takes place.
+task automatic drop_before_handshake(axi_txn t, string what);
+    int n;
+    axi_start(t);
+    n = 0;
+    while (!axil_awvalid && !axil_arvalid && n < 100) begin
+        tick(1);
+        n++;
+    end
+    if (axil_awready || axil_wready || axil_arready) begin
+        fail($sformatf("%s: a ready was already high in the first cycle of the request", what));
+    end
+    drop_ready_alone = 0;
+    drop_handshakes = 0;
+    drop_responses = 0;
+    drop_watch = 1;
+    tick(1);
+    pulse_cfg_reset(4);
+    tick(8);
+    drop_watch = 0;
+    if (drop_ready_alone == 0 || drop_handshakes != 0) begin
+        fail($sformatf("%s: the case was not made (%0d cycles with ready and no valid, %0d handshakes)", what, drop_ready_alone, drop_handshakes));
+    end
+    if (drop_responses != 0) begin
+        fail($sformatf("%s: answered with BVALID or RVALID in %0d cycles, with no handshake", what, drop_responses));
+    end
+endtask
+
+// Stream 9 holds key A and KEY0 to KEY3 hold key B. A CTX_WRITE, a counter
+// clear and a read are each presented and then dropped by a cfg reset before
+// their handshake, and none of them may take effect.
+task automatic transfers_dropped_by_cfg_reset();
+    bit [63:0] mask;
+    logic [127:0] key_b;
+    request_info r;
+    stream_packet p;
+    record_t rec;
+    longint unsigned earlier;
+    int expected;
+    int bin;
+    logic [31:0] v;
+    mask = cfg_on | (64'd1 << 9);
+    write_context(9, key_plan[9], 0);
+    set_configured(mask);
+    key_b = rnd128();
+    for (int i = 0; i < 4; i++) begin
+        reg_write(14'(REG_KEY0 + 4 * i), key_b[32*i +: 32]);
+    end
+    staged_key = key_b;
+
+    // the context keeps key A
+    drop_before_handshake(axi_new(1, REG_CTX_WRITE, 32'd9), "CTX_WRITE of stream 9 dropped by a cfg reset");
+    set_configured(mask);
+    send_request(9, 1);
+    wait_issued(9, 1);
+    r = take_issued(9);
+    p = make_response(9, r.seq, r.hdr_time, r.epoch, key_b, 1, 0, 0);
+    expected = count_mismatch(p, key_plan[9]);
+    rsp_q.push_back(p);
+    wait_record(9, r.seq, rec);
+    wait_quiet();
+    note($sformatf("stream 9 after a dropped CTX_WRITE, answered with key B: %s with %0d mismatched bits", status_name(rec.status), rec.mismatch));
+    if (rec.status != CORRUPT || rec.mismatch != sat16(expected)) begin
+        fail($sformatf("stream 9 after a dropped CTX_WRITE, answered with key B: %s with %0d mismatched bits, expected CORRUPT with %0d against key A", status_name(rec.status), rec.mismatch, sat16(expected)));
+    end
+
+    // the counter keeps its value
+    bin = latency_bin(rec.latency);
+    earlier = hist_model[9][bin];
+    if (earlier == 0) begin
+        fail($sformatf("histogram stream 9 bin %0d has no count to keep", bin));
+    end
+    drop_before_handshake(axi_new(1, hist_addr(9, bin), 0), "histogram clear dropped by a cfg reset");
+    set_configured(mask);
+    reg_read(hist_addr(9, bin), v);
+    note($sformatf("histogram stream 9 bin %0d after a dropped clear: %0d", bin, v));
+    if (longint'(v) != earlier) begin
+        fail($sformatf("histogram stream 9 bin %0d reads %0d after a clear dropped by a cfg reset, expected %0d", bin, v, earlier));
+    end
+    hist_model[9][bin] = longint'(v);
+
+    // no read data
+    drop_before_handshake(axi_new(0, REG_ID, 0), "ID read dropped by a cfg reset");
+    set_configured(mask);
+    check_counters(9);
+endtask
+
 task automatic test_reset_crossing();
     axi_txn t;
     logic [127:0] new_key;
@@ -1803,6 +2050,8 @@ task automatic test_reset_crossing();
         end
         key_unsure[0] = 0;
     end
+
+    transfers_dropped_by_cfg_reset();
 endtask
 
 // ---------------------------------------------------------------- 8. AXI4-Lite
