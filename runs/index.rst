@@ -488,3 +488,13 @@ clock tree exists; hold is at the fast corner.
      - DRC and LVS pass
      - 16,093
      - signoff-8.rst, release-1.0.rst
+   * - response ready with a record slot a cycle ahead and AXI4-Lite valids checked, rebuilt from synthesis on 12 routing threads
+     - d48b723
+     - timing ECO's whole-block reroute (running); detailed route 0 markers after 18 iterations, 2 h 15 min, 40.0 GB; ECO 19 swaps and 1 scan-input hold buffer
+     - +7.7 (ECO view after swaps)
+     - 0.0
+     - -6.8 (ECO view, scan_in[0] into a chain head, which the hold buffer lengthens)
+     - 0
+     - 0 router markers
+     - 16,183
+     - route-11.rst

@@ -1,0 +1,109 @@
+Route-11: the block rebuilt from synthesis with the response-ready and AXI4-Lite fixes
+======================================================================================
+
+Route-11 lays the block out again from synthesis at d48b723, whose RTL has
+two fixes made after release 1.0. ``rsp_in_tready`` now waits for a record
+slot a cycle ahead (``verdict_room`` from ``verdict_out``), and the AXI4-Lite
+slave goes on from TakeWrite and TakeRead only while the valids are still
+high. The flow scripts are those of the release, with two changes. The
+timing ECO, global placement and placement now rerun when the files they read
+change (the shift constraints, ``setup.tcl`` and the floorplan settings), and
+routing runs on 12 threads instead of 8. The run began in an empty build
+folder on a new machine, with ``make gds``.
+
+Synthesis to global route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-10 (43d2fb1)
+     - Route-11 (d48b723)
+   * - synthesis, cells
+     - 89,372
+     - 89,439
+   * - global placement, setup WNS (ideal clocks)
+     - n/a
+     - -156.0 ps
+   * - placement, setup WNS / TNS
+     - n/a
+     - -11.9 ps / -177.5 ps
+   * - clock tree, setup WNS / TNS after both repairs
+     - -19.3 ps
+     - -25.7 ps / -1,340.4 ps
+   * - global route, setup WNS / TNS before repair
+     - -70.9 ps / -21.0 ns
+     - -65.6 ps / -16.7 ns
+   * - global route, setup WNS / TNS after repair
+     - -2.8 ps / -20.2 ps
+     - -1.4 ps / -14.1 ps
+   * - global route, hold WNS
+     - +5.0 ps
+     - +5.0 ps
+   * - overflow, share of resources
+     - 0, 23.61%
+     - 0, 23.67%
+   * - cells, cell area, utilization at global route
+     - 104,835, 16,093.3 um2, 52.8%
+     - 105,699, 16,183.4 um2, 53.0%
+
+Timing is the flow's own estimate at SS in the functional mode (global-route
+parasitics), not the sign-off. The clock tree stage again ended negative
+after its shift-mode hold repair, and the global route's repair brought it
+to -1.4 ps, as on route-10.
+
+Detailed routing
+----------------
+
+The route ended with no marker after 18 iterations in 2 h 15 min, with
+749,060 um of wire and 1,066,074 vias::
+
+    0th optimization iteration. elapsed time = 00:32:30, memory = 34087.95 (MB), peak = 36525.29 (MB)
+    1st optimization iteration. elapsed time = 00:39:51, memory = 36480.64 (MB), peak = 40018.02 (MB)
+    2nd optimization iteration. elapsed time = 00:27:30, memory = 35912.39 (MB), peak = 40018.02 (MB)
+    3rd optimization iteration. elapsed time = 00:18:26, memory = 35776.27 (MB), peak = 40018.02 (MB)
+    4th optimization iteration. elapsed time = 00:03:41, memory = 35648.27 (MB), peak = 40018.02 (MB)
+    cpu time = 24:25:03, elapsed time = 02:15:27, memory = 35529.32 (MB), peak = 40018.02 (MB)
+
+Twelve threads did not make the route faster. Its first four iterations took
+118 minutes against route-10's 102 on 8 threads, while a sign-off bench,
+coverage and mutant run went beside it at low priority, and the peak rose
+from 37.7 to 40.0 GB. So the four added threads gave no speed-up here, and
+the cause was not traced. The setting stays at 12 for this build, because
+changing it would route the block again.
+
+Timing ECO
+----------
+
+The ECO read the extracted route and swapped 19 cells, and its checks
+passed::
+
+    eco_before: setup WNS 0.5 ps TNS 0.0 ps (slow), hold WNS -10.4 ps (fast)
+    eco_shift_before: setup WNS 776.6 ps TNS 0.0 ps (slow), hold WNS -13.3 ps (fast)
+    ECO: 19 cells changed master, no wire changed
+    eco_after: setup WNS 7.7 ps TNS 0.0 ps (slow), hold WNS -6.8 ps (fast)
+    eco_shift_after: setup WNS 776.6 ps TNS 0.0 ps (slow), hold WNS -9.6 ps (fast)
+    ECO: 1 scan inputs short of shift-mode hold after the swaps
+
+Both hold misses after the swaps are one path, from ``scan_in[0]`` through
+its port buffer and a hold buffer into the SI pin of
+``u_lane_array.full.lane[6].u_lane.round[2].stage.a_out[59]_reg``, the head
+of chain 0. In the functional mode the port's input delay counts from a
+register clocked at 170.0 ps at FF, while that flop is clocked at 217.7 ps.
+No flavour swap can mend it, since the buffers are already RVT, and it is the
+scan input that the ECO gives a hold buffer, which lengthens both the shift
+and the functional path. These are the ECO's own sessions (extracted
+parasitics, constraints read before the parasitics), whose port delays count
+from another register than sign-off's.
+
+The ECO's views also list 32 pins over the 320 ps slew limit at SS, the
+worst ``_114461_/B`` at 341.6 ps. The same pins are listed at global route
+(342.7 ps), so they come from the tree and repair stages, not from routing.
+They were not traced in this run. Sign-off's electrical check will judge
+them on the final database.
+
+With the hold buffer inserted, the ECO removes every wire and routes the
+block again from its global route, as on route-10. That reroute was running
+when this record was written, and the clock ECO, the final stage, the views
+and the sign-off had not yet run on route-11.

@@ -21,6 +21,15 @@ in [views/](views/), and the review table in
 
 ## Status
 
+**The RTL on main is not yet signed off.** It has two fixes made after
+release 1.0, in the response ready and the AXI4-Lite slave (see the freeze
+paragraph below). Route-11 lays the block out again from synthesis with
+them. It has reached the timing ECO's reroute of the whole block after a
+clean detailed route, and its clock ECO, final stage, views and sign-off
+have not yet run ([runs/route-11.rst](runs/route-11.rst)). The figures in
+the targets table below are those of release 1.0 and describe its RTL, not
+main's. The views in [views/](views/) are release 1.0's.
+
 **Release 1.0 is commit 5a6ca83, signed off.** `make signoff
 SIGNOFF_ARGS=--release` gave `SIGNOFF PASS callanish_rv: 30 passed` and
 passed all six of its steps (views, timing model check, sign-off, clock
@@ -43,6 +52,9 @@ with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
 
 What stays open:
 
+- Route-11's layout and sign-off, as above. Its ECO views list 32 pins over
+  the 320 ps slew limit at SS (worst 341.6 ps), already present at global
+  route and not yet traced.
 - The tree stage itself still leaves the ts_clk mux in RVT, and the clock
   ECO mends it after routing. Moving the swap into the tree stage would
   rebuild the block from the clock tree, so it waits for the next rebuild.
@@ -91,9 +103,20 @@ verdict bound now holds at 6 and 7 lanes (review row T4). The reason is the
 unit run that gave 13 + N there. The 8-lane netlist that synthesis writes
 is byte-identical to route-10's, so the layout did not change.
 
+Two more RTL changes follow failing cases, each now a test in the bench.
+`rsp_path` registers `rsp_in_tready` with a verdict credit for the next
+cycle (`verdict_room` from `verdict_out`). Before, with `vrd_ready` low the
+block took a 20th header that had no record slot, and that header waited in
+the issue registers for `vrd_ready`, so its lookup took a late `now` (a
+wrong latency and bin), its context read could see a newer key, and the
+sweeper could retire its entry first. `axil_regs` goes on from TakeWrite
+only with `awvalid` and `wvalid` still high, and from TakeRead only with
+`arvalid`, because a master in reset drops its valids while the readies are
+high and no transfer then takes place; before, such a write still ran.
+
 ## Targets and results
 
-Figures are from the release run, signoff-8 on route-10 after its clock ECO
+Figures are from release 1.0's RTL and layout, the release run, signoff-8 on route-10 after its clock ECO
 (5a6ca83), unless a row names another run (records in
 [runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
 that rests on them, power and IR drop included, is an estimate.
@@ -177,8 +200,8 @@ Other targets:
 | `make model-test` | the reference model's tests |
 
 A stage reruns when the content of its inputs changes. `build/` is best a
-link to a folder outside the checkout. Detailed routing runs on 8 threads
-and takes about 2 hours; route-10's route peaked at 37.7 GB and the ECO's
+link to a folder outside the checkout. Detailed routing runs on 12 threads
+and takes about 2 hours (2 h 15 min on route-11); route-10's route peaked at 37.7 GB and the ECO's
 reroute at 38.6 GB, with 4.4 GB more in the ECO's own session, so it must
 run with nothing large beside it on a machine of 48 GB (runs/drt-memory.rst,
 runs/route-10.rst).
