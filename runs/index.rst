@@ -490,10 +490,10 @@ clock tree exists; hold is at the fast corner.
      - signoff-8.rst, release-1.0.rst
    * - response ready with a record slot a cycle ahead and AXI4-Lite valids checked, rebuilt from synthesis on 12 routing threads
      - d48b723
-     - timing ECO's whole-block reroute (running); detailed route 0 markers after 18 iterations, 2 h 15 min, 40.0 GB; ECO 19 swaps and 1 scan-input hold buffer
-     - +7.7 (ECO view after swaps)
-     - 0.0
-     - -6.8 (ECO view, scan_in[0] into a chain head, which the hold buffer lengthens)
+     - timing ECO: 19 swaps, 1 scan-input hold buffer and a whole-block reroute (0 markers, 20 iterations, 2 h 19 min, 40.8 GB); detailed route before it 0 markers after 18 iterations, 2 h 15 min, 40.0 GB
+     - -1.1 (ECO view after the reroute)
+     - -0.001
+     - 2.9 (func), 1.9 (shift), ECO view
      - 0
      - 0 router markers
      - 16,183

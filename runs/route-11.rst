@@ -103,7 +103,24 @@ worst ``_114461_/B`` at 341.6 ps. The same pins are listed at global route
 They were not traced in this run. Sign-off's electrical check will judge
 them on the final database.
 
-With the hold buffer inserted, the ECO removes every wire and routes the
-block again from its global route, as on route-10. That reroute was running
-when this record was written, and the clock ECO, the final stage, the views
-and the sign-off had not yet run on route-11.
+With the hold buffer inserted, the ECO removed every wire and routed the
+block again from its global route, as on route-10. The reroute ended with no
+marker after 20 iterations in 2 h 19 min, with 749,076 um of wire and
+1,066,931 vias::
+
+    0th optimization iteration -> 27104, 1st -> 4244, 2nd -> 3285, 3rd -> 199, 4th -> 33
+    7th stubborn tiles iteration -> 2 ... 19th stubborn tiles iteration -> 0
+    cpu time = 25:14:32, elapsed time = 02:18:45, memory = 34664.74 (MB), peak = 40805.25 (MB)
+    ECO: 1 hold buffers on scan inputs, 32825 other nets rerouted
+    eco_route: setup WNS -1.1 ps TNS -1.1 ps (slow), hold WNS 2.9 ps (fast)
+    eco_shift_route: setup WNS 776.8 ps TNS 0.0 ps (slow), hold WNS 1.9 ps (fast)
+
+As on route-10, the reroute cost setup margin chosen on the first route's
+parasitics: +7.7 ps after the swaps became -1.1 ps on one endpoint in the
+ECO's view, and the stage makes no second pass. The functional hold miss on
+the chain head is gone (+2.9 ps). Route-10's ECO view read +0.7 ps there and
+its sign-off +3.9 ps, because sign-off reads the parasitics before the
+constraints, so this figure does not yet say whether sign-off will pass.
+
+The clock ECO, the final stage, the views and the sign-off had not run on
+route-11 when this record was written.

@@ -24,9 +24,11 @@ in [views/](views/), and the review table in
 **The RTL on main is not yet signed off.** It has two fixes made after
 release 1.0, in the response ready and the AXI4-Lite slave (see the freeze
 paragraph below). Route-11 lays the block out again from synthesis with
-them. It has reached the timing ECO's reroute of the whole block after a
-clean detailed route, and its clock ECO, final stage, views and sign-off
-have not yet run ([runs/route-11.rst](runs/route-11.rst)). The figures in
+them. Its detailed route and the timing ECO's reroute of the whole block
+both ended with no marker, and the ECO's own view reads -1.1 ps of setup at
+SS on one endpoint, +2.9 ps of hold and +1.9 ps of shift-mode hold at FF.
+Its final database, views and sign-off have not yet been made
+([runs/route-11.rst](runs/route-11.rst)). The figures in
 the targets table below are those of release 1.0 and describe its RTL, not
 main's. The views in [views/](views/) are release 1.0's.
 
