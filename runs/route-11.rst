@@ -122,5 +122,32 @@ the chain head is gone (+2.9 ps). Route-10's ECO view read +0.7 ps there and
 its sign-off +3.9 ps, because sign-off reads the parasitics before the
 constraints, so this figure does not yet say whether sign-off will pass.
 
-The clock ECO, the final stage, the views and the sign-off had not run on
-route-11 when this record was written.
+Clock ECO
+---------
+
+The clock ECO gave the ts_clk test clock mux its SLVT master, with no wire
+changed, and timed each mode and corner in a session of its own, reading the
+parasitics before the constraints as sign-off does::
+
+    clock ECO: u_clock_reset.u_ts_mux.u_mux from AO22x2_ASAP7_75t_R to AO22x2_ASAP7_75t_SL
+    clock ECO: 1 cells changed master, no wire changed
+    clock_eco func slow: setup WNS -1.1 ps TNS -1.1 ps, hold WNS 20.3 ps
+    clock_eco func fast: setup WNS 148.2 ps TNS 0.0 ps, hold WNS 2.9 ps
+    clock_eco shift slow: setup WNS 776.8 ps TNS 0.0 ps, hold WNS 3.4 ps
+    clock_eco shift fast: setup WNS 825.5 ps TNS 0.0 ps, hold WNS -1.9 ps
+
+On route-10 these functional figures matched sign-off's to 0.1 ps, so the
+functional setup miss at SS is most likely real. It is a single endpoint,
+``u_otable.commit_age[21]_reg/D``, from a table bank's read into the age
+compare, at -1.1 ps (the next are ``commit_age[20]`` at +2.6 ps and
+``commit_age[14]`` at +3.0 ps). The timing ECO chose its swaps on the first
+route's parasitics and makes no pass after its reroute, which is where the
+margin went. The shift-mode sessions choose the port delays' reference
+register without the gated registers and read -3.8 and -2.9 ps on route-10
+where sign-off gave +1.7 and +2.5 ps, so the -1.9 ps here does not settle
+shift-mode hold.
+
+A setup pass of flavour swaps after the reroute, with the ECO's checks that
+no wire changes, is the next step for this database. The final stage, the
+views and the sign-off had not been run on route-11 when this record was
+written.

@@ -54,7 +54,10 @@ with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
 
 What stays open:
 
-- Route-11's layout and sign-off, as above. Its ECO views list 32 pins over
+- Route-11's layout and sign-off, as above. Its clock ECO's one-corner
+  timing, which matched sign-off's functional figures on route-10, reads
+  -1.1 ps of setup at SS on one endpoint (`u_otable.commit_age[21]_reg/D`),
+  because the timing ECO makes no swap pass after its reroute. Its ECO views list 32 pins over
   the 320 ps slew limit at SS (worst 341.6 ps), already present at global
   route and not yet traced.
 - The tree stage itself still leaves the ts_clk mux in RVT, and the clock
