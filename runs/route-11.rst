@@ -1,7 +1,7 @@
 Route-11: the block rebuilt from synthesis with the response-ready and AXI4-Lite fixes
 ======================================================================================
 
-Route-11 lays the block out again from synthesis at d48b723, whose RTL has
+Route-11 lays the block out again from synthesis at 37cb3d4, whose RTL has
 two fixes made after release 1.0. ``rsp_in_tready`` now waits for a record
 slot a cycle ahead (``verdict_room`` from ``verdict_out``), and the AXI4-Lite
 slave goes on from TakeWrite and TakeRead only while the valids are still
@@ -19,7 +19,7 @@ Synthesis to global route
 
    * - Stage
      - Route-10 (43d2fb1)
-     - Route-11 (d48b723)
+     - Route-11 (37cb3d4)
    * - synthesis, cells
      - 89,372
      - 89,439

@@ -24,13 +24,12 @@ in [views/](views/), and the review table in
 **The RTL on main is not yet signed off.** It has two fixes made after
 release 1.0, in the response ready and the AXI4-Lite slave (see the freeze
 paragraph below). Route-11 lays the block out again from synthesis with
-them. Its detailed route and the timing ECO's reroute of the whole block
-both ended with no marker, and the ECO's own view reads -1.1 ps of setup at
-SS on one endpoint, +2.9 ps of hold and +1.9 ps of shift-mode hold at FF.
-Its final database, views and sign-off have not yet been made
-([runs/route-11.rst](runs/route-11.rst)). The figures in
-the targets table below are those of release 1.0 and describe its RTL, not
-main's. The views in [views/](views/) are release 1.0's.
+them (37cb3d4). Its detailed route and the timing ECO's reroute of the
+whole block both ended with no marker. After its clock ECO, the flow's
+one-corner timing reads -1.1 ps of functional setup at SS on one endpoint
+and +2.9 ps of functional hold at FF. Its sign-off and views have not yet
+been made ([runs/route-11.rst](runs/route-11.rst)), so the targets table
+and the views in [views/](views/) are still release 1.0's.
 
 **Release 1.0 is commit 5a6ca83, signed off.** `make signoff
 SIGNOFF_ARGS=--release` gave `SIGNOFF PASS callanish_rv: 30 passed` and
@@ -54,12 +53,13 @@ with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
 
 What stays open:
 
-- Route-11's layout and sign-off, as above. Its clock ECO's one-corner
-  timing, which matched sign-off's functional figures on route-10, reads
-  -1.1 ps of setup at SS on one endpoint (`u_otable.commit_age[21]_reg/D`),
-  because the timing ECO makes no swap pass after its reroute. Its ECO views list 32 pins over
-  the 320 ps slew limit at SS (worst 341.6 ps), already present at global
-  route and not yet traced.
+- Route-11's sign-off. The clock ECO's one-corner timing, which matched
+  sign-off's functional figures on route-10, reads -1.1 ps of setup at SS
+  on `u_otable.commit_age[21]_reg/D`, because the timing ECO makes no swap
+  pass after its reroute. A swap-only setup pass after the reroute is the
+  next step. The flow's views also list 32 pins over the 320 ps slew limit
+  at SS (worst 341.6 ps), already present at global route and not yet
+  traced.
 - The tree stage itself still leaves the ts_clk mux in RVT, and the clock
   ECO mends it after routing. Moving the swap into the tree stage would
   rebuild the block from the clock tree, so it waits for the next rebuild.
@@ -121,8 +121,8 @@ high and no transfer then takes place; before, such a write still ran.
 
 ## Targets and results
 
-Figures are from release 1.0's RTL and layout, the release run, signoff-8 on route-10 after its clock ECO
-(5a6ca83), unless a row names another run (records in
+Figures are from release 1.0's RTL and layout, the release run, signoff-8
+on route-10 after its clock ECO (5a6ca83), unless a row names another run (records in
 [runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
 that rests on them, power and IR drop included, is an estimate.
 
@@ -206,10 +206,10 @@ Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 12 threads
-and takes about 2 hours (2 h 15 min on route-11); route-10's route peaked at 37.7 GB and the ECO's
-reroute at 38.6 GB, with 4.4 GB more in the ECO's own session, so it must
-run with nothing large beside it on a machine of 48 GB (runs/drt-memory.rst,
-runs/route-10.rst).
+and takes about 2 hours. Route-11's route peaked at 40.0 GB and the ECO's
+reroute at 40.8 GB, with the ECO's own session beside it (4.4 GB on
+route-10), so it must run with nothing large beside it on a machine of
+48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst).
 The ECO's hold buffers, when there are any, add a second detailed route of
 the whole block.
 
