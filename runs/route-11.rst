@@ -147,7 +147,14 @@ register without the gated registers and read -3.8 and -2.9 ps on route-10
 where sign-off gave +1.7 and +2.5 ps, so the -1.9 ps here does not settle
 shift-mode hold.
 
+The final stage then wrote the final database and the GDS, and its
+two-corner view agrees::
+
+    final: setup WNS -1.1 ps TNS -1.1 ps (slow), hold WNS 2.9 ps (fast)
+
+.. image:: route-11.png
+   :alt: routed layout of route-11, signal layers M2 to M7
+
 A setup pass of flavour swaps after the reroute, with the ECO's checks that
-no wire changes, is the next step for this database. The final stage, the
-views and the sign-off had not been run on route-11 when this record was
-written.
+no wire changes, is the next step for this database. The views and the
+sign-off had not been run on route-11 when this record was written.

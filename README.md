@@ -27,7 +27,8 @@ paragraph below). Route-11 lays the block out again from synthesis with
 them (37cb3d4). Its detailed route and the timing ECO's reroute of the
 whole block both ended with no marker. After its clock ECO, the flow's
 one-corner timing reads -1.1 ps of functional setup at SS on one endpoint
-and +2.9 ps of functional hold at FF. Its sign-off and views have not yet
+and +2.9 ps of functional hold at FF, and the final stage wrote its GDS
+(picture in [runs/route-11.png](runs/route-11.png)). Its sign-off and views have not yet
 been made ([runs/route-11.rst](runs/route-11.rst)), so the targets table
 and the views in [views/](views/) are still release 1.0's.
 
