@@ -491,7 +491,7 @@ clock tree exists; hold is at the fast corner.
    * - response ready with a record slot a cycle ahead and AXI4-Lite valids checked, rebuilt from synthesis on 12 routing threads
      - 37cb3d4
      - GDS; timing ECO with 19 swaps, 1 scan-input hold buffer and a whole-block reroute (0 markers, 20 iterations, 2 h 19 min, 40.8 GB); detailed route before it 0 markers after 18 iterations, 2 h 15 min, 40.0 GB
-     - -1.1 (clock ECO's one-corner STA, one endpoint)
+     - -1.1 (sign-off's slack item, 35 of 36 passed; one endpoint)
      - -0.001
      - 2.9 (func); shift +3.4 at SS, -1.9 at FF (clock ECO's sessions, not sign-off's reference register)
      - 0

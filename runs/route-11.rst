@@ -155,6 +155,16 @@ two-corner view agrees::
 .. image:: route-11.png
    :alt: routed layout of route-11, signal layers M2 to M7
 
-A setup pass of flavour swaps after the reroute, with the ECO's checks that
-no wire changes, is the next step for this database. The views and the
+Sign-off's slack item, run alone on the final database
+(``signoff run --only slack``), confirms the miss and passes every other
+slack item in both modes at SS, TT and FF::
+
+    FAIL  slack        35 of 36 items passed, 688 s
+            fail setup/func/SS: -0.001082 ns (at least 0), u_otable.read_bank[0]_reg/QN to u_otable.commit_age[21]_reg/D; 1 of 42269 endpoints miss, by 0.001082 ns in all
+    figures: period_ns=0.8889 setup_slack_ns=-0.001082 hold_slack_ns=0.002068
+
+So shift-mode hold, which the clock ECO's sessions read at -1.9 ps, passes
+at sign-off, as on route-10. The miss stands in signoff/pending. A setup
+pass of flavour swaps after the reroute, with the ECO's checks that no wire
+changes, is the next step for this database. The views and the full
 sign-off had not been run on route-11 when this record was written.

@@ -54,10 +54,11 @@ with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
 
 What stays open:
 
-- Route-11's sign-off. The clock ECO's one-corner timing, which matched
-  sign-off's functional figures on route-10, reads -1.1 ps of setup at SS
-  on `u_otable.commit_age[21]_reg/D`, because the timing ECO makes no swap
-  pass after its reroute. A swap-only setup pass after the reroute is the
+- Route-11's sign-off. Sign-off's slack item on its final database misses
+  functional setup at SS by 1.1 ps on one endpoint
+  (`u_otable.commit_age[21]_reg/D`) and passes the other 35 items, hold
+  +2.1 ps at worst (signoff/pending). The timing ECO makes no swap pass
+  after its reroute, which took that margin. A swap-only setup pass after the reroute is the
   next step. The flow's views also list 32 pins over the 320 ps slew limit
   at SS (worst 341.6 ps), already present at global route and not yet
   traced.
