@@ -27,7 +27,8 @@ paragraph below). Route-11 lays the block out again from synthesis with
 them (37cb3d4). Its detailed route and the timing ECO's reroute of the
 whole block both ended with no marker. After its clock ECO, the flow's
 one-corner timing reads -1.1 ps of functional setup at SS on one endpoint
-and +2.9 ps of functional hold at FF, and the final stage wrote its GDS
+and +2.9 ps of functional hold at FF, and sign-off's slack item confirms
+the setup miss (signoff/pending). The final stage wrote its GDS
 (picture in [runs/route-11.png](runs/route-11.png)). Its sign-off and views have not yet
 been made ([runs/route-11.rst](runs/route-11.rst)), so the targets table
 and the views in [views/](views/) are still release 1.0's.
@@ -37,7 +38,7 @@ SIGNOFF_ARGS=--release` gave `SIGNOFF PASS callanish_rv: 30 passed` and
 passed all six of its steps (views, timing model check, sign-off, clock
 report, floorplan check, scan shift simulation) on route-10 after its clock
 ECO ([runs/signoff-8.rst](runs/signoff-8.rst),
-[runs/release-1.0.rst](runs/release-1.0.rst)). signoff/pending is empty.
+[runs/release-1.0.rst](runs/release-1.0.rst)). signoff/pending was then empty.
 
 Route-10 rebuilt the block from synthesis with the registered table insert
 and the M8 lines over the macro row. Its timing ECO added two scan-input
