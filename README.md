@@ -29,7 +29,7 @@ whole block both ended with no marker. After its clock ECO, the flow's
 one-corner timing reads -1.1 ps of functional setup at SS on one endpoint
 and +2.9 ps of functional hold at FF, and sign-off's slack item confirms
 the setup miss (signoff/pending). The final stage wrote its GDS
-(picture in [runs/route-11.png](runs/route-11.png)). Its sign-off and views have not yet
+(picture in [runs/route-11.png](runs/route-11.png)). Its full sign-off and views have not yet
 been made ([runs/route-11.rst](runs/route-11.rst)), so the targets table
 and the views in [views/](views/) are still release 1.0's.
 
