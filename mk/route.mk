@@ -6,7 +6,9 @@ DRT_INPUTS := constraints/func.sdc flow/$(TOP)/detail_route.tcl $(ROUTE_LIB)
 ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/eco.tcl flow/$(TOP)/extract.tcl flow/$(TOP)/place_settings.tcl \
 	flow/lib/eco_checks.tcl $(ROUTE_LIB)
 CLOCK_ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/clock_eco.tcl flow/$(TOP)/cts_settings.tcl \
-	flow/lib/eco_checks.tcl $(ROUTE_LIB)
+	flow/lib/eco_checks.tcl flow/lib/mode_timing.tcl $(ROUTE_LIB)
+SETUP_ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/setup_eco.tcl flow/lib/eco_checks.tcl \
+	flow/lib/flavour.tcl flow/lib/mode_timing.tcl $(ROUTE_LIB)
 FINAL_INPUTS := constraints/func.sdc flow/$(TOP)/final.tcl $(ROUTE_LIB)
 STREAM_INPUTS := flow/lib/stream.py
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -15,12 +17,13 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: grt route eco clock-eco final gds
+.PHONY: grt route eco clock-eco setup-eco final gds
 
 grt: $(BLOCK_BUILD)/5_1_grt.odb
 route: $(BLOCK_BUILD)/5_route.odb
 eco: $(BLOCK_BUILD)/5_2_eco.odb
 clock-eco: $(BLOCK_BUILD)/5_3_clock_eco.odb
+setup-eco: $(BLOCK_BUILD)/5_4_setup_eco.odb
 final: $(BLOCK_BUILD)/final.odb
 gds: $(BLOCK_BUILD)/final.gds
 
@@ -83,8 +86,19 @@ $(BLOCK_BUILD)/5_3_clock_eco.odb: $(BLOCK_BUILD)/clock_eco.stamp
 		|| (tail -20 $(BLOCK_BUILD)/logs/5_3_clock_eco.log; exit 1)
 	@grep -E '^clock( ECO|_eco)' $(BLOCK_BUILD)/logs/5_3_clock_eco.log
 
-# The final database takes the routed block after its timing and clock ECOs.
-FINAL_SOURCE ?= $(BLOCK_BUILD)/5_3_clock_eco.odb
+# Setup swaps on the parasitics of the rerouted block
+$(BLOCK_BUILD)/setup_eco.stamp: $(BLOCK_BUILD)/5_3_clock_eco.odb FORCE
+	@sha256sum $(SETUP_ECO_INPUTS) $(BLOCK_BUILD)/5_3_clock_eco.odb $(BLOCK_BUILD)/5_3_clock_eco.spef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_BUILD)/5_4_setup_eco.odb: $(BLOCK_BUILD)/setup_eco.stamp
+	INPUT=$(BLOCK_BUILD)/5_3_clock_eco.odb SPEF=$(BLOCK_BUILD)/5_3_clock_eco.spef OUTPUT=$@ REPORTS=$(BLOCK_BUILD)/reports \
+		$(OPENROAD) flow/$(TOP)/setup_eco.tcl > $(BLOCK_BUILD)/logs/5_4_setup_eco.log 2>&1 \
+		|| (tail -20 $(BLOCK_BUILD)/logs/5_4_setup_eco.log; exit 1)
+	@grep -E '^setup( ECO|_eco)' $(BLOCK_BUILD)/logs/5_4_setup_eco.log
+
+# The final database takes the routed block after its timing, clock and setup ECOs.
+FINAL_SOURCE ?= $(BLOCK_BUILD)/5_4_setup_eco.odb
 
 $(BLOCK_BUILD)/final.stamp: $(FINAL_SOURCE) FORCE
 	@sha256sum $(FINAL_INPUTS) $(FINAL_SOURCE) > $@.new
