@@ -9,6 +9,7 @@ source [file join $flow_dir route_settings.tcl]
 source [file join $root flow lib kit.tcl]
 source [file join $root flow lib reports.tcl]
 source [file join $root flow lib eco_checks.tcl]
+source [file join $root flow lib flavour.tcl]
 
 set input $::env(INPUT)
 set output $::env(OUTPUT)
@@ -50,47 +51,6 @@ foreach net [$block getNets] {
 # route-4's sign-off, though its flavour swaps had gained nothing there.
 # Buffering or sizing would move pins, and a detailed route of the changed
 # nets reroutes the whole block (runs/eco-2.rst).
-
-# Threshold flavours one step slower (SLVT to LVT, LVT to RVT) or faster
-proc flavour_master {name steps} {
-    foreach {from to} $steps {
-        if {[string match *$from $name]} {
-            return [string range $name 0 end-[string length $from]]$to
-        }
-    }
-    return ""
-}
-proc slower_master {name} {
-    return [flavour_master $name {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
-}
-proc faster_master {name} {
-    return [flavour_master $name {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
-}
-
-# a name with its bus brackets escaped, so that a pattern matches it alone
-proc literal {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-# The driver pins of each failing path, from its endpoint back to its
-# launching register. Path objects go stale once a cell changes, so they are
-# read as names before any swap.
-proc failing_drivers {delay corner {below 0}} {
-    set drivers {}
-    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $below \
-        -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            lappend drivers [get_full_name $pin]
-            if {[regexp {^(SDFH|DFF|ICG|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-                break
-            }
-        }
-    }
-    return $drivers
-}
 
 # Setup misses at SS get faster flavours on their data path wherever the
 # swap gains and hold keeps its margin. Hold misses at FF get slower ones,
@@ -149,8 +109,9 @@ proc session {db mode spef script} {
     foreach name {setup.tcl place_settings.tcl route_settings.tcl} {
         lappend lines "source \[file join \$flow_dir $name\]"
     }
-    lappend lines {source [file join $root flow lib kit.tcl]} {source [file join $root flow lib reports.tcl]} \
-        {source [file join $root flow lib eco_checks.tcl]}
+    foreach name {kit.tcl reports.tcl eco_checks.tcl flavour.tcl} {
+        lappend lines "source \[file join \$root flow lib $name\]"
+    }
     lappend lines "set_thread_count $::route_threads" "open_stage [list $db]" {set ::clock_tree_built 1}
     if {$mode eq "shift"} {
         # As in the tree stage, scan_en is freed so that the registers behind
@@ -165,13 +126,6 @@ proc session {db mode spef script} {
         foreach corner {slow fast} {
             lappend lines "read_spef -corner $corner [list $spef]"
         }
-    }
-    foreach name {failing_drivers literal} {
-        set arguments {}
-        foreach argument [info args $name] {
-            lappend arguments [expr {[info default $name $argument value] ? [list $argument $value] : $argument}]
-        }
-        lappend lines [list proc $name $arguments [info body $name]]
     }
     # A session that reads its script from standard input goes on after an
     # error, so a failing step exits with an error that stops this stage.
@@ -234,6 +188,62 @@ set swapped [check_swapped_cells $block $before $before_nets]
 puts "ECO: $swapped cells changed master, no wire changed"
 
 report_stage_timing $reports eco_after
+
+# Nets on which a load sees more than the slew target at either corner give
+# their far loads, those above half the target, to buffers of their own. Each
+# buffer takes at most a group's size of loads, cut in a line along the longer
+# side of their box, and stands at their centre. On route-11, two placement
+# buffers drove 67 and 82 loads over 30 um of M2 and M3, and the last loads
+# saw up to 341 ps against the 320 ps limit.
+set slew_target 280
+set slew_group_size 20
+proc slew_groups {target size} {
+    set groups {}
+    foreach net [get_nets *] {
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        set worst 0.0
+        set far {}
+        foreach pin $loads {
+            if {[llength [get_property $pin clocks]] > 0} {
+                set far {}
+                break
+            }
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $target / 2.0} {
+                set origin [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+                lappend far [list [um [lindex $origin 0]] [um [lindex $origin 1]] [get_full_name $pin]]
+            }
+        }
+        if {$worst <= $target || [llength $far] == 0} {
+            continue
+        }
+        set xs [lmap load $far {lindex $load 0}]
+        set ys [lmap load $far {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set far [lsort -real -index $axis $far]
+        set count [expr {([llength $far] + $size - 1) / $size}]
+        for {set group 0} {$group < $count} {incr group} {
+            set first [expr {$group * [llength $far] / $count}]
+            set last [expr {($group + 1) * [llength $far] / $count - 1}]
+            set members [lrange $far $first $last]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+            lappend groups [list [format %.3f $x] [format %.3f $y] [lmap load $members {lindex $load 2}]]
+        }
+        puts [format "ECO: %s, %d loads, worst %.1f ps, %d far loads in %d groups" [get_full_name $net] \
+            [llength $loads] $worst [llength $far] $count]
+    }
+    return $groups
+}
+set slew_groups [slew_groups $slew_target $slew_group_size]
+set slew_file [file join $reports eco_slew_groups.txt]
+set out [open $slew_file w]
+puts $out [join $slew_groups \n]
+close $out
+puts "ECO: [llength $slew_groups] load groups over the slew target"
+
 set swapped_db [file rootname $output]_swaps.odb
 save_stage $swapped_db
 
@@ -259,14 +269,14 @@ shift_session $swapped_db [string map [list REPORTS [list $reports] FILE [list $
 }]
 set hold_pins [read -nonewline [open $hold_pin_file]]
 puts "ECO: [llength $hold_pins] scan inputs short of shift-mode hold after the swaps"
-if {[llength $hold_pins] == 0} {
+if {[llength $hold_pins] == 0 && [llength $slew_groups] == 0} {
     file rename -force $swapped_db $output
     return
 }
 
 # Each of them gets a hold buffer ahead of the pin. A scan input is timed in
-# shift alone, so functional timing stays as it is. The other cells are
-# locked while the buffer is legalised.
+# shift alone, so functional timing stays as it is. The slew groups get their
+# buffers too. The other cells are locked while the buffers are legalised.
 #
 # The detailed router cannot take up a finished route again. Its first pass
 # visits every routing window, and a net whose M2 wire ends on the net's own
@@ -275,9 +285,10 @@ if {[llength $hold_pins] == 0} {
 # as it was). So every wire is removed and the block is routed again from the
 # guides of its global route, with new guides for the split nets alone.
 set routed_spef [file rootname $output].spef
-session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [list $output] \
-    REPORTS [list $reports] SPEF [list $routed_spef]] {
+session $swapped_db func "" [string map [list PINS [list $hold_pins] GROUPS [list $slew_groups] \
+    OUTPUT [list $output] REPORTS [list $reports] SPEF [list $routed_spef]] {
     set hold_buffer BUFx2_ASAP7_75t_R
+    set slew_buffer BUFx6f_ASAP7_75t_L
     set block [ord::get_db_block]
     set before_nets {}
     foreach inst [$block getInsts] {
@@ -299,8 +310,18 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
             lappend locked $inst
         }
     }
+    # each new buffer, and the pins that moved onto its net
     set split_nets {}
-    set new_drivers {}
+    set buffers {}
+    set moved {}
+    proc new_driver {net} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                return [[$driver getInst] getName]
+            }
+        }
+        error "ECO: net [$net getName] has no driver"
+    }
     foreach pin_name PINS {
         set iterm [sta::sta_to_db_pin [get_pins [literal $pin_name]]]
         set flop [$iterm getInst]
@@ -309,12 +330,22 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
         insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins [literal $pin_name]] \
             -location [list [um [lindex $origin 0]] [um [lindex $origin 1]]] \
             -buffer_name hold_eco -net_name hold_eco_net
-        set net [$iterm getNet]
-        lappend split_nets [$net getName]
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                dict set new_drivers [$flop getName] [[$driver getInst] getName]
-            }
+        lappend split_nets [[$iterm getNet] getName]
+        dict set buffers [new_driver [$iterm getNet]] 1
+        dict lappend moved [$flop getName] SI
+    }
+    foreach group GROUPS {
+        lassign $group x y pin_names
+        set pins [lmap pin_name $pin_names {get_pins [literal $pin_name]}]
+        set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+        lappend split_nets [[$iterm getNet] getName]
+        insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name slew_eco -net_name slew_eco_net
+        lappend split_nets [[$iterm getNet] getName]
+        dict set buffers [new_driver [$iterm getNet]] 1
+        foreach pin $pins {
+            set load [sta::sta_to_db_pin $pin]
+            dict lappend moved [[$load getInst] getName] [[$load getMTerm] getName]
         }
     }
     detailed_placement
@@ -338,10 +369,11 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] OUTPUT [lis
 
     # Every other cell keeps its pins' nets, each split net and new net has
     # a wire, and every wire that the block had is still there.
-    check_buffer_count $block $before_nets $new_drivers
-    check_old_cells $block $before_nets $new_drivers
+    check_buffer_count $block $before_nets $buffers
+    check_old_cells $block $before_nets $moved
     set rerouted [check_net_wires $block $before_wires $split_nets]
-    puts "ECO: [dict size $new_drivers] hold buffers on scan inputs, $rerouted other nets rerouted"
+    puts "ECO: [llength PINS] hold buffers on scan inputs, [llength GROUPS] slew buffers,\
+        $rerouted other nets rerouted"
 
     save_stage OUTPUT
 

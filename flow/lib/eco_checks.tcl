@@ -78,29 +78,35 @@ proc check_markers {drc_file} {
     }
 }
 
-proc check_buffer_count {block before_nets new_drivers} {
+proc check_buffer_count {block before_nets buffers} {
     set count 0
     foreach inst [$block getInsts] {
         if {![is_fill $inst]} {
             incr count
         }
     }
-    if {$count != [dict size $before_nets] + [dict size $new_drivers]} {
-        error "ECO: $count cells where [dict size $before_nets] and [dict size $new_drivers] hold buffers were expected"
+    if {$count != [dict size $before_nets] + [dict size $buffers]} {
+        error "ECO: $count cells where [dict size $before_nets] and [dict size $buffers] buffers were expected"
     }
 }
 
-# The SI pin of each buffered flop is the one pin allowed onto a new net.
-proc check_old_cells {block before_nets new_drivers} {
+# The pins that a buffer took over (each instance's pin names in moved) are
+# the only ones allowed onto a new net.
+proc check_old_cells {block before_nets moved} {
     dict for {name nets} $before_nets {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "ECO: $name is gone"
         }
         set now [pin_nets $inst]
-        if {[dict exists $new_drivers $name]} {
-            set index [expr {[lsearch -exact $nets SI] + 1}]
-            set nets [lreplace $nets $index $index [lindex $now $index]]
+        if {[dict exists $moved $name]} {
+            foreach pin [dict get $moved $name] {
+                for {set index 0} {$index < [llength $nets]} {incr index 2} {
+                    if {[lindex $nets $index] eq $pin} {
+                        lset nets $index+1 [lindex $now $index+1]
+                    }
+                }
+            }
         }
         if {$now ne $nets} {
             error "ECO: pins of $name moved to other nets"

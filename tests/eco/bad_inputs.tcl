@@ -41,6 +41,7 @@ set routed_db [file join $build 5_route.odb]
 set swapped_db [file join $build 5_2_eco_swaps.odb]
 set eco_db [file join $build 5_2_eco.odb]
 set hold_pin_file [file join $build reports eco_hold_pins.txt]
+set slew_file [file join $build reports eco_slew_groups.txt]
 set drc_file [file join $build reports eco_route.drc.rpt]
 
 # Each database is read into a dbDatabase of its own and changed in memory only.
@@ -100,6 +101,9 @@ close $in
 if {[llength $hold_pins] == 0} {
     error "$hold_pin_file lists no scan input, so the hold buffer checks never ran"
 }
+set in [open $slew_file]
+set slew_groups [split [read -nonewline $in] \n]
+close $in
 set db [load $swapped_db]
 set block [block_of $db]
 set hold_nets {}
@@ -112,12 +116,30 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     dict set hold_wires [$net getName] [wire_shapes $net]
 }
-set flops {}
+set touched {}
 set split_nets {}
 foreach pin $hold_pins {
     set flop [find_flop $block $pin]
-    lappend flops [$flop getName]
+    lappend touched [$flop getName]
     lappend split_nets [[[$flop findITerm SI] getNet] getName]
+}
+
+# each slew group's loads as instance and pin, the first load's net split
+set slew_loads {}
+foreach group $slew_groups {
+    set pins [lindex $group 2]
+    foreach pin $pins {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> name mterm]} {
+            error "$slew_file: $pin is not a pin"
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            error "$slew_file: no cell $name in the block"
+        }
+        lappend slew_loads [$inst getName] $mterm
+        lappend touched [$inst getName]
+    }
+    lappend split_nets [[[$inst findITerm $mterm] getNet] getName]
 }
 
 # The cells to doctor, taken from the swapped database. The victim is the
@@ -134,7 +156,7 @@ foreach inst [$block getInsts] {
         lappend swapped $name
         continue
     }
-    if {[$master isBlock] || [is_fill $inst] || [string match TAP* [$master getName]] || $name in $flops} {
+    if {[$master isBlock] || [is_fill $inst] || [string match TAP* [$master getName]] || $name in $touched} {
         continue
     }
     set nets {}
@@ -230,26 +252,32 @@ proc swap_checks {db} {
         check_swapped_cells [list $block $before $swap_nets]]]
 }
 
-# The expected buffers are the drivers of the buffered scan inputs, as the
-# stage records them.
+# The expected buffers are the drivers of the buffered scan inputs and of
+# the slew groups' loads, as the stage records them.
 proc hold_checks {db markers} {
-    global hold_nets hold_wires flops split_nets
+    global hold_nets hold_wires hold_pins split_nets slew_loads
     set block [block_of $db]
-    set new_drivers {}
+    set buffers {}
+    set moved {}
     set nets $split_nets
-    foreach name $flops {
-        set net [[[$block findInst $name] findITerm SI] getNet]
+    set loads $slew_loads
+    foreach pin $hold_pins {
+        lappend loads [[find_flop $block $pin] getName] SI
+    }
+    foreach {name mterm} $loads {
+        set net [[[$block findInst $name] findITerm $mterm] getNet]
         lappend nets [$net getName]
+        dict lappend moved $name $mterm
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal]} {
-                dict set new_drivers $name [[$driver getInst] getName]
+                dict set buffers [[$driver getInst] getName] 1
             }
         }
     }
     return [concat [run_checks [list check_markers [list $markers] \
-        check_buffer_count [list $block $hold_nets $new_drivers] \
-        check_old_cells [list $block $hold_nets $new_drivers] \
-        check_net_wires [list $block $hold_wires $nets]]] [dict size $new_drivers]]
+        check_buffer_count [list $block $hold_nets $buffers] \
+        check_old_cells [list $block $hold_nets $moved] \
+        check_net_wires [list $block $hold_wires $nets]]] [dict size $buffers]]
 }
 
 proc failures {errors} {
@@ -281,7 +309,7 @@ if {$::env(CASE) eq "real"} {
         puts "pair hold buffers: FAIL, [join [failures $errors] {; }]"
         set failed 1
     } else {
-        puts "pair hold buffers: pass, $buffers hold buffers, $rerouted other nets rerouted"
+        puts "pair hold buffers: pass, $buffers hold and slew buffers, $rerouted other nets rerouted"
     }
     exit $failed
 }
@@ -333,7 +361,8 @@ set missing_file [file join $scratch missing.drc.rpt]
 file delete $missing_file
 
 set routed_master [dict get $routed_masters $resized]
-set new_count [expr {[dict size $hold_nets] + [llength $flops] + 1}]
+set buffer_count [expr {[llength $hold_pins] + [llength $slew_groups]}]
+set new_count [expr {[dict size $hold_nets] + $buffer_count + 1}]
 
 # pair, marker report, doctoring, the check that must fail and its error
 set table [dict create \
@@ -352,7 +381,7 @@ set table [dict create \
     hold_no_report [list hold $missing_file {format "no marker report"} \
         check_markers "could not read \"$missing_file\": no such file or directory"] \
     hold_count [list hold $drc_file {add_cell $db} \
-        check_buffer_count "ECO: $new_count cells where [dict size $hold_nets] and [llength $flops] hold buffers were expected"] \
+        check_buffer_count "ECO: $new_count cells where [dict size $hold_nets] and $buffer_count buffers were expected"] \
     hold_gone [list hold $drc_file {concat [remove_cell $db $victim], [add_cell $db]} \
         check_old_cells "ECO: $victim is gone"] \
     hold_pins [list hold $drc_file {move_pin $db $victim} \
