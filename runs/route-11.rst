@@ -168,3 +168,46 @@ at sign-off, as on route-10. The miss stands in signoff/pending. A setup
 pass of flavour swaps after the reroute, with the ECO's checks that no wire
 changes, is the next step for this database. The views and the full
 sign-off had not been run on route-11 when this record was written.
+
+Setup ECO and the slew check
+----------------------------
+
+The setup ECO (``make setup-eco``, dfb6495) was then run on the clock
+ECO's database. It swapped three cells of the failing path to the next
+faster flavour, with no wire changed::
+
+    setup_eco_before: setup WNS -1.1 ps TNS -1.1 ps (slow), hold WNS 2.9 ps (fast)
+    setup ECO: _095197_ from XOR2x2_ASAP7_75t_R to XOR2x2_ASAP7_75t_L
+    setup ECO: _092638_ from XOR2x2_ASAP7_75t_R to XOR2x2_ASAP7_75t_L
+    setup ECO: place13633 from BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    setup ECO: 3 swaps to faster flavours, 3 cells changed master, no wire changed
+    setup_eco func slow: setup WNS 8.1 ps TNS 0.0 ps, hold WNS 20.3 ps
+    setup_eco func fast: setup WNS 148.2 ps TNS 0.0 ps, hold WNS 2.9 ps
+
+Sign-off's electrical item, run alone on route-11's final database before
+the setup ECO (``signoff run --only electrical``), fails on slew at every
+corner in both modes, and passes capacitance and fanout::
+
+    FAIL  electrical   7 of 13 items passed, 735 s
+            fail slew/func/SS: 25 pins over; worst _114461_/B 0.3354 ns (at most 0.32)
+            fail slew/func/TT: 9 pins over; worst _144338_/A1 0.3238 ns (at most 0.32)
+            fail slew/func/FF: 22 pins over; worst _144338_/A1 0.3408 ns (at most 0.32)
+
+All 47 pins are loads of two nets driven by placement buffers:
+``net13850`` (``place13850``, BUFx6f LVT, 67 loads) at SS and
+``net12721`` (``place12721``, BUFx10 LVT, 82 loads) at TT and FF. Each net
+runs about 30 um on M2 and M3 with some 9 kOhm of wire in all, and the slew
+grows with the distance from the driver, from 24 ps at the nearest loads
+of ``net12721`` at FF to 341 ps at the far end. The driver's own slew is
+14 ps there, so a faster driver cannot help: swapping both drivers to SLVT
+cleared SS and left 21 of the 22 pins at FF. The fix needs new cells on
+these nets, which only the timing ECO's rerouted path allows.
+
+The global route stage made these nets. Before its repair, its only slew
+misses were 22 clock-gate SE pins on ``scan_en`` (up to 348.0 ps), and
+after it the loads of ``net13850`` were listed (up to 342.7 ps). The stage
+repairs slew first and setup after it, with a detailed placement last, so
+the setup repair or the placement left these loads behind a buffer that
+the slew repair had already judged. Which of the two did it was not
+traced, and the stage's order was not changed, since that would rebuild
+the block from global route.
