@@ -7,8 +7,9 @@ note is for whoever places the block and closes the chip around it. The
 ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
-Figures below name the run they come from. Route-10, with its clock ECO,
-is the current layout, and signoff-8 is its sign-off run.
+Figures below name the run they come from. Route-11, after the timing,
+clock and setup ECOs of eco-6, is the current layout, and signoff-9 is its
+sign-off run.
 
 Placement and pins
 ------------------
@@ -21,7 +22,7 @@ bits on each layer. Signal routing inside the block uses M1 to M7, and the
 block's own power mesh runs on M8 and M9. The abstract obstructs every layer
 from M1 to M9, so the chip routes around the block, not over it.
 
-.. list-table:: Pins by side, from north to south (route-10 abstract)
+.. list-table:: Pins by side, from north to south (route-11 abstract)
    :header-rows: 1
 
    * - Side
@@ -89,7 +90,7 @@ generator and the transport engine balance their own registers to the mean
 below, because every port budget counts from the mean arrival at the port
 registers. The cap of 350 ps applies to every sink at both corners.
 
-.. list-table:: Clock insertion (route-10 skew schedule, extracted parasitics)
+.. list-table:: Clock insertion (route-11 skew schedule after eco-6, extracted parasitics)
    :header-rows: 1
 
    * - Clock
@@ -100,16 +101,16 @@ registers. The cap of 350 ps applies to every sink at both corners.
      - Latest at FF
    * - ``core_clk``
      - 1.125 GHz
-     - 300.4 ps
-     - 329.9 ps
-     - 219.6 ps
-     - 241.2 ps
+     - 306.8 ps
+     - 340.6 ps
+     - 223.1 ps
+     - 245.3 ps
    * - ``cfg_clk``
      - 562.5 MHz, 2:1 from ``core_clk``
-     - 302.8 ps
-     - 311.2 ps
-     - 176.6 ps
-     - 180.5 ps
+     - 304.2 ps
+     - 313.1 ps
+     - 178.8 ps
+     - 181.7 ps
    * - ``ts_clk``
      - 156.25 MHz, asynchronous
      - padded to the ``core_clk`` target, not reported
@@ -218,7 +219,7 @@ through its synchronizer and the synchronous resets behind it.
 Test
 ----
 
-.. list-table:: Test controls and scan chains (route-10)
+.. list-table:: Test controls and scan chains (route-11)
    :header-rows: 1
 
    * - Item
@@ -243,7 +244,7 @@ Every one of the 19,834 flops is an SDFH scan flop with QN only, so a chain of
 odd length inverts its data. No chain crosses a domain, and none starts or
 ends on a synchronizer's first stage. In scan shift ``test_mode`` and
 ``scan_en`` are both 1. The shift simulation through all sixteen chains
-passes on route-10's final netlist after its clock ECO (1,639 cycles).
+passes on route-11's final netlist after eco-6 (1,639 cycles, signoff-9).
 
 Power
 -----
@@ -273,7 +274,10 @@ drop in the chip's own grid adds to it.
      - sign-off on route-9 with SRAM views without power
    * - M8 lines over the macro row (route-10)
      - 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV)
-     - signoff-8, the release run
+     - signoff-8, the release run of release 1.0
+   * - the same grid (route-11 after eco-6)
+     - 2.20% VDD (15.4 mV), 2.35% VSS (16.4 mV)
+     - signoff-9
 
 SRAM views
 ----------
@@ -387,7 +391,7 @@ Both sides report the slack at every port, and the check takes the model's
 slack less the flat block's. A positive difference on a clock-to-output arc
 means the model has the output arrive earlier than the flat block does.
 
-.. list-table:: Model check (route-10 views after the clock ECO, signoff-8's make signoff)
+.. list-table:: Model check (route-11 views after eco-6, signoff-9's make signoff)
    :header-rows: 1
 
    * - Corner
@@ -396,18 +400,24 @@ means the model has the output arrive earlier than the flat block does.
      - Early output arrival, model later by
    * - SS
      - under 0.01 ps
-     - 0.3 to 6.3 ps, the most on ``rsp_in_tready``
-     - 20 to 53 ps, and 138 ps on ``req_in_tready``
+     - 0.3 to 4.9 ps, and 9.2 ps on ``rsp_in_tready``
+     - 17 to 51 ps, and 140 ps on ``req_in_tready``
    * - TT
      - under 0.01 ps
-     - 0.3 to 7.5 ps, the most on ``rsp_in_tready``
-     - 13 to 39 ps, and 99 ps on ``req_in_tready``
+     - 0.3 to 5.5 ps, and 10.3 ps on ``rsp_in_tready`` (over the check's 10 ps)
+     - 10 to 39 ps, and 98 ps on ``req_in_tready``
    * - FF
      - under 0.01 ps
-     - 0.3 to 8.2 ps, the most on ``rsp_in_tready``
-     - 9 to 34 ps, and 75 ps on ``req_in_tready``
+     - 0.3 to 6.0 ps, and 11.1 ps on ``rsp_in_tready`` (over the check's 10 ps)
+     - 7 to 33 ps, and 74 ps on ``req_in_tready``
 
 ``req_in_tready`` is its own register ANDed with the core's readiness flags,
-so its earliest and latest arrivals are far apart. ``rsp_in_tready`` crosses
-43 ps of wire at SS between its output buffer and its pin (route-9), which
-is where the model's lumped load misses the most.
+so its earliest and latest arrivals are far apart. ``rsp_in_tready`` leaves
+from the south end of the east side, 111 um below its output buffer, and
+that wire (21 fF) takes 53.8 ps at SS and 49.6 ps at FF, with up to 182 ps
+of slew at the pin (route-11 after eco-6). The model carries that wire only
+in part, so its arc for this one port is up to 11.1 ps early, over the
+check's 10 ps at TT and FF; the check fails there and the miss is listed as
+open. Until a layout puts the output buffer beside its pin, the chip adds
+12 ps to the model's ``rsp_in_tready`` arc, or times that port from the
+netlist and SPEF views.

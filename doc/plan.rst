@@ -729,8 +729,9 @@ that follows. The histogram banks and the statistics SRAM are intended on the
 mean, and so are the adjacent registers of every group, which stay on the
 ordinary tree. Intended offsets are set at SS. At FF the whole tree is faster,
 the SRAM feeds included, so the intended offset is scaled by the ratio of the
-mean ``core_clk`` insertion at FF to that at SS. On route-10 that ratio is
-219.6 / 300.4 ps, which turns -80 ps at SS into -58.5 ps at FF. A group is on
+mean ``core_clk`` insertion at FF to that at SS. On route-11 after eco-6
+(signoff-9) that ratio is 223.1 / 306.8 ps, which turns -80 ps at SS into
+-58.2 ps at FF. A group is on
 schedule when each of its SRAM clock pins, and the mean of each SRAM's
 adjacent registers, lands within 25 ps of the intended offset at SS and at FF,
 with every sink under the 350 ps cap. The clock report checks this on the

@@ -498,3 +498,33 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers
      - 16,183
      - route-11.rst
+   * - setup ECO on route-11's clock ECO database, and sign-off's electrical item alone
+     - dfb6495
+     - setup ECO, 3 swaps, no wire changed; electrical FAIL, 47 pins over the slew limit on two placement-buffer nets (worst 340.8 ps at FF)
+     - +8.1 (setup ECO's one-corner session)
+     - 0.0
+     - 2.9
+     - 0
+     - n/a
+     - 16,183
+     - route-11.rst
+   * - eco-6: route-11's timing ECO with slew buffers, clock ECO and setup ECO
+     - 41c632a
+     - GDS; 19 swaps, 1 scan-input hold buffer and 19 slew buffers, whole-block reroute (0 markers, 18 iterations, 1 h 58 min, 41.3 GB); setup ECO 1 swap; sign-off's electrical (13 of 13) and slack items pass alone
+     - +5.1 (sign-off's slack item)
+     - 0.0
+     - 2.3 (func); shift +1.5 at FF, +5.4 at SS
+     - 0
+     - 0 router markers
+     - 16,186
+     - eco-6.rst
+   * - ninth full sign-off, route-11 after eco-6
+     - 9ed3bcb
+     - sign-off with --release: SIGNOFF PASS, 30 passed; make signoff 5 of 6, model check FAIL on ``rsp_in_tready``'s clock-to-output arc (10.3 ps at TT, 11.1 ps at FF, against 10); drop 2.20% / 2.35%
+     - +5.1
+     - 0.0
+     - 2.3 (func); shift +5.4 at SS, +1.5 at FF
+     - 0
+     - DRC and LVS pass
+     - 16,186
+     - signoff-9.rst

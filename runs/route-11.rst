@@ -211,3 +211,7 @@ the setup repair or the placement left these loads behind a buffer that
 the slew repair had already judged. Which of the two did it was not
 traced, and the stage's order was not changed, since that would rebuild
 the block from global route.
+
+The timing ECO now buffers such nets, and its run on this database, with
+the clock and setup ECOs after it, is eco-6 (eco-6.rst), signed off in
+signoff-9 (signoff-9.rst).

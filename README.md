@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-10, signal layers M2 to M7](runs/route-10.png)
+![routed layout of route-11 after eco-6, signal layers M2 to M7](runs/eco-6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -21,60 +21,55 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**The RTL on main is not yet signed off.** It has two fixes made after
-release 1.0, in the response ready and the AXI4-Lite slave (see the freeze
-paragraph below). Route-11 lays the block out again from synthesis with
-them (37cb3d4). Its detailed route and the timing ECO's reroute of the
-whole block both ended with no marker. After its clock ECO, the flow's
-one-corner timing reads -1.1 ps of functional setup at SS on one endpoint
-and +2.9 ps of functional hold at FF, and sign-off's slack item confirms
-the setup miss (signoff/pending). The final stage wrote its GDS
-(picture in [runs/route-11.png](runs/route-11.png)). Its full sign-off and views have not yet
-been made ([runs/route-11.rst](runs/route-11.rst)), so the targets table
-and the views in [views/](views/) are still release 1.0's.
+**Main is signed off on route-11 after eco-6.** `make signoff
+SIGNOFF_ARGS=--release` at 9ed3bcb gave `SIGNOFF PASS callanish_rv: 30
+passed` in both modes at SS, TT and FF, and passed 5 of its 6 steps
+(views, sign-off, clock report, floorplan check, scan shift simulation;
+[runs/signoff-9.rst](runs/signoff-9.rst)). The sixth, the timing model
+check, fails on one arc (below), and signoff/pending lists it.
 
-**Release 1.0 is commit 5a6ca83, signed off.** `make signoff
-SIGNOFF_ARGS=--release` gave `SIGNOFF PASS callanish_rv: 30 passed` and
-passed all six of its steps (views, timing model check, sign-off, clock
-report, floorplan check, scan shift simulation) on route-10 after its clock
-ECO ([runs/signoff-8.rst](runs/signoff-8.rst),
-[runs/release-1.0.rst](runs/release-1.0.rst)). signoff/pending was then empty.
+Route-11 lays the block out again from synthesis with the RTL fixes made
+after release 1.0, in the response ready and the AXI4-Lite slave (see the
+freeze paragraph below; 37cb3d4, [runs/route-11.rst](runs/route-11.rst)).
+Its timing ECO, eco-6 ([runs/eco-6.rst](runs/eco-6.rst)), swaps
+threshold flavours for setup and hold, puts a hold buffer on one scan input
+and 19 buffers on the far loads of six nets whose slew passed 280 ps, and
+routes the whole block again (0 markers). The clock ECO then gives the
+ts_clk test clock mux its planned SLVT master, and the setup ECO swaps one
+buffer of the last path under 3 ps of setup slack to SLVT, neither
+changing a wire. Setup is +5.1 ps at SS and hold +2.3 ps at FF (+1.5 ps in
+shift mode); the worst slew is 266.0 ps against 320.
 
-Route-10 rebuilt the block from synthesis with the registered table insert
-and the M8 lines over the macro row. Its timing ECO added two scan-input
-hold buffers and routed the whole block again, because the detailed router
-cannot take up a finished route (DRT-1231 on a scan-enable wire that ends
-on its flop's M2 pin at the edge of a routing window;
-[runs/route-10.rst](runs/route-10.rst)). Its sign-off, signoff-7, missed
-shift-mode hold at SS by 2.2 ps on four `ts_time` inputs. The cause was the
-ts_clk test clock mux, which the tree stage had left in RVT while it gives
-the other two the clock plan's SLVT, so in shift mode the ts_clk tree
-reached `time_q` 87 ps after the mean scan_clk arrival. The clock ECO
-(`make clock-eco`) gives that mux its planned flavour on the routed block,
-with no wire changed ([runs/eco-5.rst](runs/eco-5.rst)).
+**Release 1.0 is commit 5a6ca83**, route-10 of the RTL before those fixes,
+signed off with all six steps passing ([runs/signoff-8.rst](runs/signoff-8.rst),
+[runs/release-1.0.rst](runs/release-1.0.rst)).
 
 What stays open:
 
-- Route-11's sign-off. Sign-off's slack item on its final database misses
-  functional setup at SS by 1.1 ps on one endpoint
-  (`u_otable.commit_age[21]_reg/D`) and passes the other 35 items, hold
-  +2.1 ps at worst (signoff/pending). The timing ECO makes no swap pass
-  after its reroute, which took that margin. A swap-only setup pass after the reroute is the
-  next step. The flow's views also list 32 pins over the 320 ps slew limit
-  at SS (worst 341.6 ps), already present at global route and not yet
-  traced.
+- The timing model check: the Liberty models' clock-to-output arc of
+  `rsp_in_tready` is 10.3 ps (TT) and 11.1 ps (FF) earlier than the flat
+  block, against the check's 10 ps. The pin stands at the south end of the
+  east side, 111 um of wire (49.6 to 53.8 ps) below its output buffer, and
+  the model carries that wire only in part. Standing the buffer beside its
+  pin needs a reroute and waits for the next layout; until then the chip
+  adds 12 ps to that arc or times the port from the netlist and SPEF views
+  (signoff/pending, [doc/integration.rst](doc/integration.rst), Timing models).
 - The tree stage itself still leaves the ts_clk mux in RVT, and the clock
   ECO mends it after routing. Moving the swap into the tree stage would
   rebuild the block from the clock tree, so it waits for the next rebuild.
 - The timing ECO reads its constraints before its parasitics, so its port
   delays count from another register than sign-off's, and its shift-mode
-  sessions choose that register without the gated registers. The final
-  stage and the clock ECO now read the parasitics first, and their
-  functional figures match sign-off's. The ECO was left as it is because
-  changing it reruns its reroute of the whole block.
-- The release run reused route-10's build folder. `make signoff` from an
-  empty build folder rebuilds every stage from synthesis and was not run for
-  this release.
+  sessions choose that register without the gated registers. The later
+  stages read the parasitics first, and their functional figures match
+  sign-off's. The ECO was left as it is because changing it reruns its
+  reroute of the whole block.
+- The global route stage's repair leaves long placement-buffer nets over
+  the slew limit (route-11: up to 342.7 ps after its repair); the timing
+  ECO buffers them. Which of the stage's setup repair and detailed
+  placement makes them was not traced.
+- The sign-off run reused route-11's build folder. `make signoff` from an
+  empty build folder rebuilds every stage from synthesis, about 7 hours
+  here, and was not run for this sign-off.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
@@ -124,38 +119,38 @@ high and no transfer then takes place; before, such a write still ran.
 
 ## Targets and results
 
-Figures are from release 1.0's RTL and layout, the release run, signoff-8
-on route-10 after its clock ECO (5a6ca83), unless a row names another run (records in
+Figures are from route-11 after eco-6 and its sign-off run, signoff-9
+(9ed3bcb), unless a row names another run (records in
 [runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
 that rests on them, power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.9 ps (+99.8 ps at TT, +140.3 ps at FF), shift +797.9 ps; TNS 0 | signoff-8, 5a6ca83 |
-| Hold at FF | no violation, 8 ps uncertainty | func +2.7 ps at FF, +10.3 ps at TT, +17.5 ps at SS; shift +2.5 ps at FF, +6.7 ps at TT, +1.7 ps at SS | signoff-8, 5a6ca83 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers near their mean arrival | signoff-8, 5a6ca83 |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 300.4 ps at SS and 219.6 ps at FF, cfg_clk 302.8 / 176.6 ps (extracted) | signoff-8 clock report, 5a6ca83 |
-| Skew | 80 ps among ordinary sinks | core_clk 52.9 ps at SS, 36.7 ps at FF; with cfg_clk 52.9 ps at SS and 77.2 ps at FF | signoff-8 clock report, 5a6ca83 |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -92.6 to -66.7 ps and context -75.4 ps at SS (intended -80), histogram -12.7 to +5.6 ps and statistics -11.2 ps (intended 0); at FF table -65.1 to -42.1 and context -59.7 (intended -58.5); adjacent registers' means -9.1 to -2.7 ps at SS (intended 0); latest sink 329.9 ps at SS, 241.2 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-8 clock report, 5a6ca83 |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | clocks check passes (16 of 16) | signoff-8, 5a6ca83 |
-| Hold buffers | under 8% of cell area | 3.72% (8,220 cells, two of them the ECO's, 599.2 of 16,093.4 um2) | signoff-8 clock report, 5a6ca83 |
-| Vt mix | SLVT at most 25% of cells | 5.55% (5,821 of 104,837) | signoff-8 clock report, 5a6ca83 |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 52.8% at global route; floorplan check 20 of 20 on the final database | route-10, 43d2fb1; signoff-8, 5a6ca83 |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-8, 5a6ca83 |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the ECO's reroute (34 iterations); 0 violations, 0 of 106,952 nets open; 750,072 um of wire | route-10, 43d2fb1; signoff-8, 5a6ca83 |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-8, 5a6ca83 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner | signoff-8, 5a6ca83 |
-| IR drop | 3% static per rail | 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-8, 5a6ca83 |
-| Power | (reported) | 72.7 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-8, 5a6ca83 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-8, 5a6ca83 |
-| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes`, `make unit-tests`, ac8d81c |
-| Size | about 50,000 cells planned; bar 100,000 | 89,372 cells at synthesis, 84,307 in the final netlist with buffers and ties aside, 104,837 with the tree, repair and taps | signoff-8, 5a6ca83 |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-8, 5a6ca83 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-8, 5a6ca83 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-8, 5a6ca83 |
-| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-8, 5a6ca83 |
-| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-8 (make signoff), 5a6ca83 |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release` | signoff-8, 5a6ca83 |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +5.1 ps (+92.5 ps at TT, +134.9 ps at FF), shift +775.9 ps; TNS 0 | signoff-9, 9ed3bcb |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.3 ps at FF, +10.6 ps at TT, +20.2 ps at SS; shift +1.5 ps at FF, +9.6 ps at TT, +5.4 ps at SS | signoff-9, 9ed3bcb |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers within 25.5 ps of their mean arrival at SS (limit 44.4) | signoff-9, 9ed3bcb |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 306.8 ps at SS and 223.1 ps at FF, cfg_clk 304.2 / 178.8 ps (extracted) | signoff-9 clock report, 9ed3bcb |
+| Skew | 80 ps among ordinary sinks | core_clk 59.2 ps at SS, 39.1 ps at FF; with cfg_clk 59.2 ps at SS and 70.9 ps at FF | signoff-9 clock report, 9ed3bcb |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -94.3 to -69.2 ps and context -74.6 ps at SS (intended -80), histogram -11.3 to +6.8 ps and statistics +6.1 to +6.2 ps (intended 0); at FF table -73.8 to -44.5 and context -59.5 (intended -58.2); adjacent registers' means -10.6 to -1.4 ps at SS (intended 0); latest sink 340.6 ps at SS, 245.3 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-9 clock report, 9ed3bcb |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | 52.2 ps at worst; clocks check passes (16 of 16) | signoff-9, 9ed3bcb |
+| Hold buffers | under 8% of cell area | 3.96% (8,789 cells, one of them the ECO's, 640.7 of 16,186.3 um2) | signoff-9 clock report, 9ed3bcb |
+| Vt mix | SLVT at most 25% of cells | 5.71% (6,036 of 105,719) | signoff-9 clock report, 9ed3bcb |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route; floorplan check 20 of 20 on the final database | route-11, 37cb3d4; signoff-9, 9ed3bcb |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-9, 9ed3bcb |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (18 iterations); 0 violations, 0 of 107,834 nets open; 749,203 um of wire | route-11, 37cb3d4; eco-6, 41c632a; signoff-9, 9ed3bcb |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-9, 9ed3bcb |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 266.0 ps of 320 | signoff-9, 9ed3bcb |
+| IR drop | 3% static per rail | 2.20% VDD (15.4 mV), 2.35% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
+| Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-9, 9ed3bcb |
+| Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes` at 9ed3bcb; `make unit-tests`, ac8d81c |
+| Size | about 50,000 cells planned; bar 100,000 | 89,439 cells at synthesis, 84,379 in the final netlist with buffers and ties aside, 105,719 with the tree, repair and taps | signoff-9, 9ed3bcb |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-9, 9ed3bcb |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-9, 9ed3bcb |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-9, 9ed3bcb |
+| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-9, 9ed3bcb |
+| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-9 (make signoff), 9ed3bcb |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 5 of 6 steps, the timing model check failing on `rsp_in_tready` (10.3 ps at TT, 11.1 ps at FF, against 10) | signoff-9, 9ed3bcb |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
@@ -174,16 +169,17 @@ model's tests, the unit benches, the four-state reset check and
 `signoff run --only lock,design,bench,coverage,mutants`, and beside them
 synthesis, floorplan, global placement, scan stitching,
 `signoff run --early` on the stitched database and the floorplan and scan
-target check; it ends with a line of passes and failures (about 28 minutes on
-15 cores).
+target check; it ends with a line of passes and failures. On CI's machine
+of 15 cores it took 56 and 54 minutes in its last two runs.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make clock-eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst)) |
-| `make clock-eco` | the clock ECO on the timing ECO's database: every test clock mux gets the SLVT master of the clock plan (the tree stage sets it on the core_clk and cfg_clk muxes only), with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-5.rst](runs/eco-5.rst)); the final database takes its output |
+| `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make clock-eco`, `make setup-eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, and a buffer (BUFx6f) for each group of up to 20 far loads, those over 140 ps, of a signal net whose slew passes 280 ps at SS or FF, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst), [runs/eco-6.rst](runs/eco-6.rst)) |
+| `make clock-eco` | the clock ECO on the timing ECO's database: every test clock mux gets the SLVT master of the clock plan (the tree stage sets it on the core_clk and cfg_clk muxes only), with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-5.rst](runs/eco-5.rst)) |
+| `make setup-eco` | the setup ECO on the clock ECO's database and the parasitics of the reroute: cells of paths under 3 ps of functional setup slack go to the next faster flavour while hold keeps 2 ps, with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-6.rst](runs/eco-6.rst)); the final database takes its output |
 | `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
 | `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
 | `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
@@ -209,11 +205,11 @@ Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 12 threads
-and takes about 2 hours. Route-11's route peaked at 40.0 GB and the ECO's
-reroute at 40.8 GB, with the ECO's own session beside it (4.4 GB on
+and takes about 2 hours. Route-11's route peaked at 40.0 GB and eco-6's
+reroute at 41.3 GB, with the ECO's own session beside it (4.4 GB on
 route-10), so it must run with nothing large beside it on a machine of
-48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst).
-The ECO's hold buffers, when there are any, add a second detailed route of
+48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst, runs/eco-6.rst).
+The ECO's hold and slew buffers, when there are any, add a second detailed route of
 the whole block.
 
 ## Tools
