@@ -2,14 +2,16 @@
 # The project's test command: model, unit and top-level benches, sign-off's
 # function checks, and the flow through global placement and scan stitching
 # with its checks.
-# The checks on the RTL and the flow run side by side; each step's log is in
-# build/test/.
+# The function checks, the other RTL checks and the flow run side by side;
+# each step's log is in build/test/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 export PYTHONDONTWRITEBYTECODE=1
 jobs=${TEST_JOBS:-6}
+# The function checks are the longest step, so they get most of the cores.
+function_jobs=${TEST_FUNCTION_JOBS:-10}
 logs=build/test
 mkdir -p "$logs" build/signoff
 rm -f "$logs"/*.result
@@ -34,9 +36,9 @@ step() {
 # A sign-off run passes here when its verdict is PARTIAL, OPEN (every failure
 # on the pending list) or PASS, which is when it exits 0.
 signoff_only() {
-    local out=$1
-    shift
-    signoff run signoff/callanish_rv.toml -j "$jobs" --out "build/signoff/$out" "$@"
+    local out=$1 count=$2
+    shift 2
+    signoff run signoff/callanish_rv.toml -j "$count" --out "build/signoff/$out" "$@"
 }
 
 # A flow step runs only when the step it needs passed.
@@ -55,7 +57,10 @@ rtl_checks() {
     step model make model-test
     step units make unit-tests
     step xcheck make xcheck
-    step function signoff_only function --only lock,design,bench,coverage,mutants
+}
+
+function_checks() {
+    step function signoff_only function "$function_jobs" --only lock,design,bench,coverage,mutants
 }
 
 flow_checks() {
@@ -63,20 +68,23 @@ flow_checks() {
     after synth floorplan make floorplan
     after floorplan gplace make gplace
     after gplace scan make scan
-    after scan early signoff_only early --early build/callanish_rv/3_2_scan.odb
+    after scan early signoff_only early "$jobs" --early build/callanish_rv/3_2_scan.odb
     after scan floorplan-targets make check-floorplan
 }
 
-# SRAM views for the early run, made before the two branches start
+# SRAM views for the early run, made before the three branches start
 step sram-views make sram-views sram-views-selftest
 
+function_checks > "$logs/function.out" 2>&1 &
+function_pid=$!
 rtl_checks > "$logs/rtl.out" 2>&1 &
 rtl=$!
 flow_checks > "$logs/flow.out" 2>&1 &
 flow=$!
+wait $function_pid
 wait $rtl
 wait $flow
-cat "$logs/rtl.out" "$logs/flow.out"
+cat "$logs/rtl.out" "$logs/function.out" "$logs/flow.out"
 
 # Every step must have left its result; a missing one counts as a failure.
 steps="sram-views model units xcheck function synth floorplan gplace scan early floorplan-targets"
