@@ -414,9 +414,9 @@ means the model has the output arrive earlier than the flat block does.
 ``req_in_tready`` is its own register ANDed with the core's readiness flags,
 so its earliest and latest arrivals are far apart. ``rsp_in_tready`` leaves
 from the south end of the east side, 111 um below its output buffer, and
-that wire (21 fF) takes 53.8 ps at SS and 49.6 ps at FF, with up to 182 ps
-of slew at the pin (route-11 after eco-6). The model carries that wire only
-in part, so its arc for this one port is up to 11.1 ps early, over the
+that wire (16 fF) takes 53.8 ps at SS and 49.6 ps at FF with 5 fF at the
+pin, and up to 182 ps of slew there (route-11 after eco-6). The model
+carries that wire only in part, so its arc for this one port is up to 11.1 ps early, over the
 check's 10 ps at TT and FF; the check fails there and the miss is listed as
 open. Until a layout puts the output buffer beside its pin, the chip adds
 12 ps to the model's ``rsp_in_tready`` arc, or times that port from the

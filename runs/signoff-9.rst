@@ -54,9 +54,9 @@ The pin stands at the south end of the east side (y 2.3 um), the last of
 the response pins in the floorplan's order, while its register
 ``u_rsp_path.rsp_in_tready_reg`` is at (100.3, 114.8) um and the output
 buffer ``output1910`` at (180.3, 113.1) um, beside the east edge at the
-register's height. So 111 um of wire, 21 fF, lies between the buffer and
-the pin: 49.6 ps at FF and 53.8 ps at SS, with 160 to 182 ps of slew at
-the pin. The model carries only part of that last wire. On route-10
+register's height. So 111 um of wire, 16 fF, lies between the buffer and
+the pin: 49.6 ps at FF and 53.8 ps at SS with the check's 5 fF at the
+pin, and 160 to 182 ps of slew there. The model carries only part of that last wire. On route-10
 (signoff-8) the same arc passed at 8.2 ps.
 
 The fix is to stand the output buffer beside its pin, which needs a reroute;
