@@ -169,8 +169,11 @@ model's tests, the unit benches, the four-state reset check and
 `signoff run --only lock,design,bench,coverage,mutants`, and beside them
 synthesis, floorplan, global placement, scan stitching,
 `signoff run --early` on the stitched database and the floorplan and scan
-target check; it ends with a line of passes and failures. On CI's machine
-of 15 cores it took 56 and 54 minutes in its last two runs.
+target check; it ends with a line of passes and failures. The sign-off
+function checks run in a branch of their own on 10 jobs (`TEST_FUNCTION_JOBS`),
+the other steps on 6 (`TEST_JOBS`). From a clean clone with an empty HOME on
+15 cores, `.ci/run` took 24 min 42 s; the longest step is the function
+checks (25 min), most of it the top-level bench's runs.
 
 Other targets:
 
