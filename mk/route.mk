@@ -3,7 +3,8 @@
 ROUTE_LIB := flow/$(TOP)/setup.tcl flow/$(TOP)/route_settings.tcl flow/lib/kit.tcl flow/lib/reports.tcl
 GRT_INPUTS := constraints/func.sdc flow/$(TOP)/global_route.tcl flow/$(TOP)/place_settings.tcl $(ROUTE_LIB)
 DRT_INPUTS := constraints/func.sdc flow/$(TOP)/detail_route.tcl $(ROUTE_LIB)
-ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/eco.tcl flow/$(TOP)/extract.tcl flow/$(TOP)/place_settings.tcl \
+ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/eco.tcl flow/$(TOP)/extract.tcl flow/$(TOP)/floorplan_settings.tcl \
+	flow/$(TOP)/place_settings.tcl \
 	flow/lib/eco_checks.tcl flow/lib/flavour.tcl $(ROUTE_LIB)
 CLOCK_ECO_INPUTS := constraints/func.sdc constraints/shift.sdc flow/$(TOP)/clock_eco.tcl flow/$(TOP)/cts_settings.tcl \
 	flow/lib/eco_checks.tcl flow/lib/mode_timing.tcl $(ROUTE_LIB)

@@ -1,9 +1,11 @@
 # Timing ECO on the routed block: setup and hold repair on extracted
 # parasitics by threshold-flavour swaps, which keep every pin and wire where
 # the router left them, then hold buffers on the scan inputs that the swaps
-# leave short, with the block routed again from its global route
+# leave short, slew buffers, and a buffer beside the pin of each port whose
+# buffer stands far from it, with the block routed again from its global route
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
+source [file join $flow_dir floorplan_settings.tcl]
 source [file join $flow_dir place_settings.tcl]
 source [file join $flow_dir route_settings.tcl]
 source [file join $root flow lib kit.tcl]
@@ -106,7 +108,7 @@ proc repair_by_flavour {delay margin {target 0}} {
 # the named mode's constraints and the given parasitics.
 proc session {db mode spef script} {
     set lines [list "set flow_dir [list $::flow_dir]"]
-    foreach name {setup.tcl place_settings.tcl route_settings.tcl} {
+    foreach name {setup.tcl floorplan_settings.tcl place_settings.tcl route_settings.tcl} {
         lappend lines "source \[file join \$flow_dir $name\]"
     }
     foreach name {kit.tcl reports.tcl eco_checks.tcl flavour.tcl} {
@@ -269,14 +271,32 @@ shift_session $swapped_db [string map [list REPORTS [list $reports] FILE [list $
 }]
 set hold_pins [read -nonewline [open $hold_pin_file]]
 puts "ECO: [llength $hold_pins] scan inputs short of shift-mode hold after the swaps"
-if {[llength $hold_pins] == 0 && [llength $slew_groups] == 0} {
+
+# Global placement leaves each port buffer where timing pulls it. The timing
+# model puts an output's load at its pin, so the wire between an output
+# buffer and its pin is timed in the flat block and only in part in the
+# model: on route-11, 111 um of it made the model's rsp_in_tready arc 11.1 ps
+# early at FF (runs/signoff-9.rst). A port buffer that stands more than this
+# reach (um) beyond the free point of the core nearest its pin gets a new
+# buffer at that point, and the old one stays as a repeater. Where a macro
+# faces the pin, the free point lies past the macro and its halo.
+set port_reach 20.0
+set far_ports 0
+dict for {name entry} [port_buffers $block] {
+    if {[port_buffer_reach [$block findInst $name] $entry] > $port_reach} {
+        incr far_ports
+    }
+}
+puts "ECO: $far_ports port buffers stand over $port_reach um beyond the free point nearest their pins"
+if {[llength $hold_pins] == 0 && [llength $slew_groups] == 0 && $far_ports == 0} {
     file rename -force $swapped_db $output
     return
 }
 
 # Each of them gets a hold buffer ahead of the pin. A scan input is timed in
-# shift alone, so functional timing stays as it is. The slew groups get their
-# buffers too. The other cells are locked while the buffers are legalised.
+# shift alone, so functional timing stays as it is. The slew groups and the
+# far ports get their buffers too. The other cells are locked while the
+# buffers are legalised.
 #
 # The detailed router cannot take up a finished route again. Its first pass
 # visits every routing window, and a net whose M2 wire ends on the net's own
@@ -285,8 +305,10 @@ if {[llength $hold_pins] == 0 && [llength $slew_groups] == 0} {
 # as it was). So every wire is removed and the block is routed again from the
 # guides of its global route, with new guides for the split nets alone.
 set routed_spef [file rootname $output].spef
+set port_file [file join $reports eco_port_buffers.txt]
 session $swapped_db func "" [string map [list PINS [list $hold_pins] GROUPS [list $slew_groups] \
-    OUTPUT [list $output] REPORTS [list $reports] SPEF [list $routed_spef]] {
+    OUTPUT [list $output] REPORTS [list $reports] SPEF [list $routed_spef] REACH $port_reach \
+    PORT_FILE [list $port_file]] {
     set hold_buffer BUFx2_ASAP7_75t_R
     set slew_buffer BUFx6f_ASAP7_75t_L
     set block [ord::get_db_block]
@@ -334,6 +356,22 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] GROUPS [lis
         dict set buffers [new_driver [$iterm getNet]] 1
         dict lappend moved [$flop getName] SI
     }
+    # new port buffers, with the old buffer and its pin that left the port's net
+    set port_buffers [add_port_buffers $block REACH $port_buffer]
+    set out [open PORT_FILE w]
+    dict for {name entry} $port_buffers {
+        lassign $entry old pin
+        puts $out "$name $old $pin"
+        dict set buffers $name 1
+        dict lappend moved $old $pin
+        set buffer [$block findInst $name]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend split_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    close $out
     foreach group GROUPS {
         lassign $group x y pin_names
         set pins [lmap pin_name $pin_names {get_pins [literal $pin_name]}]
@@ -372,8 +410,10 @@ session $swapped_db func "" [string map [list PINS [list $hold_pins] GROUPS [lis
     check_buffer_count $block $before_nets $buffers
     check_old_cells $block $before_nets $moved
     set rerouted [check_net_wires $block $before_wires $split_nets]
+    set reach [check_port_buffers $block REACH]
     puts "ECO: [llength PINS] hold buffers on scan inputs, [llength GROUPS] slew buffers,\
-        $rerouted other nets rerouted"
+        [dict size $port_buffers] port buffers, $rerouted other nets rerouted"
+    puts [format "ECO: every port buffer within %.1f um of the free point nearest its pin" $reach]
 
     save_stage OUTPUT
 

@@ -1,10 +1,11 @@
 # Self-test of the ECO stage's checks on the last ECO's databases (BUILD)
 set script [file normalize [info script]]
 set root [file normalize [file join [file dirname $script] .. ..]]
+source [file join $root flow callanish_rv floorplan_settings.tcl]
 source [file join $root flow lib eco_checks.tcl]
 
 set cases {real swap_count swap_wire swap_pins swap_size swap_pin_boxes hold_markers hold_no_report
-    hold_count hold_gone hold_pins hold_wire}
+    hold_count hold_gone hold_pins hold_wire port_far}
 
 # Each case runs in an openroad process of its own (CASE), because the memory
 # of a dropped database is not given back: one process for all the cases
@@ -43,6 +44,15 @@ set eco_db [file join $build 5_2_eco.odb]
 set hold_pin_file [file join $build reports eco_hold_pins.txt]
 set slew_file [file join $build reports eco_slew_groups.txt]
 set drc_file [file join $build reports eco_route.drc.rpt]
+set port_file [file join $build reports eco_port_buffers.txt]
+
+# the stage's reach for port buffers, read from the stage itself
+set in [open [file join $root flow callanish_rv eco.tcl]]
+set stage [read $in]
+close $in
+if {![regexp -line {^set port_reach ([0-9.]+)$} $stage -> port_reach]} {
+    error "no port_reach in the timing ECO stage"
+}
 
 # Each database is read into a dbDatabase of its own and changed in memory only.
 proc load {file} {
@@ -122,6 +132,22 @@ foreach pin $hold_pins {
     set flop [find_flop $block $pin]
     lappend touched [$flop getName]
     lappend split_nets [[[$flop findITerm SI] getNet] getName]
+}
+
+# each new port buffer, with the old buffer's pin that left the port's net
+if {![file readable $port_file]} {
+    error "no readable record of port buffers $port_file"
+}
+set in [open $port_file]
+set port_records [split [read -nonewline $in] \n]
+close $in
+set port_loads {}
+set port_new {}
+foreach record $port_records {
+    lassign $record new old pin
+    lappend port_new $new
+    lappend port_loads $old $pin
+    lappend touched $old
 }
 
 # each slew group's loads as instance and pin, the first load's net split
@@ -253,13 +279,24 @@ proc swap_checks {db} {
 }
 
 # The expected buffers are the drivers of the buffered scan inputs and of
-# the slew groups' loads, as the stage records them.
+# the slew groups' loads, and the new port buffers, as the stage records them.
 proc hold_checks {db markers} {
-    global hold_nets hold_wires hold_pins split_nets slew_loads
+    global hold_nets hold_wires hold_pins split_nets slew_loads port_loads port_new port_reach
     set block [block_of $db]
     set buffers {}
     set moved {}
     set nets $split_nets
+    foreach name $port_new {
+        dict set buffers $name 1
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    foreach {name mterm} $port_loads {
+        dict lappend moved $name $mterm
+    }
     set loads $slew_loads
     foreach pin $hold_pins {
         lappend loads [[find_flop $block $pin] getName] SI
@@ -277,7 +314,8 @@ proc hold_checks {db markers} {
     return [concat [run_checks [list check_markers [list $markers] \
         check_buffer_count [list $block $hold_nets $buffers] \
         check_old_cells [list $block $hold_nets $moved] \
-        check_net_wires [list $block $hold_wires $nets]]] [dict size $buffers]]
+        check_net_wires [list $block $hold_wires $nets] \
+        check_port_buffers [list $block $port_reach]]] [dict size $buffers]]
 }
 
 proc failures {errors} {
@@ -304,12 +342,13 @@ if {$::env(CASE) eq "real"} {
     }
 
     set db [load $eco_db]
-    lassign [hold_checks $db $drc_file] errors rerouted buffers
+    lassign [hold_checks $db $drc_file] errors reach buffers
     if {[llength [failures $errors]]} {
         puts "pair hold buffers: FAIL, [join [failures $errors] {; }]"
         set failed 1
     } else {
-        puts "pair hold buffers: pass, $buffers hold and slew buffers, $rerouted other nets rerouted"
+        puts [format "pair hold buffers: pass, %d hold, slew and port buffers, every port buffer within %.1f um\
+            of the free point nearest its pin" $buffers $reach]
     }
     exit $failed
 }
@@ -344,6 +383,26 @@ proc destroy_wire {db name} {
     return "wire of $name destroyed"
 }
 
+# A port buffer, the first new one by name or else the first by name, moves
+# three times the reach away from its pin, into the core.
+proc move_port_buffer {db} {
+    global port_new port_reach
+    set block [block_of $db]
+    set buffers [port_buffers $block]
+    set name [lindex [lsort [expr {[llength $port_new] ? $port_new : [dict keys $buffers]}]] 0]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set core [$block getCoreArea]
+    set step [expr {round(3 * $port_reach * [$block getDbUnitsPerMicron])}]
+    if {$x > ([$core xMin] + [$core xMax]) / 2} {
+        set step [expr {-$step}]
+    }
+    $inst setLocation [expr {$x + $step}] $y
+    set reach [port_buffer_reach $inst [dict get $buffers $name]]
+    return [list [format "%s moved %.1f um along x" $name [expr {double($step) / [$block getDbUnitsPerMicron]}]] [format "ECO: buffer %s of port %s stands %.1f um beyond the\
+        free point nearest its pin, over %.1f um" $name [lindex [dict get $buffers $name] 0] $reach $port_reach]]
+}
+
 proc swap_master {db name master} {
     if {![[[block_of $db] findInst $name] swapMaster [$db findMaster $master]]} {
         error "$name does not take $master"
@@ -361,7 +420,7 @@ set missing_file [file join $scratch missing.drc.rpt]
 file delete $missing_file
 
 set routed_master [dict get $routed_masters $resized]
-set buffer_count [expr {[llength $hold_pins] + [llength $slew_groups]}]
+set buffer_count [expr {[llength $hold_pins] + [llength $slew_groups] + [llength $port_new]}]
 set new_count [expr {[dict size $hold_nets] + $buffer_count + 1}]
 
 # pair, marker report, doctoring, the check that must fail and its error
@@ -388,6 +447,8 @@ set table [dict create \
         check_old_cells "ECO: pins of $victim moved to other nets"] \
     hold_wire [list hold $drc_file {destroy_wire $db $victim_net} \
         check_net_wires "ECO: net $victim_net has no wire"] \
+    port_far [list hold $drc_file {move_port_buffer $db} \
+        check_port_buffers ""] \
 ]
 
 # A case is caught when its check fails with its error and every other
@@ -398,6 +459,10 @@ set db [load [expr {$pair eq "swaps" ? $swapped_db : $eco_db}]]
 if {[catch $doctoring description]} {
     puts "bad $name: NOT RUN, $description"
     exit 1
+}
+# a doctoring step whose error depends on what it did returns that error too
+if {$expected eq ""} {
+    lassign $description description expected
 }
 if {$pair eq "swaps"} {
     set errors [lindex [swap_checks $db] 0]

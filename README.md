@@ -21,12 +21,12 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**Main is signed off on route-11 after eco-6.** `make signoff
-SIGNOFF_ARGS=--release` at 9ed3bcb gave `SIGNOFF PASS callanish_rv: 30
-passed` in both modes at SS, TT and FF, and passed 5 of its 6 steps
-(views, sign-off, clock report, floorplan check, scan shift simulation;
-[runs/signoff-9.rst](runs/signoff-9.rst)). The sixth, the timing model
-check, fails on one arc (below), and signoff/pending lists it.
+**Main is not signed off.** The timing ECO now gives every port whose
+buffer stands more than 20 um beyond the free point of the core nearest its
+pin a new buffer at that point, and the layout with those buffers has not
+yet passed `make signoff`. Route-11 after eco-6, without them, gave
+`SIGNOFF PASS` but failed the timing model check on the clock-to-output arc
+of `rsp_in_tready` ([runs/signoff-9.rst](runs/signoff-9.rst)).
 
 Route-11 lays the block out again from synthesis with the RTL fixes made
 after release 1.0, in the response ready and the AXI4-Lite slave (see the
