@@ -8,7 +8,7 @@ ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
 Figures below name the run they come from. Route-11, after the timing,
-clock and setup ECOs of eco-6, is the current layout, and signoff-9 is its
+clock and setup ECOs of eco-7, is the current layout, and signoff-10 is its
 sign-off run.
 
 Placement and pins
@@ -391,7 +391,7 @@ Both sides report the slack at every port, and the check takes the model's
 slack less the flat block's. A positive difference on a clock-to-output arc
 means the model has the output arrive earlier than the flat block does.
 
-.. list-table:: Model check (route-11 views after eco-6, signoff-9's make signoff)
+.. list-table:: Model check (route-11 views after eco-7, make model-check on its final database)
    :header-rows: 1
 
    * - Corner
@@ -400,24 +400,19 @@ means the model has the output arrive earlier than the flat block does.
      - Early output arrival, model later by
    * - SS
      - under 0.01 ps
-     - 0.3 to 4.9 ps, and 9.2 ps on ``rsp_in_tready``
-     - 17 to 51 ps, and 140 ps on ``req_in_tready``
+     - 0.3 to 1.7 ps
+     - 19 to 51 ps, and 142 ps on ``req_in_tready``
    * - TT
      - under 0.01 ps
-     - 0.3 to 5.5 ps, and 10.3 ps on ``rsp_in_tready`` (over the check's 10 ps)
-     - 10 to 39 ps, and 98 ps on ``req_in_tready``
+     - 0.3 to 1.5 ps
+     - 12 to 39 ps, and 100 ps on ``req_in_tready``
    * - FF
      - under 0.01 ps
-     - 0.3 to 6.0 ps, and 11.1 ps on ``rsp_in_tready`` (over the check's 10 ps)
-     - 7 to 33 ps, and 74 ps on ``req_in_tready``
+     - 0.3 to 1.5 ps
+     - 8 to 33 ps, and 75 ps on ``req_in_tready``
 
 ``req_in_tready`` is its own register ANDed with the core's readiness flags,
-so its earliest and latest arrivals are far apart. ``rsp_in_tready`` leaves
-from the south end of the east side, 111 um below its output buffer, and
-that wire (16 fF) takes 53.8 ps at SS and 49.6 ps at FF with 5 fF at the
-pin, and up to 182 ps of slew there (route-11 after eco-6). The model
-carries that wire only in part, so its arc for this one port is up to 11.1 ps early, over the
-check's 10 ps at TT and FF; the check fails there and the miss is listed as
-open. Until a layout puts the output buffer beside its pin, the chip adds
-12 ps to the model's ``rsp_in_tready`` arc, or times that port from the
-netlist and SPEF views.
+so its earliest and latest arrivals are far apart. Every port buffer stands
+within 20 um of the point of the core nearest its pin that no macro covers
+(the timing ECO's check), so little wire lies between an output buffer and
+its pin. ``rsp_in_tready``'s buffer stands 4.6 um from its pin (eco-7).

@@ -130,3 +130,41 @@ process, and with one wire destroyed there the child printed ``ECO: net
 _027290_ has no wire`` and exited with status 1, so the stage stops as
 before. OpenROAD's error line for a swap check now names the line of the
 call in eco.tcl rather than that of the ``error`` command.
+
+Port buffers (eco-7)
+--------------------
+
+The timing ECO adds a port buffer beside the pin of each port whose buffer
+stands far from it (eco-7.rst), and ``check_port_buffers`` stops the stage
+if, after the reroute, any port buffer stands more than 20 um beyond the
+point of the core nearest its pin that no macro covers. The self-test reads
+the stage's record of the new buffers (``eco_port_buffers.txt``), counts
+them with the hold and slew buffers, lets the old buffer's pin onto its new
+net, runs the port check in the hold-buffer pair, and reads the reach from
+the stage's ``set port_reach`` line. A missing record stops it. A twelfth
+case moves a port buffer three times the reach along x into the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Change in memory
+     - Check that stops it
+   * - port_far
+     - the first new port buffer by name moved 60 um into the core
+     - every port buffer within 20 um beyond the free point nearest its pin
+
+On eco-7's databases (route-11, f8fd64f) the run took 15 min::
+
+    pair swaps: pass, 19 cells changed master
+    pair hold buffers: pass, 53 hold, slew and port buffers, every port buffer within 19.9 um of the free point nearest its pin
+    bad hold_count (a BUFx2 added): caught, ECO: 111452 cells where 111398 and 53 buffers were expected
+    bad port_far (port_eco_axil_bresp_1_ moved 60.0 um along x): caught, ECO: buffer port_eco_axil_bresp_1_ of port axil_bresp[1] stands 60.4 um beyond the free point nearest its pin, over 20.0 um
+    eco checks: 12 of 12 bad inputs caught
+
+The other ten cases were caught with the messages of the section above,
+on this database's cells. The port check sees only ports whose net reaches
+one buffer: ``test_mode``, whose net reaches four cells, and the test clock
+ports are not checked. The old buffer's pin that leaves the port's net may
+go onto any net, as a buffered flop's SI pin may, so a change to it is not
+caught by the old-cell check.

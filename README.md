@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-11 after eco-6, signal layers M2 to M7](runs/eco-6.png)
+![routed layout of route-11 after eco-7, signal layers M2 to M7](runs/eco-7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -180,10 +180,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make scan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make clock-eco`, `make setup-eco`, `make final`, `make gds` | flow stages, each saving its database under `build/callanish_rv/` |
-| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, and a buffer (BUFx6f) for each group of up to 20 far loads, those over 140 ps, of a signal net whose slew passes 280 ps at SS or FF, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst), [runs/eco-6.rst](runs/eco-6.rst)) |
+| `make eco` | the timing ECO on the routed database: threshold-flavour swaps, faster for setup (to 3 ps of slack) and slower for hold in both modes (shift-mode hold to 3 ps at SS and FF, with the gated registers timed), stopping if any wire, pin or cell size changes; then a hold buffer ahead of each flop scan input (SI pin) still under 3 ps of shift-mode hold, a buffer (BUFx6f) for each group of up to 20 far loads, those over 140 ps, of a signal net whose slew passes 280 ps at SS or FF, and a new port buffer (BUFx4) at the point of the core nearest the pin that no macro covers for each port whose buffer stands more than 20 um beyond that point, the old buffer kept as a repeater, with every other cell kept in place and the block routed again from its global route's guides, because the router cannot take up a finished route ([runs/route-4.rst](runs/route-4.rst), [runs/eco-3.rst](runs/eco-3.rst), [runs/eco-4.rst](runs/eco-4.rst), [runs/route-9.rst](runs/route-9.rst), [runs/route-10.rst](runs/route-10.rst), [runs/eco-6.rst](runs/eco-6.rst), [runs/eco-7.rst](runs/eco-7.rst)) |
 | `make clock-eco` | the clock ECO on the timing ECO's database: every test clock mux gets the SLVT master of the clock plan (the tree stage sets it on the core_clk and cfg_clk muxes only), with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-5.rst](runs/eco-5.rst)) |
 | `make setup-eco` | the setup ECO on the clock ECO's database and the parasitics of the reroute: cells of paths under 3 ps of functional setup slack go to the next faster flavour while hold keeps 2 ps, with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-6.rst](runs/eco-6.rst)); the final database takes its output |
-| `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on eleven copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
+| `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on twelve copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
 | `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
 | `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
 | `make views-update` | copies the built LEF, Liberty, SDC and schedule over the ones kept in `views/` |
@@ -208,11 +208,11 @@ Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` is best a
 link to a folder outside the checkout. Detailed routing runs on 12 threads
-and takes about 2 hours. Route-11's route peaked at 40.0 GB and eco-6's
-reroute at 41.3 GB, with the ECO's own session beside it (4.4 GB on
+and takes about 2 hours. Route-11's route peaked at 40.0 GB and the
+timing ECO's reroute at 41.3 GB (eco-6) and 40.8 GB (eco-7), with the ECO's own session beside it (4.4 GB on
 route-10), so it must run with nothing large beside it on a machine of
-48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst, runs/eco-6.rst).
-The ECO's hold and slew buffers, when there are any, add a second detailed route of
+48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst, runs/eco-6.rst, runs/eco-7.rst).
+The ECO's hold, slew and port buffers, when there are any, add a second detailed route of
 the whole block.
 
 ## Tools
