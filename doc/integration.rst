@@ -8,8 +8,9 @@ ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
 Figures below name the run they come from. Route-11, after the timing,
-clock and setup ECOs of eco-7, is the current layout, and signoff-10 is its
-sign-off run.
+clock and setup ECOs of eco-7, is the current layout. Its sign-off has not
+run to the end: signoff-10 was cut off after the views, the timing model
+check and 16 of the sign-off command's items had passed.
 
 Placement and pins
 ------------------

@@ -528,3 +528,23 @@ clock tree exists; hold is at the fast corner.
      - DRC and LVS pass
      - 16,186
      - signoff-9.rst
+   * - eco-7: route-11's timing ECO with port buffers beside their pins, clock ECO and setup ECO
+     - f8fd64f
+     - GDS; eco-6's 19 swaps, hold buffer and 19 slew buffers, and 33 port buffers; whole-block reroute (0 markers, 17 iterations, 2 h 15 min, 40.8 GB); setup ECO 0 swaps; model check 45 of 45
+     - +3.8 (final stage)
+     - 0.0
+     - 2.1
+     - 0
+     - 0 router markers
+     - 16,190 (eco-6's 16,186.3 and 33 BUFx4 of 0.102 from the cell LEF)
+     - eco-7.rst
+   * - tenth full sign-off, route-11 after eco-7 (cut off)
+     - 1b45cbf
+     - views 16 of 16 and model check 45 of 45 pass; 16 of the command's items pass, slack 36 of 36; cut off by a machine replacement before the SDC audit's items and drc had passed, no SIGNOFF line
+     - +3.8
+     - 0.0
+     - 2.1 (func and shift)
+     - 0
+     - not reached
+     - 16,190
+     - signoff-10.rst

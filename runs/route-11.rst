@@ -214,4 +214,7 @@ the block from global route.
 
 The timing ECO now buffers such nets, and its run on this database, with
 the clock and setup ECOs after it, is eco-6 (eco-6.rst), signed off in
-signoff-9 (signoff-9.rst).
+signoff-9 (signoff-9.rst). Its rerun with port buffers beside their pins is
+eco-7 (eco-7.rst). Its release sign-off, signoff-10 (signoff-10.rst), was
+cut off when the machine was replaced, and route-11's databases went with
+it.

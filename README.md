@@ -21,24 +21,32 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**Main is not signed off.** The timing ECO now gives every port whose
-buffer stands more than 20 um beyond the free point of the core nearest its
-pin a new buffer at that point, and the layout with those buffers has not
-yet passed `make signoff`. Route-11 after eco-6, without them, gave
-`SIGNOFF PASS` but failed the timing model check on the clock-to-output arc
-of `rsp_in_tready` ([runs/signoff-9.rst](runs/signoff-9.rst)).
+**Main is not signed off.** The timing ECO gives every port whose buffer
+stands more than 20 um beyond the free point of the core nearest its pin a
+new buffer at that point. The layout with those buffers, route-11 after
+eco-7 ([runs/eco-7.rst](runs/eco-7.rst)), passes the timing model check (45
+of 45 lines at SS, TT and FF; `rsp_in_tready` within 0.7 ps), but has not
+passed `make signoff`: its release run, signoff-10, was cut off when the
+machine was replaced, after the views, the model check and 16 of the
+sign-off command's items had passed, and the build folder went with the
+machine ([runs/signoff-10.rst](runs/signoff-10.rst)). Route-11 after eco-6,
+without those buffers, gave `SIGNOFF PASS` but failed the timing model
+check on the clock-to-output arc of `rsp_in_tready`
+([runs/signoff-9.rst](runs/signoff-9.rst)). `make signoff` from an empty
+build folder, which lays the block out again from synthesis, is
+signoff-11 ([runs/signoff-11.rst](runs/signoff-11.rst)).
 
 Route-11 lays the block out again from synthesis with the RTL fixes made
 after release 1.0, in the response ready and the AXI4-Lite slave (see the
 freeze paragraph below; 37cb3d4, [runs/route-11.rst](runs/route-11.rst)).
-Its timing ECO, eco-6 ([runs/eco-6.rst](runs/eco-6.rst)), swaps
-threshold flavours for setup and hold, puts a hold buffer on one scan input
-and 19 buffers on the far loads of six nets whose slew passed 280 ps, and
+Its timing ECO, eco-7, swaps threshold flavours for setup and hold (19
+cells), puts a hold buffer on one scan input, 19 buffers on the far loads of
+six nets whose slew passed 280 ps and 33 buffers beside port pins, and
 routes the whole block again (0 markers). The clock ECO then gives the
-ts_clk test clock mux its planned SLVT master, and the setup ECO swaps one
-buffer of the last path under 3 ps of setup slack to SLVT, neither
-changing a wire. Setup is +5.1 ps at SS and hold +2.3 ps at FF (+1.5 ps in
-shift mode); the worst slew is 266.0 ps against 320.
+ts_clk test clock mux its planned SLVT master; the setup ECO found no path
+under its 3 ps and changed nothing. In signoff-10's slack item setup is
++3.8 ps at SS and hold +2.1 ps at FF in both modes, and its electrical item
+found no pin over a slew or capacitance limit.
 
 **Release 1.0 is commit 5a6ca83**, route-10 of the RTL before those fixes,
 signed off with all six steps passing ([runs/signoff-8.rst](runs/signoff-8.rst),
@@ -46,14 +54,13 @@ signed off with all six steps passing ([runs/signoff-8.rst](runs/signoff-8.rst),
 
 What stays open:
 
-- The timing model check: the Liberty models' clock-to-output arc of
-  `rsp_in_tready` is 10.3 ps (TT) and 11.1 ps (FF) earlier than the flat
-  block, against the check's 10 ps. The pin stands at the south end of the
-  east side, 111 um of wire (49.6 to 53.8 ps) below its output buffer, and
-  the model carries that wire only in part. Standing the buffer beside its
-  pin needs a reroute and waits for the next layout; until then the chip
-  adds 12 ps to that arc or times the port from the netlist and SPEF views
-  (signoff/pending, [doc/integration.rst](doc/integration.rst), Timing models).
+- `make signoff` has not passed on route-11 after eco-7 (signoff-10 was
+  cut off), so the targets table below still gives signoff-9's figures, of
+  route-11 after eco-6.
+- The port buffers beside their pins come from the timing ECO. Global
+  placement still puts each port's buffer where timing pulls it, and the
+  tree, repair and first route stages time and route it there. Moving the
+  mend into global placement rebuilds the block from placement.
 - The tree stage itself still leaves the ts_clk mux in RVT, and the clock
   ECO mends it after routing. Moving the swap into the tree stage would
   rebuild the block from the clock tree, so it waits for the next rebuild.
@@ -67,9 +74,9 @@ What stays open:
   the slew limit (route-11: up to 342.7 ps after its repair); the timing
   ECO buffers them. Which of the stage's setup repair and detailed
   placement makes them was not traced.
-- The sign-off run reused route-11's build folder. `make signoff` from an
-  empty build folder rebuilds every stage from synthesis, about 7 hours
-  here, and was not run for this sign-off.
+- `make signoff` from an empty build folder rebuilds every stage from
+  synthesis, two full detailed routes among them, about 9 hours here;
+  signoff-11 is that run and has not ended.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
