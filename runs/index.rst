@@ -548,3 +548,13 @@ clock tree exists; hold is at the fast corner.
      - not reached
      - 16,190
      - signoff-10.rst
+   * - eleventh sign-off, make signoff from an empty build folder (stopped)
+     - 993b71c
+     - synthesis to global route equal to route-11's; detailed route 0 markers after 22 iterations (2 h 27 min), 749,058 um, not route-11's; timing ECO 24 swaps, 12 slew groups, 33 port buffers; stopped during the ECO's reroute, no verdict
+     - +3.8 (ECO after its swaps)
+     - 0.0
+     - -6.8 (ECO after its swaps, before hold buffering and reroute)
+     - 0
+     - 0 router markers (first route)
+     - 16,183 (global route)
+     - signoff-11.rst

@@ -57,3 +57,53 @@ Every stage's figure equals route-11's:
 
 Synthesis to global route took 1 h 36 min. Timing is the flow's own
 estimate at SS in the functional mode, not the sign-off.
+
+Detailed route
+--------------
+
+The route ended with no marker after 22 iterations in 2 h 27 min (cpu
+26 h 49 min, peak 40.0 GB), with 749,058 um of wire and 1,065,859 vias.
+Route-11's first route, from the same global route and the same route
+script and settings, ended after 18 iterations with 749,060 um and
+1,066,074 vias::
+
+    iteration   0      1      2      3    4   ...  21
+    markers   26,851  4,260  3,188  192  24  ...   0
+
+So the detailed route did not repeat on the new machine at the same thread
+count (12), although every stage before it did, figure for figure. No file
+that the route stage reads changed between 37cb3d4 and 993b71c; the cause
+was not traced. From here the layout is a new one, and its figures are not
+eco-7's.
+
+Timing ECO
+----------
+
+The ECO read the extracted route and chose other changes than eco-7::
+
+    eco_before: setup WNS -5.4 ps TNS -37.2 ps (slow), hold WNS -10.5 ps (fast)
+    eco_shift_before: setup WNS 776.6 ps TNS 0.0 ps (slow), hold WNS -13.9 ps (fast)
+    ECO: 24 cells changed master, no wire changed
+    eco_after: setup WNS 3.8 ps TNS 0.0 ps (slow), hold WNS -6.8 ps (fast)
+    ECO: 12 load groups over the slew target
+    ECO: 1 scan inputs short of shift-mode hold after the swaps
+    ECO: 33 port buffers stand over 20.0 um beyond the free point nearest their pins
+
+Eco-7 swapped 19 cells and buffered 19 load groups on six nets; here 24
+swaps (2 for setup, 1 for hold, 21 for shift-mode hold) and 12 groups on
+four nets. The same 33 ports get a buffer beside their pin, since the
+placement, where the port buffers stand, is route-11's.
+
+The run was stopped 20 minutes into the ECO (16 minutes into its reroute of
+the whole block), since the reroute, the final stage, the views and the
+sign-off after it needed about five more hours, and the machine then ran
+the test command from a clean clone. So it gave no final database, views
+or sign-off verdict. The
+build folder keeps every database up to the detailed route; ``make
+signoff`` in it goes on from the timing ECO. Once the final stage has run,
+the views in ``views/`` (of eco-7) need ``make views-update`` from the new
+layout, and the integration notes' figures from eco-7 need the new run's.
+Sign-off's ``rebuilt`` item compares the committed views with those built
+from the final database, so this run, had it gone on, would have failed
+that item; the release sign-off of the new layout runs in a clean clone of
+the commit that carries its views.

@@ -33,8 +33,12 @@ machine ([runs/signoff-10.rst](runs/signoff-10.rst)). Route-11 after eco-6,
 without those buffers, gave `SIGNOFF PASS` but failed the timing model
 check on the clock-to-output arc of `rsp_in_tready`
 ([runs/signoff-9.rst](runs/signoff-9.rst)). `make signoff` from an empty
-build folder, which lays the block out again from synthesis, is
-signoff-11 ([runs/signoff-11.rst](runs/signoff-11.rst)).
+build folder, signoff-11 ([runs/signoff-11.rst](runs/signoff-11.rst)),
+repeated route-11 figure for figure up to global route, but its detailed
+route came out different (749,058 against 749,060 um of wire), and its
+timing ECO chose 24 swaps and 12 slew-buffer groups against eco-7's 19 and
+19 (the same 33 port buffers). It was stopped during the ECO's reroute, so
+that layout has no final database, views or sign-off yet.
 
 Route-11 lays the block out again from synthesis with the RTL fixes made
 after release 1.0, in the response ready and the AXI4-Lite slave (see the
@@ -75,8 +79,14 @@ What stays open:
   ECO buffers them. Which of the stage's setup repair and detailed
   placement makes them was not traced.
 - `make signoff` from an empty build folder rebuilds every stage from
-  synthesis, two full detailed routes among them, about 9 hours here;
-  signoff-11 is that run and has not ended.
+  synthesis, two full detailed routes among them, about 9 hours here
+  (signoff-11: 1 h 36 min to global route, 2 h 27 min of detailed route,
+  then the ECO's reroute of about as long). It has not run to the end.
+- The detailed route did not repeat on a new machine at the same 12
+  threads (signoff-11 against route-11), so a rebuild gives a new layout,
+  not eco-7's. The views in [views/](views/) and the integration notes'
+  figures are eco-7's, of a layout whose databases are gone; they are
+  replaced from the first rebuild that reaches its final stage.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
