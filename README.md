@@ -191,7 +191,7 @@ function checks run in a branch of their own on 10 jobs (`TEST_FUNCTION_JOBS`),
 the other steps on 6 (`TEST_JOBS`). From a clean clone with an empty HOME on
 15 cores, `.ci/run` took 24 min 42 s at 47529bf, and 31 min 7 s at c019ecf
 on another machine of the same size, where global placement took 22 min
-against its usual 17 beside the function checks (30 min 21 s, most of it
+against 17 alone in signoff-11, beside the function checks (30 min 21 s, most of it
 the top-level bench's runs).
 
 Other targets:
