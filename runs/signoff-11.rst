@@ -91,15 +91,14 @@ The ECO read the extracted route and chose other changes than eco-7::
 
 Eco-7 swapped 19 cells and buffered 19 load groups on six nets; here 24
 swaps (2 for setup, 1 for hold, 21 for shift-mode hold) and 12 groups on
-four nets. The same 33 ports get a buffer beside their pin, since the
-placement, where the port buffers stand, is route-11's.
+four nets. It listed 33 port buffers to stand beside their pins, as many
+as eco-7; which ports they are was not compared with eco-7's list.
 
 The run was stopped 20 minutes into the ECO (16 minutes into its reroute of
 the whole block), since the reroute, the final stage, the views and the
 sign-off after it needed about five more hours, and the machine then ran
 the test command from a clean clone. So it gave no final database, views
-or sign-off verdict. The
-build folder keeps every database up to the detailed route; ``make
+or sign-off verdict. The build folder keeps every database up to the detailed route; ``make
 signoff`` in it goes on from the timing ECO. Once the final stage has run,
 the views in ``views/`` (of eco-7) need ``make views-update`` from the new
 layout, and the integration notes' figures from eco-7 need the new run's.

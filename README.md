@@ -37,7 +37,7 @@ build folder, signoff-11 ([runs/signoff-11.rst](runs/signoff-11.rst)),
 repeated route-11 figure for figure up to global route, but its detailed
 route came out different (749,058 against 749,060 um of wire), and its
 timing ECO chose 24 swaps and 12 slew-buffer groups against eco-7's 19 and
-19 (the same 33 port buffers). It was stopped during the ECO's reroute, so
+19 (33 port buffers, as many as eco-7). It was stopped during the ECO's reroute, so
 that layout has no final database, views or sign-off yet.
 
 Route-11 lays the block out again from synthesis with the RTL fixes made
