@@ -134,7 +134,14 @@ $band_via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
 # no bump would draw its current down those straps from the rows below. A
 # line gives way by a notch to every M8 shape near it, and stops where less
 # than the minimum width would remain.
-set space [dbu 0.04]
+# A notch clears its shape by 80 nm, not 40, because notches and stack pads
+# have edges of 80 to 120 nm, which the kit's M8.S.5 holds to 80 nm. A shape
+# beside the line needs a notch when it comes within 80 nm with a facing edge
+# under 120 nm long, or within 40 nm with a longer one. The deck misses some
+# of these gaps.
+set space [dbu 0.08]
+set long_space [dbu 0.04]
+set short_edge [dbu 0.12]
 set line_width [dbu $band_line_width]
 set pattern_inst {}
 foreach inst $row_macros {
@@ -195,7 +202,8 @@ foreach name {VDD VSS} other {VSS VDD} {
         set cuts {}
         foreach box $keepouts {
             lassign $box x0 y0 x1 y1 owner
-            if {$y1 + $space <= $low || $y0 - $space >= $high} {
+            set clearance [expr {$x1 - $x0 < $short_edge ? $space : $long_space}]
+            if {$y1 + $clearance <= $low || $y0 - $clearance >= $high} {
                 continue
             }
             lappend near $box
