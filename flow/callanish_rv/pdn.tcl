@@ -154,6 +154,17 @@ if {$pattern_inst eq ""} {
     error "pdn: no $band_line_master in the macro row"
 }
 
+# Two boxes share an edge or overlap; a point touches the box around it.
+proc touching {a b} {
+    lassign $a a0 b0 a1 b1
+    lassign $b c0 d0 c1 d1
+    if {$a0 > $c1 || $c0 > $a1 || $b0 > $d1 || $d0 > $b1} {
+        return 0
+    }
+    set point [expr {($c0 == $c1 && $d0 == $d1) || ($a0 == $a1 && $b0 == $b1)}]
+    return [expr {$point || min($a1, $c1) > max($a0, $c0) || min($b1, $d1) > max($b0, $d0)}]
+}
+
 foreach name {VDD VSS} other {VSS VDD} {
     set net [$block findNet $name]
 
@@ -190,6 +201,7 @@ foreach name {VDD VSS} other {VSS VDD} {
     set wire [odb::dbSWire_create $net ROUTED]
     set pieces 0
     set vias 0
+    set dropped 0
     for {set y $first} {$y + $line_width / 2 <= [$core yMax]} {incr y $pitch} {
         set low [expr {$y - $line_width / 2}]
         set high [expr {$y + $line_width / 2}]
@@ -299,16 +311,17 @@ foreach name {VDD VSS} other {VSS VDD} {
                 lappend slices [list $x0 $x1 $kept]
             }
         }
+        set boxes {}
         foreach slice $slices {
             lassign $slice x0 x1 kept
             foreach span $kept {
-                odb::dbSBox_create $wire $m8 $x0 [lindex $span 0] $x1 [lindex $span 1] STRIPE
-                incr pieces
+                lappend boxes [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
             }
         }
 
         # a V8 on each strap of the net that the line crosses whole, unless a
         # stack of the net already lands on the line there
+        set anchors {}
         foreach strap $straps {
             lassign $strap x0 x1
             set x [expr {($x0 + $x1) / 2}]
@@ -331,8 +344,52 @@ foreach name {VDD VSS} other {VSS VDD} {
             if {$clear} {
                 odb::dbSBox_create $wire $band_via $x $y STRIPE
                 incr vias
+                lappend anchors [list $x $y $x $y]
+            }
+        }
+        foreach box $near {
+            if {[lindex $box 4] eq "own"} {
+                lappend anchors [lrange $box 0 3]
+            }
+        }
+
+        # Only pieces joined to a V8, to a stack of the net or to such a piece
+        # are drawn. A notch can part a line's end from the rest, and a
+        # floating piece fails the grid's connectivity check.
+        set joined [lrepeat [llength $boxes] 0]
+        set changed 1
+        while {$changed} {
+            set changed 0
+            for {set i 0} {$i < [llength $boxes]} {incr i} {
+                if {[lindex $joined $i]} {
+                    continue
+                }
+                set box [lindex $boxes $i]
+                set others $anchors
+                for {set j 0} {$j < [llength $boxes]} {incr j} {
+                    if {[lindex $joined $j]} {
+                        lappend others [lindex $boxes $j]
+                    }
+                }
+                foreach other $others {
+                    if {[touching $box $other]} {
+                        lset joined $i 1
+                        set changed 1
+                        break
+                    }
+                }
+            }
+        }
+        for {set i 0} {$i < [llength $boxes]} {incr i} {
+            if {[lindex $joined $i]} {
+                lassign [lindex $boxes $i] x0 y0 x1 y1
+                odb::dbSBox_create $wire $m8 $x0 $y0 $x1 $y1 STRIPE
+                incr pieces
+            } else {
+                incr dropped
             }
         }
     }
-    puts [format "band lines %s: %d pieces, %d vias, %.3f um pitch" $name $pieces $vias [um $pitch]]
+    puts [format "band lines %s: %d pieces, %d vias, %d floating pieces left out, %.3f um pitch" \
+        $name $pieces $vias $dropped [um $pitch]]
 }
