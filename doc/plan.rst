@@ -757,10 +757,11 @@ lines of both nets, 0.3 um wide, follow the supply pin rows of the histogram
 banks (0.768 um apart for each net) from the west edge of the core through
 every macro and channel of the row, and end where the rows east of the
 macros begin. Where a line crosses an M9 strap of its net, a V8 joins the two,
-either one of its own or the one in a macro's via stack. In the channels a
-line is notched around the other net's via stacks, and the channel rails
-carry no M8 of their own. The lines let the straps under the top row of bumps
-feed the whole macro row. Without them, a macro whose straps lie under no
+either one of its own or the one in a macro's via stack. A line is notched
+around the other net's via stacks with 80 nm of clearance, because the stack
+pads and the notches have edges of 80 to 120 nm, which the kit's rule M8.S.5
+holds 80 nm apart. The channel rails carry no M8 of their own. The lines
+let the straps under the top row of bumps feed the whole macro row. Without them, a macro whose straps lie under no
 bump of its net draws its current down those straps from the rows below, 10
 to 40 um away. The lines add nothing on M2 to M7.
 

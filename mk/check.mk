@@ -45,3 +45,43 @@ floorplan-bad-%: floorplan-unbroken
 		|| (echo "$*: '$(line)' did not fail on its figure"; grep '^$(line) ' $(FLOORPLAN_BAD_DIR)/$*.log; exit 1)
 	@echo "$*: $$(grep '^$(line) ' $(FLOORPLAN_BAD_DIR)/$*.log)"
 	@rm -f $(FLOORPLAN_BAD_DIR)/$*.odb
+
+# M8 and M9 spacing at short edges over the whole die, on a GDS or on the DEF
+# of a database. The grid is complete from the floorplan on, so CI checks the
+# floorplan and sign-off the final GDS.
+GRID_LAYOUT ?= $(BLOCK_BUILD)/final.gds
+GRID_DIR ?= $(BLOCK_BUILD)/grid
+GRID_CHECK = $(PYTHON_EXE) scripts/check_grid_spacing.py
+
+.PHONY: check-grid-spacing check-grid-spacing-selftest
+
+check-grid-spacing:
+	@mkdir -p $(GRID_DIR)
+	@case "$(GRID_LAYOUT)" in \
+	*.odb) \
+		DB=$(GRID_LAYOUT) OUT=$(GRID_DIR)/layout.def $(CHECK_OPENROAD) scripts/write_def.tcl \
+			> $(GRID_DIR)/write_def.log 2>&1 || { tail -5 $(GRID_DIR)/write_def.log; exit 1; }; \
+		layout=$(GRID_DIR)/layout.def ;; \
+	*) layout=$(GRID_LAYOUT) ;; \
+	esac; \
+	$(GRID_CHECK) $$layout $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) \
+		> $(GRID_DIR)/check.log 2>&1; status=$$?; \
+	grep -v '^Warning: DEF UNITS' $(GRID_DIR)/check.log; exit $$status
+
+# Each bad case must fail on its own rule, and the clean one must pass.
+check-grid-spacing-selftest:
+	@mkdir -p $(GRID_DIR)/cases
+	@$(PYTHON_EXE) tests/cases/grid_spacing/make_cases.py $(GRID_DIR)/cases > $(GRID_DIR)/cases/expected.txt
+	@while read -r name expected; do \
+		if $(GRID_CHECK) $(GRID_DIR)/cases/$$name.gds top > $(GRID_DIR)/cases/$$name.log 2>&1; then \
+			result=PASS; else result=FAIL; fi; \
+		if [ "$$expected" = PASS ]; then \
+			[ $$result = PASS ] || { echo "$$name: the check failed a clean layout"; cat $(GRID_DIR)/cases/$$name.log; exit 1; }; \
+		else \
+			[ $$result = FAIL ] || { echo "$$name: the check passed a layout that breaks $$expected"; exit 1; }; \
+			grep -Eq "^  $$expected: 1$$|$$expected in" $(GRID_DIR)/cases/$$name.log \
+				|| { echo "$$name: the check did not name $$expected"; cat $(GRID_DIR)/cases/$$name.log; exit 1; }; \
+		fi; \
+		echo "$$name: $$result, $$(tail -1 $(GRID_DIR)/cases/$$name.log)"; \
+	done < $(GRID_DIR)/cases/expected.txt
+	@echo "grid spacing self-test: $$(wc -l < $(GRID_DIR)/cases/expected.txt) cases"

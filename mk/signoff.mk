@@ -41,8 +41,10 @@ signoff: $(BLOCK_BUILD)/final.gds $(FINAL_DB) sram-views
 		$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FINAL_DB); \
 	step scan-sim '^SCAN (PASS|FAIL)' '' \
 		$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) SCAN_SIM_BUILD=$(BLOCK_BUILD)/scan_sim; \
+	step grid-spacing '^grid spacing: ' '' \
+		$(MAKE) --no-print-directory check-grid-spacing GRID_LAYOUT=$(BLOCK_BUILD)/final.gds; \
 	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
-	echo "sign-off: $$((6 - failed)) of 6 steps passed, logs in $(SIGNOFF_LOGS)"; \
+	echo "sign-off: $$((7 - failed)) of 7 steps passed, logs in $(SIGNOFF_LOGS)"; \
 	test $$failed -eq 0
 
 # Feed points for the drop analysis, included by the sign-off configuration.

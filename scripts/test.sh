@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and top-level benches, sign-off's
 # function checks, and the flow through global placement and scan stitching
-# with its checks.
+# with its checks, the power grid's M8 and M9 spacing among them.
 # The function checks, the other RTL checks and the flow run side by side;
 # each step's log is in build/test/.
 set -uo pipefail
@@ -57,6 +57,7 @@ rtl_checks() {
     step model make model-test
     step units make unit-tests
     step xcheck make xcheck
+    step grid-selftest make check-grid-spacing-selftest
 }
 
 function_checks() {
@@ -66,6 +67,7 @@ function_checks() {
 flow_checks() {
     step synth make synth
     after synth floorplan make floorplan
+    after floorplan grid-spacing make check-grid-spacing GRID_LAYOUT=build/callanish_rv/2_floorplan.odb
     after floorplan gplace make gplace
     after gplace scan make scan
     after scan early signoff_only early "$jobs" --early build/callanish_rv/3_2_scan.odb
@@ -87,7 +89,7 @@ wait $flow
 cat "$logs/rtl.out" "$logs/function.out" "$logs/flow.out"
 
 # Every step must have left its result; a missing one counts as a failure.
-steps="sram-views model units xcheck function synth floorplan gplace scan early floorplan-targets"
+steps="sram-views model units xcheck grid-selftest function synth floorplan grid-spacing gplace scan early floorplan-targets"
 echo
 passed=0
 failed=0
