@@ -257,6 +257,12 @@ line of each net 0.3 um wide every 0.768 um over the SRAMs' M4 supply pins,
 so the block leaves little M8 free for the chip. Via stacks join M9 to the
 rails, and the M8 lines to M9 and to the macros' pins.
 
+A line is notched around the other net's via stacks. Up to route-11 after
+eco-7 the notches cleared the stacks by 40 nm, which breaks the kit's rule
+M8.S.5 at 188 places and its rules M8.S.2 to M8.S.4 at 710 more (grid-6), so
+that layout's GDS is not for the chip. From grid-6 on they clear them by
+80 nm, and the M8 and M9 spacing check finds no gap on the whole die.
+
 The drop analysis assumes flip-chip bumps over the block on a 50 um pitch,
 VDD and VSS alternating, each feeding the M9 straps under a 16 um pad
 (``signoff/callanish_rv.bumps.toml``, written by ``make bump-sources``). That

@@ -568,3 +568,13 @@ clock tree exists; hold is at the fast corner.
      - 0 router markers (first route)
      - 16,183 (global route)
      - route-12.rst
+   * - grid-6: band-line notches cleared to 80 nm, floating line ends left out
+     - a3d89a0
+     - floorplan; grid spacing check on its DEF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 898 M8 gaps under S.1 to S.5 before (188 under M8.S.5), 0 after (own check, whole die)
+     - n/a
+     - grid-6.rst

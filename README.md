@@ -21,9 +21,15 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**Main is not signed off.** No layout of main's flow has passed all six
-steps of `make signoff`; the last layout that did is release 1.0's
-(below). The last layout of main's flow that reached its final
+**Main is not signed off.** No layout of main's flow has passed
+`make signoff`; the last layout that passed its six steps of the time is
+release 1.0's (below). The M8 lines over the macro row of every layout up
+to 4580c21, release 1.0's and route-11's after eco-7 among them, break the
+kit's rules M8.S.2 to M8.S.5 at 898 gaps, all at the notches around the
+other net's via stacks, which sign-off's DRC did not show. The grid since
+a3d89a0 has none, measured over the whole die by `make check-grid-spacing`
+([runs/grid-6.rst](runs/grid-6.rst)), and no layout with it has reached its
+final stage yet. The last layout of main's flow that reached its final
 database is route-11 after eco-7 ([runs/eco-7.rst](runs/eco-7.rst)), whose
 views are the ones in [views/](views/), committed at 1b45cbf; its databases
 are gone.
@@ -57,14 +63,15 @@ found no pin over a slew or capacitance limit.
 
 **Release 1.0 is commit 5a6ca83**, route-10 of the RTL before those fixes,
 signed off with all six steps passing ([runs/signoff-8.rst](runs/signoff-8.rst),
-[runs/release-1.0.rst](runs/release-1.0.rst)).
+[runs/release-1.0.rst](runs/release-1.0.rst)). Its GDS has the M8 gaps
+named above, so it is not fit for a chip.
 
 What stays open:
 
 - `make signoff` has not passed on a layout with the port buffers beside
   their pins (signoff-10 was cut off, signoff-11 and route-12 stopped before
-  their final stage), so the targets table below still gives signoff-9's
-  figures, of route-11 after eco-6.
+  their final stage) or with the grid of a3d89a0, so the targets table below
+  still gives signoff-9's figures, of route-11 after eco-6.
 - The port buffers beside their pins come from the timing ECO. Global
   placement still puts each port's buffer where timing pulls it, and the
   tree, repair and first route stages time and route it there. Moving the
@@ -162,7 +169,7 @@ that rests on them, power and IR drop included, is an estimate.
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route; floorplan check 20 of 20 on the final database | route-11, 37cb3d4; signoff-9, 9ed3bcb |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-9, 9ed3bcb |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (18 iterations); 0 violations, 0 of 107,834 nets open; 749,203 um of wire | route-11, 37cb3d4; eco-6, 41c632a; signoff-9, 9ed3bcb |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens | signoff-9, 9ed3bcb |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens. On the whole die that grid has 898 M8 gaps under the rules S.1 to S.5 (188 under M8.S.5); a3d89a0's floorplan has none | signoff-9, 9ed3bcb; grid-6, a3d89a0 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 266.0 ps of 320 | signoff-9, 9ed3bcb |
 | IR drop | 3% static per rail | 2.20% VDD (15.4 mV), 2.35% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
 | Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
@@ -192,8 +199,9 @@ It first writes the SRAM views and runs their self-test, then the reference
 model's tests, the unit benches, the four-state reset check and
 `signoff run --only lock,design,bench,coverage,mutants`, and beside them
 synthesis, floorplan, global placement, scan stitching,
-`signoff run --early` on the stitched database and the floorplan and scan
-target check; it ends with a line of passes and failures. The sign-off
+`signoff run --early` on the stitched database, the floorplan and scan
+target check, and the M8 and M9 spacing check on the floorplan with its
+self-test; it ends with a line of passes and failures. The sign-off
 function checks run in a branch of their own on 10 jobs (`TEST_FUNCTION_JOBS`),
 the other steps on 6 (`TEST_JOBS`). From a clean clone with an empty HOME on
 15 cores, `.ci/run` took 24 min 42 s at 47529bf, and 31 min 7 s at c019ecf
@@ -210,7 +218,9 @@ Other targets:
 | `make clock-eco` | the clock ECO on the timing ECO's database: every test clock mux gets the SLVT master of the clock plan (the tree stage sets it on the core_clk and cfg_clk muxes only), with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-5.rst](runs/eco-5.rst)) |
 | `make setup-eco` | the setup ECO on the clock ECO's database and the parasitics of the reroute: cells of paths under 3 ps of functional setup slack go to the next faster flavour while hold keeps 2 ps, with the ECO's checks that no wire, pin or cell size changed, then timing in each mode and corner in a session of its own ([runs/eco-6.rst](runs/eco-6.rst)); the final database takes its output |
 | `make eco-checks-selftest` | the ECO's checks on the last ECO's databases as they are, then on twelve copies doctored in memory, each of which one check must stop, with nothing rebuilt and no detailed route (outside CI, [runs/eco-checks.rst](runs/eco-checks.rst)) |
-| `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check and the scan shift simulation; fails unless all pass |
+| `make signoff` | every stage from a clean checkout to GDS, then the views, the timing model check, `signoff run`, the clock report, the floorplan check, the scan shift simulation and the M8 and M9 spacing check on the GDS; fails unless all seven pass |
+| `make check-grid-spacing` | every pair of facing M8 and M9 edges closer than 80 nm over the whole die, held to the kit's rules S.1 to S.5 by the edges' lengths, on the final GDS or, with `GRID_LAYOUT` set to a database, on its DEF ([runs/grid-6.rst](runs/grid-6.rst)) |
+| `make check-grid-spacing-selftest` | the spacing check on eight small layouts: six that each break one rule, one without M9, which must fail, and a clean one, which must pass |
 | `make views` | the hand-off views: routed database (ODB, DEF), GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes and the skew schedule |
 | `make views-update` | copies the built LEF, Liberty, SDC and schedule over the ones kept in `views/` |
 | `make model-check` | each timing model against the flat block at its corner, port by port (integration notes, Timing models) |
