@@ -7,10 +7,10 @@ note is for whoever places the block and closes the chip around it. The
 ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
-Figures below name the run they come from. Route-11, after the timing,
-clock and setup ECOs of eco-7, is the current layout. Its sign-off has not
-run to the end: signoff-10 was cut off after the views, the timing model
-check and 16 of the sign-off command's items had passed.
+Figures below name the run they come from. Route-13, after its timing,
+clock and setup ECOs, is the current layout, and the views are its own. Its
+sign-off has not run to the end. Route-11 after eco-7, which many figures
+below come from, has the same abstract, constraints and skew schedule.
 
 Placement and pins
 ------------------

@@ -28,11 +28,11 @@ to 4580c21, release 1.0's and route-11's after eco-7 among them, break the
 kit's rules M8.S.2 to M8.S.5 at 898 gaps, all at the notches around the
 other net's via stacks, which sign-off's DRC did not show. The grid since
 a3d89a0 has none, measured over the whole die by `make check-grid-spacing`
-([runs/grid-6.rst](runs/grid-6.rst)), and no layout with it has reached its
-final stage yet. The last layout of main's flow that reached its final
-database is route-11 after eco-7 ([runs/eco-7.rst](runs/eco-7.rst)), whose
-views are the ones in [views/](views/), committed at 1b45cbf; its databases
-are gone.
+([runs/grid-6.rst](runs/grid-6.rst)). Route-13, main's flow with that grid,
+reached its final database, its GDS has no such gap, and it passes the
+timing model check (45 of 45); its views are the ones in [views/](views/),
+committed at 4add584 ([runs/route-13.rst](runs/route-13.rst)). Its
+sign-off has not run to the end.
 
 The timing ECO gives every port whose buffer stands more than 20 um beyond
 the free point of the core nearest its pin a new buffer at that point.
@@ -96,11 +96,10 @@ What stays open:
   long). No rebuild has run to the end.
 - The detailed route does not repeat from one run to the next at the same
   12 threads and the same global route: route-11, signoff-11 and route-12
-  gave 749,060, 749,058 and 749,066 um of wire. So a rebuild gives a new
-  layout with its own timing ECO, not eco-7's. The views in [views/](views/)
-  and the integration notes' figures are eco-7's, of a layout whose
-  databases are gone; they are replaced from the first rebuild that
-  reaches its final stage.
+  gave 749,060, 749,058 and 749,066 um of wire (route-13: 749,060). So a
+  rebuild can give a new layout with its own timing ECO. Most of the
+  integration notes' figures are still eco-7's, whose LEF, SDCs and skew
+  schedule equal route-13's.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
