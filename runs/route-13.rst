@@ -81,3 +81,25 @@ its pin. After the reroute the ECO reads::
 
     eco_route: setup WNS 3.8 ps TNS 0.0 ps (slow), hold WNS 2.1 ps (fast)
     eco_shift_route: setup WNS 774.1 ps TNS 0.0 ps (slow), hold WNS 2.1 ps (fast)
+
+Clock and setup ECOs, final stage and views
+-------------------------------------------
+
+The clock ECO gave the ts_clk mux its SLVT master, and the setup ECO found
+no path under its 3 ps, as in eco-7::
+
+    clock ECO: u_clock_reset.u_ts_mux.u_mux from AO22x2_ASAP7_75t_R to AO22x2_ASAP7_75t_SL
+    setup ECO: 0 swaps to faster flavours, 0 cells changed master, no wire changed
+    final: setup WNS 3.8 ps TNS 0.0 ps (slow), hold WNS 2.1 ps (fast)
+    SS: setup WNS 3.8 ps, hold WNS 16.4 ps
+    TT: setup WNS 102.4 ps, hold WNS 8.2 ps
+    FF: setup WNS 139.0 ps, hold WNS 1.4 ps
+    views: 16 of 16 files in build/callanish_rv/views
+
+``make model-check`` then gave ``45 PASS, 0 FAIL at SS TT FF``, and ``make
+check-grid-spacing`` on the final GDS found no gap (2,081 M8 polygons, as on
+the floorplan). Of the committed views only the three Liberty files changed
+(4add584), each arc by at most a fraction of a picosecond; the LEF, the
+SDCs and the skew schedule equal eco-7's. The layout picture from ``make
+route-picture`` is byte for byte eco-7's (runs/eco-7.png), since the two
+layouts differ on M8 alone and the picture shows M2 to M7.
