@@ -99,7 +99,7 @@ no path under its 3 ps, as in eco-7::
 ``make model-check`` then gave ``45 PASS, 0 FAIL at SS TT FF``, and ``make
 check-grid-spacing`` on the final GDS found no gap (2,081 M8 polygons, as on
 the floorplan). Of the committed views only the three Liberty files changed
-(4add584), each arc by at most a fraction of a picosecond; the LEF, the
+(4add584), no value by more than 0.00025 ps; the LEF, the
 SDCs and the skew schedule equal eco-7's. The layout picture from ``make
 route-picture`` is byte for byte eco-7's (runs/eco-7.png), since the two
 layouts differ on M8 alone and the picture shows M2 to M7.
