@@ -8,8 +8,8 @@ ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
 Figures below name the run they come from. Route-13, after its timing,
-clock and setup ECOs, is the current layout, and the views are its own. Its
-sign-off has not run to the end. Route-11 after eco-7, which many figures
+clock and setup ECOs, is the current layout, and the views are its own. It
+passed ``make signoff`` with ``--release`` in signoff-12. Route-11 after eco-7, which many figures
 below come from, has the same abstract, constraints and skew schedule.
 
 Placement and pins

@@ -87,7 +87,6 @@ floorplan, and ``make signoff`` on the final GDS.
 Not run
 -------
 
-The static drop was not solved again. The V8s are the same and the band
-loses 0.45% of its M8, so we expect no visible change, but this is not
-measured. No routed layout with the new grid has reached its GDS or
-sign-off's DRC yet (route-13).
+The static drop was not solved for the grid change alone. Route-13, the
+first layout with the new grid, reads 2.24% on VDD and 2.37% on VSS in
+signoff-12, against 2.20% and 2.35% for route-11 after eco-6 in signoff-9.

@@ -578,3 +578,23 @@ clock tree exists; hold is at the fast corner.
      - 898 M8 gaps under S.1 to S.5 before (188 under M8.S.5), 0 after (own check, whole die)
      - n/a
      - grid-6.rst
+   * - route-13: main's flow with grid-6's band lines, timing, clock and setup ECOs
+     - a869bd6
+     - final database and views; model check 45 of 45
+     - +3.8
+     - 0.0
+     - +2.1
+     - 0
+     - 0 router markers after the ECO's reroute; 0 grid gaps on the final GDS
+     - 16,183 (global route)
+     - route-13.rst
+   * - twelfth sign-off, route-13, release run
+     - 4add584
+     - make signoff, 7 of 7 steps; SIGNOFF PASS, 30 passed
+     - +3.8
+     - 0.0
+     - +2.1
+     - 0
+     - 0 outside the stock rules (92 of 456 windows); 0 grid gaps (whole die)
+     - 16,183 (global route)
+     - signoff-12.rst

@@ -21,18 +21,18 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**Main is not signed off.** No layout of main's flow has passed
-`make signoff`; the last layout that passed its six steps of the time is
-release 1.0's (below). The M8 lines over the macro row of every layout up
-to 4580c21, release 1.0's and route-11's after eco-7 among them, break the
-kit's rules M8.S.2 to M8.S.5 at 898 gaps, all at the notches around the
-other net's via stacks, which sign-off's DRC did not show. The grid since
-a3d89a0 has none, measured over the whole die by `make check-grid-spacing`
-([runs/grid-6.rst](runs/grid-6.rst)). Route-13, main's flow with that grid,
-reached its final database, its GDS has no such gap, and it passes the
-timing model check (45 of 45); its views are the ones in [views/](views/),
-committed at 4add584 ([runs/route-13.rst](runs/route-13.rst)). Its
-sign-off has not run to the end.
+**Main is signed off at 4add584.** Route-13, main's flow with the grid of
+a3d89a0, passed all seven steps of `make signoff` with `--release`
+(`SIGNOFF PASS callanish_rv: 30 passed`, model check 45 of 45, clock
+report 60 of 60, floorplan check 20 of 20, scan shift 16 chains, no grid
+gap; [runs/signoff-12.rst](runs/signoff-12.rst),
+[runs/route-13.rst](runs/route-13.rst)). Its views are the ones in
+[views/](views/). The M8 lines over the macro row of every layout up to
+4580c21, release 1.0's and route-11's among them, break the kit's rules
+M8.S.2 to M8.S.5 at 898 gaps, all at the notches around the other net's
+via stacks, which sign-off's DRC did not show. The grid since a3d89a0 has
+none, measured over the whole die by `make check-grid-spacing`
+([runs/grid-6.rst](runs/grid-6.rst)).
 
 The timing ECO gives every port whose buffer stands more than 20 um beyond
 the free point of the core nearest its pin a new buffer at that point.
@@ -68,10 +68,8 @@ named above, so it is not fit for a chip.
 
 What stays open:
 
-- `make signoff` has not passed on a layout with the port buffers beside
-  their pins (signoff-10 was cut off, signoff-11 and route-12 stopped before
-  their final stage) or with the grid of a3d89a0, so the targets table below
-  still gives signoff-9's figures, of route-11 after eco-6.
+- The targets table below gives signoff-9's figures, of route-11 after
+  eco-6, except for the rows that name signoff-12.
 - The port buffers beside their pins come from the timing ECO. Global
   placement still puts each port's buffer where timing pulls it, and the
   tree, repair and first route stages time and route it there. Moving the
@@ -91,9 +89,9 @@ What stays open:
   placement makes them was not traced.
 - `make signoff` from an empty build folder rebuilds every stage from
   synthesis, two full detailed routes among them, then the views and the
-  sign-off, about 8 to 9 hours here (route-12: 1 h 42 min to the detailed
-  route, 2 h 12 min of detailed route, then the ECO's reroute of about as
-  long). No rebuild has run to the end.
+  sign-off. Route-13 and signoff-12 took about 5 h 30 min of run time from
+  synthesis to the verdict, the two detailed routes 1 h 7 min each;
+  route-12's took 2 h 12 min on an earlier machine of the same size.
 - The detailed route does not repeat from one run to the next at the same
   12 threads and the same global route: route-11, signoff-11 and route-12
   gave 749,060, 749,058 and 749,066 um of wire (route-13: 749,060). So a
@@ -168,9 +166,9 @@ that rests on them, power and IR drop included, is an estimate.
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route; floorplan check 20 of 20 on the final database | route-11, 37cb3d4; signoff-9, 9ed3bcb |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-9, 9ed3bcb |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (18 iterations); 0 violations, 0 of 107,834 nets open; 749,203 um of wire | route-11, 37cb3d4; eco-6, 41c632a; signoff-9, 9ed3bcb |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows); LVS 0 shorts and 0 opens. On the whole die that grid has 898 M8 gaps under the rules S.1 to S.5 (188 under M8.S.5); a3d89a0's floorplan has none | signoff-9, 9ed3bcb; grid-6, a3d89a0 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows), LVS passes; on the whole die no M8 or M9 gap under the rules S.1 to S.5 (route-11's grid had 898) | signoff-12, 4add584; grid-6 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 266.0 ps of 320 | signoff-9, 9ed3bcb |
-| IR drop | 3% static per rail | 2.20% VDD (15.4 mV), 2.35% VSS (16.4 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
+| IR drop | 3% static per rail | 2.24% VDD, 2.37% VSS (16.6 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
 | Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-9, 9ed3bcb |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes` at 9ed3bcb; `make unit-tests`, ac8d81c |
@@ -180,7 +178,7 @@ that rests on them, power and IR drop included, is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-9, 9ed3bcb |
 | Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-9, 9ed3bcb |
 | Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-9 (make signoff), 9ed3bcb |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 5 of 6 steps, the timing model check failing on `rsp_in_tready` (10.3 ps at TT, 11.1 ps at FF, against 10) | signoff-9, 9ed3bcb |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 7 of 7 steps; setup +3.8 ps at SS, hold +2.1 ps at FF | signoff-12, 4add584 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
