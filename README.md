@@ -89,7 +89,7 @@ What stays open:
   placement makes them was not traced.
 - `make signoff` from an empty build folder rebuilds every stage from
   synthesis, two full detailed routes among them, then the views and the
-  sign-off. Route-13 and signoff-12 took about 5 h 30 min of run time from
+  sign-off. Route-13 and signoff-12 took about 5 h 10 min of run time from
   synthesis to the verdict, the two detailed routes 1 h 7 min each;
   route-12's took 2 h 12 min on an earlier machine of the same size.
 - The detailed route does not repeat from one run to the next at the same
