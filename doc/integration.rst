@@ -9,8 +9,9 @@ the floorplan and clocking in the callanish-rv specification.
 
 Figures below name the run they come from. Route-13, after its timing,
 clock and setup ECOs, is the current layout, and the views are its own. It
-passed ``make signoff`` with ``--release`` in signoff-12. Route-11 after eco-7, which many figures
-below come from, has the same abstract, constraints and skew schedule.
+passed ``make signoff`` with ``--release`` in signoff-12. Route-11 after
+eco-7, which many figures below come from, has the same abstract,
+constraints and skew schedule.
 
 Placement and pins
 ------------------

@@ -154,31 +154,31 @@ that rests on them, power and IR drop included, is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +5.1 ps (+92.5 ps at TT, +134.9 ps at FF), shift +775.9 ps; TNS 0 | signoff-9, 9ed3bcb |
-| Hold at FF | no violation, 8 ps uncertainty | func +2.3 ps at FF, +10.6 ps at TT, +20.2 ps at SS; shift +1.5 ps at FF, +9.6 ps at TT, +5.4 ps at SS | signoff-9, 9ed3bcb |
+| Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.8 ps (+93.7 ps at TT, +138.5 ps at FF), shift +774.1 ps; TNS 0 | signoff-12, 4add584 |
+| Hold at FF | no violation, 8 ps uncertainty | func +2.1 ps at FF, +10.7 ps at TT, +21.4 ps at SS; shift +2.1 ps at FF, +10.7 ps at TT, +9.7 ps at SS | signoff-12, 4add584 |
 | Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers within 25.5 ps of their mean arrival at SS (limit 44.4) | signoff-9, 9ed3bcb |
-| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 306.8 ps at SS and 223.1 ps at FF, cfg_clk 304.2 / 178.8 ps (extracted) | signoff-9 clock report, 9ed3bcb |
-| Skew | 80 ps among ordinary sinks | core_clk 59.2 ps at SS, 39.1 ps at FF; with cfg_clk 59.2 ps at SS and 70.9 ps at FF | signoff-9 clock report, 9ed3bcb |
+| Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 307.4 ps at SS and 223.3 ps at FF, cfg_clk 304.6 / 178.9 ps (extracted) | signoff-12 clock report, 4add584 |
+| Skew | 80 ps among ordinary sinks | core_clk 59.3 ps at SS, 39.0 ps at FF; with cfg_clk 59.3 ps at SS and 71.3 ps at FF | signoff-12 clock report, 4add584 |
 | Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -94.3 to -69.2 ps and context -74.6 ps at SS (intended -80), histogram -11.3 to +6.8 ps and statistics +6.1 to +6.2 ps (intended 0); at FF table -73.8 to -44.5 and context -59.5 (intended -58.2); adjacent registers' means -10.6 to -1.4 ps at SS (intended 0); latest sink 340.6 ps at SS, 245.3 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-9 clock report, 9ed3bcb |
-| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | 52.2 ps at worst; clocks check passes (16 of 16) | signoff-9, 9ed3bcb |
-| Hold buffers | under 8% of cell area | 3.96% (8,789 cells, one of them the ECO's, 640.7 of 16,186.3 um2) | signoff-9 clock report, 9ed3bcb |
-| Vt mix | SLVT at most 25% of cells | 5.71% (6,036 of 105,719) | signoff-9 clock report, 9ed3bcb |
+| Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | 52.4 ps at worst; clocks check passes | signoff-12, 4add584 |
+| Hold buffers | under 8% of cell area | 3.96% (8,789 cells, one of them the ECO's, 640.7 of 16,189.6 um2) | signoff-12 clock report, 4add584 |
+| Vt mix | SLVT at most 25% of cells | 5.71% (6,035 of 105,752) | signoff-12 clock report, 4add584 |
 | Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route; floorplan check 20 of 20 on the final database | route-11, 37cb3d4; signoff-9, 9ed3bcb |
 | Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-9, 9ed3bcb |
 | Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (18 iterations); 0 violations, 0 of 107,834 nets open; 749,203 um of wire | route-11, 37cb3d4; eco-6, 41c632a; signoff-9, 9ed3bcb |
 | DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows), LVS passes; on the whole die no M8 or M9 gap under the rules S.1 to S.5 (route-11's grid had 898) | signoff-12, 4add584; grid-6 |
 | Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 266.0 ps of 320 | signoff-9, 9ed3bcb |
-| IR drop | 3% static per rail | 2.24% VDD, 2.37% VSS (16.6 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
-| Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-9, 9ed3bcb |
+| IR drop | 3% static per rail | 2.24% VDD (15.7 mV), 2.37% VSS (16.6 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
+| Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
 | Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-9, 9ed3bcb |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes` at 9ed3bcb; `make unit-tests`, ac8d81c |
 | Size | about 50,000 cells planned; bar 100,000 | 89,439 cells at synthesis, 84,379 in the final netlist with buffers and ties aside, 105,719 with the tree, repair and taps | signoff-9, 9ed3bcb |
 | Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-9, 9ed3bcb |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-9, 9ed3bcb |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | signoff-9, 9ed3bcb |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-12, 4add584 |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% of control mutants killed | signoff-12, 4add584 |
 | Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-9, 9ed3bcb |
-| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-9 (make signoff), 9ed3bcb |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 7 of 7 steps; setup +3.8 ps at SS, hold +2.1 ps at FF | signoff-12, 4add584 |
+| Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-12 (make signoff), 4add584 |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 7 of 7 steps | signoff-12, 4add584 |
 
 `LANES` was set at trial synthesis: 95,006 cells at 8 lanes, 108,121 at 7
 and 100,722 at 6, because fewer lanes add per-lane seeds, a gearbox and a
