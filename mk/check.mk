@@ -72,6 +72,7 @@ check-grid-spacing:
 check-grid-spacing-selftest:
 	@mkdir -p $(GRID_DIR)/cases
 	@$(PYTHON_EXE) tests/cases/grid_spacing/make_cases.py $(GRID_DIR)/cases > $(GRID_DIR)/cases/expected.txt
+	@test -s $(GRID_DIR)/cases/expected.txt || { echo "grid spacing self-test: no cases written"; exit 1; }
 	@while read -r name expected; do \
 		if $(GRID_CHECK) $(GRID_DIR)/cases/$$name.gds top > $(GRID_DIR)/cases/$$name.log 2>&1; then \
 			result=PASS; else result=FAIL; fi; \
