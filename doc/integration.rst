@@ -7,11 +7,10 @@ note is for whoever places the block and closes the chip around it. The
 ports, registers and their behaviour are in the callanish-rv interface, and
 the floorplan and clocking in the callanish-rv specification.
 
-Figures below name the run they come from. Route-13, after its timing,
-clock and setup ECOs, is the current layout, and the views are its own. It
-passed ``make signoff`` with ``--release`` in signoff-12. Route-11 after
-eco-7, which many figures below come from, has the same abstract,
-constraints and skew schedule.
+Route-13, after its timing, clock and setup ECOs, is the layout that is
+handed over, and the views are its own. It passed ``make signoff`` with
+``--release`` in signoff-12, and the figures below are from that run unless
+a table names another.
 
 Placement and pins
 ------------------
@@ -24,7 +23,7 @@ bits on each layer. Signal routing inside the block uses M1 to M7, and the
 block's own power mesh runs on M8 and M9. The abstract obstructs every layer
 from M1 to M9, so the chip routes around the block, not over it.
 
-.. list-table:: Pins by side, from north to south (route-11 abstract)
+.. list-table:: Pins by side, from north to south (route-13 abstract)
    :header-rows: 1
 
    * - Side
@@ -92,7 +91,7 @@ generator and the transport engine balance their own registers to the mean
 below, because every port budget counts from the mean arrival at the port
 registers. The cap of 350 ps applies to every sink at both corners.
 
-.. list-table:: Clock insertion (route-11 skew schedule after eco-6, extracted parasitics)
+.. list-table:: Clock insertion (route-13, extracted parasitics, clock report of signoff-12)
    :header-rows: 1
 
    * - Clock
@@ -103,16 +102,16 @@ registers. The cap of 350 ps applies to every sink at both corners.
      - Latest at FF
    * - ``core_clk``
      - 1.125 GHz
-     - 306.8 ps
-     - 340.6 ps
-     - 223.1 ps
-     - 245.3 ps
+     - 307.4 ps
+     - 341.5 ps
+     - 223.3 ps
+     - 245.7 ps
    * - ``cfg_clk``
      - 562.5 MHz, 2:1 from ``core_clk``
-     - 304.2 ps
-     - 313.1 ps
-     - 178.8 ps
-     - 181.7 ps
+     - 304.6 ps
+     - 313.2 ps
+     - 178.9 ps
+     - 181.9 ps
    * - ``ts_clk``
      - 156.25 MHz, asynchronous
      - padded to the ``core_clk`` target, not reported
@@ -221,7 +220,7 @@ through its synchronizer and the synchronous resets behind it.
 Test
 ----
 
-.. list-table:: Test controls and scan chains (route-11)
+.. list-table:: Test controls and scan chains (route-13)
    :header-rows: 1
 
    * - Item
@@ -246,7 +245,7 @@ Every one of the 19,834 flops is an SDFH scan flop with QN only, so a chain of
 odd length inverts its data. No chain crosses a domain, and none starts or
 ends on a synchronizer's first stage. In scan shift ``test_mode`` and
 ``scan_en`` are both 1. The shift simulation through all sixteen chains
-passes on route-11's final netlist after eco-6 (1,639 cycles, signoff-9).
+passes on route-13's final netlist (1,639 cycles, signoff-12).
 
 Power
 -----
@@ -258,11 +257,11 @@ line of each net 0.3 um wide every 0.768 um over the SRAMs' M4 supply pins,
 so the block leaves little M8 free for the chip. Via stacks join M9 to the
 rails, and the M8 lines to M9 and to the macros' pins.
 
-A line is notched around the other net's via stacks. Up to route-11 after
-eco-7 the notches cleared the stacks by 40 nm, which breaks the kit's rule
-M8.S.5 at 188 places and its rules M8.S.2 to M8.S.4 at 710 more (grid-6), so
-that layout's GDS is not for the chip. From grid-6 on they clear them by
-80 nm, and the M8 and M9 spacing check finds no gap on the whole die.
+A line is notched around the other net's via stacks with 80 nm of
+clearance, because the stack pads and the notches have edges of 80 to
+120 nm, which the kit's rule M8.S.5 holds 80 nm apart. The M8 and M9
+spacing check (``make check-grid-spacing``) finds no gap under the rules
+S.1 to S.5 on the whole die.
 
 The drop analysis assumes flip-chip bumps over the block on a 50 um pitch,
 VDD and VSS alternating, each feeding the M9 straps under a 16 um pad
@@ -280,12 +279,15 @@ drop in the chip's own grid adds to it.
    * - M9 straps alone over the macro row (route-9)
      - 3.61% VDD, 3.42% VSS
      - sign-off on route-9 with SRAM views without power
-   * - M8 lines over the macro row (route-10)
+   * - M8 lines over the macro row, 40 nm notches (route-10)
      - 2.19% VDD (15.3 mV), 2.34% VSS (16.4 mV)
      - signoff-8, the release run of release 1.0
    * - the same grid (route-11 after eco-6)
      - 2.20% VDD (15.4 mV), 2.35% VSS (16.4 mV)
      - signoff-9
+   * - M8 lines with 80 nm notches (route-13, handed over)
+     - 2.24% VDD (15.7 mV), 2.37% VSS (16.6 mV)
+     - signoff-12
 
 SRAM views
 ----------
@@ -399,7 +401,7 @@ Both sides report the slack at every port, and the check takes the model's
 slack less the flat block's. A positive difference on a clock-to-output arc
 means the model has the output arrive earlier than the flat block does.
 
-.. list-table:: Model check (route-11 views after eco-7, make model-check on its final database)
+.. list-table:: Model check (route-13 views, make model-check in signoff-12)
    :header-rows: 1
 
    * - Corner
@@ -423,4 +425,5 @@ means the model has the output arrive earlier than the flat block does.
 so its earliest and latest arrivals are far apart. Every port buffer stands
 within 20 um of the point of the core nearest its pin that no macro covers
 (the timing ECO's check), so little wire lies between an output buffer and
-its pin. ``rsp_in_tready``'s buffer stands 4.6 um from its pin (eco-7).
+its pin. ``rsp_in_tready``'s buffer stands 3.8 um from its pin, centre to
+centre.

@@ -9,7 +9,7 @@ latency lands in a per-stream histogram, and a 64-bit verdict record leaves
 for every response. It is one flat block in ASAP7 at 1.125 GHz, about 105,000
 cells and ten SRAM macros.
 
-![routed layout of route-11 after eco-7, signal layers M2 to M7](runs/eco-7.png)
+![routed layout of route-13, signal layers M2 to M7, equal to the picture of eco-7](runs/eco-7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the unit contracts in
@@ -21,55 +21,33 @@ in [views/](views/), and the review table in
 
 ## Status
 
-**Main is signed off at 4add584.** Route-13, main's flow with the grid of
-a3d89a0, passed all seven steps of `make signoff` with `--release`
+**Main is signed off at 4add584.** Route-13 is the layout that is handed
+over, and the views in [views/](views/) are its own. It passed all seven
+steps of `make signoff` with `--release` in signoff-12
 (`SIGNOFF PASS callanish_rv: 30 passed`, model check 45 of 45, clock
-report 60 of 60, floorplan check 20 of 20, scan shift 16 chains, no grid
-gap; [runs/signoff-12.rst](runs/signoff-12.rst),
-[runs/route-13.rst](runs/route-13.rst)). Its views are the ones in
-[views/](views/). The M8 lines over the macro row of every layout up to
-4580c21, release 1.0's and route-11's among them, break the kit's rules
-M8.S.2 to M8.S.5 at 898 gaps, all at the notches around the other net's
-via stacks, which sign-off's DRC did not show. The grid since a3d89a0 has
-none, measured over the whole die by `make check-grid-spacing`
-([runs/grid-6.rst](runs/grid-6.rst)).
+report 60 of 60, floorplan check 20 of 20, scan shift through 16 chains,
+and no M8 or M9 gap under the kit's spacing rules;
+[runs/signoff-12.rst](runs/signoff-12.rst),
+[runs/route-13.rst](runs/route-13.rst)). Setup is +3.8 ps at SS and hold
++2.1 ps at FF, and the table below gives the rest of its figures.
 
-The timing ECO gives every port whose buffer stands more than 20 um beyond
-the free point of the core nearest its pin a new buffer at that point.
-Route-11 after eco-7, with those buffers, passes the timing model check (45
-of 45 lines at SS, TT and FF; `rsp_in_tready` within 0.7 ps), but has not
-passed `make signoff`: its release run, signoff-10, was cut off when the
-machine was replaced, after the views, the model check and 16 of the
-sign-off command's items had passed ([runs/signoff-10.rst](runs/signoff-10.rst)).
-Route-11 after eco-6, without those buffers, gave `SIGNOFF PASS` but failed
-the timing model check on the clock-to-output arc of `rsp_in_tready`
-([runs/signoff-9.rst](runs/signoff-9.rst)). Two rebuilds from an empty
-build folder, signoff-11 ([runs/signoff-11.rst](runs/signoff-11.rst)) and
-route-12 ([runs/route-12.rst](runs/route-12.rst)), were each stopped
-before the end of the timing ECO's reroute, so neither layout has a final
-database, views or sign-off.
+After the first detailed route, route-13's timing ECO swaps threshold
+flavours on 19 cells for setup and hold, puts a hold buffer on one scan
+input, 19 buffers on the far loads of six nets whose slew passed 280 ps
+and 33 buffers beside port pins, and routes the whole block again with no
+marker left. The clock ECO then gives the ts_clk test clock mux its planned
+SLVT master, and the setup ECO finds no path under its 3 ps.
 
-Route-11 lays the block out again from synthesis with the RTL fixes made
-after release 1.0, in the response ready and the AXI4-Lite slave (see the
-freeze paragraph below; 37cb3d4, [runs/route-11.rst](runs/route-11.rst)).
-Its timing ECO, eco-7, swaps threshold flavours for setup and hold (19
-cells), puts a hold buffer on one scan input, 19 buffers on the far loads of
-six nets whose slew passed 280 ps and 33 buffers beside port pins, and
-routes the whole block again (0 markers). The clock ECO then gives the
-ts_clk test clock mux its planned SLVT master; the setup ECO found no path
-under its 3 ps and changed nothing. In signoff-10's slack item setup is
-+3.8 ps at SS and hold +2.1 ps at FF in both modes, and its electrical item
-found no pin over a slew or capacitance limit.
-
-**Release 1.0 is commit 5a6ca83**, route-10 of the RTL before those fixes,
-signed off with all six steps passing ([runs/signoff-8.rst](runs/signoff-8.rst),
-[runs/release-1.0.rst](runs/release-1.0.rst)). Its GDS has the M8 gaps
-named above, so it is not fit for a chip.
+**Release 1.0 is commit 5a6ca83**, route-10 of the RTL before the
+`rsp_path` and `axil_regs` fixes described below
+([runs/release-1.0.rst](runs/release-1.0.rst)). Its GDS breaks the kit's
+rules M8.S.2 to M8.S.5 at 898 places, at the notches of the M8 lines
+around the other net's via stacks, so it is not for a chip. Sign-off's DRC
+did not show these gaps, and `make check-grid-spacing` measures them over
+the whole die ([runs/grid-6.rst](runs/grid-6.rst)).
 
 What stays open:
 
-- The targets table below gives signoff-9's figures, of route-11 after
-  eco-6, except for the rows that name signoff-12.
 - The port buffers beside their pins come from the timing ECO. Global
   placement still puts each port's buffer where timing pulls it, and the
   tree, repair and first route stages time and route it there. Moving the
@@ -84,20 +62,17 @@ What stays open:
   sign-off's. The ECO was left as it is because changing it reruns its
   reroute of the whole block.
 - The global route stage's repair leaves long placement-buffer nets over
-  the slew limit (route-11: up to 342.7 ps after its repair); the timing
-  ECO buffers them. Which of the stage's setup repair and detailed
-  placement makes them was not traced.
+  the slew limit (route-13: up to 341.6 ps on the first detailed route);
+  the timing ECO buffers them. Which of the stage's setup repair and
+  detailed placement makes them was not traced.
 - `make signoff` from an empty build folder rebuilds every stage from
   synthesis, two full detailed routes among them, then the views and the
   sign-off. Route-13 and signoff-12 took about 5 h 10 min of run time from
-  synthesis to the verdict, the two detailed routes 1 h 7 min each;
-  route-12's took 2 h 12 min on an earlier machine of the same size.
+  synthesis to the verdict, the two detailed routes 1 h 7 min each.
 - The detailed route does not repeat from one run to the next at the same
-  12 threads and the same global route: route-11, signoff-11 and route-12
-  gave 749,060, 749,058 and 749,066 um of wire (route-13: 749,060). So a
-  rebuild can give a new layout with its own timing ECO. Most of the
-  integration notes' figures are still eco-7's, whose LEF, SDCs and skew
-  schedule equal route-13's.
+  12 threads and the same global route: four runs from one global route
+  gave 749,058 to 749,066 um of wire (route-13: 749,060). So a rebuild can
+  give a new layout, with its own timing ECO, views and sign-off.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
@@ -115,7 +90,7 @@ report, a review or a failing test, recorded with it. The outline is the
 one fixed before: a core of 178.848 x 232.740 um (41,625 um2) in a die of
 183.168 x 237.060 um (43,422 um2, 1:1.29), west and east the long sides,
 from 16,515 um2 of cells and taps measured at global route and 5,723 um2 of
-macros at 54%, rounded up to the placement grid. Route-8 fills it to 52.7%.
+macros at 54%, rounded up to the placement grid. Route-13 fills it to 53.0%.
 
 An RTL change has been made since freeze (2bb0240). Signoff-6's worst setup
 path ran from the input `req_out_tready`, which arrives 360 ps into the
@@ -147,36 +122,37 @@ high and no transfer then takes place; before, such a write still ran.
 
 ## Targets and results
 
-Figures are from route-11 after eco-6 and its sign-off run, signoff-9
-(9ed3bcb), unless a row names another run (records in
-[runs/](runs/index.rst)). The SRAMs have typical views only, so every figure
-that rests on them, power and IR drop included, is an estimate.
+Figures are those of route-13, the layout handed over, from its sign-off
+run signoff-12 (4add584) and its run record, unless a row names another
+run (records in [runs/](runs/index.rst)). The SRAMs have typical views
+only, so every figure that rests on them, power and IR drop included, is an
+estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS | 888.9 ps with 5% OCV and 25 ps uncertainty, both modes | func +3.8 ps (+93.7 ps at TT, +138.5 ps at FF), shift +774.1 ps; TNS 0 | signoff-12, 4add584 |
 | Hold at FF | no violation, 8 ps uncertainty | func +2.1 ps at FF, +10.7 ps at TT, +21.4 ps at SS; shift +2.1 ps at FF, +10.7 ps at TT, +9.7 ps at SS | signoff-12, 4add584 |
-| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers within 25.5 ps of their mean arrival at SS (limit 44.4) | signoff-9, 9ed3bcb |
+| Port budgets | request in 360 / out 400 ps, response 400, verdict 450, AXI4-Lite 710 | sdc (25 of 25), constrained (19 of 19), exceptions and clocks checks pass; port registers within 25.4 ps of their mean arrival at SS (limit 44.4) | signoff-12, 4add584 |
 | Insertion delay | at most 350 ps on core_clk and cfg_clk | core_clk 307.4 ps at SS and 223.3 ps at FF, cfg_clk 304.6 / 178.9 ps (extracted) | signoff-12 clock report, 4add584 |
 | Skew | 80 ps among ordinary sinks | core_clk 59.3 ps at SS, 39.0 ps at FF; with cfg_clk 59.3 ps at SS and 71.3 ps at FF | signoff-12 clock report, 4add584 |
-| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -94.3 to -69.2 ps and context -74.6 ps at SS (intended -80), histogram -11.3 to +6.8 ps and statistics +6.1 to +6.2 ps (intended 0); at FF table -73.8 to -44.5 and context -59.5 (intended -58.2); adjacent registers' means -10.6 to -1.4 ps at SS (intended 0); latest sink 340.6 ps at SS, 245.3 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-9 clock report, 9ed3bcb |
+| Skew schedule | SRAM offsets up to 120 ps, every sink under the cap; each group within 25 ps of its intended offset | table -94.3 to -69.2 ps and context -74.5 ps at SS (intended -80), histogram -11.8 to +6.4 ps and statistics +5.8 to +5.9 ps (intended 0); at FF table -73.5 to -44.4 and context -59.5 (intended -58.1); adjacent registers' means -10.9 to -1.4 ps at SS (intended 0); latest sink 341.5 ps at SS, 245.7 ps at FF ([views/callanish_rv.schedule.rst](views/callanish_rv.schedule.rst)) | signoff-12 clock report, 4add584 |
 | Clock-pin slew | sign-off's limit for sharp clock edges (60 ps at TT) | 52.4 ps at worst; clocks check passes | signoff-12, 4add584 |
 | Hold buffers | under 8% of cell area | 3.96% (8,789 cells, one of them the ECO's, 640.7 of 16,189.6 um2) | signoff-12 clock report, 4add584 |
 | Vt mix | SLVT at most 25% of cells | 5.71% (6,035 of 105,752) | signoff-12 clock report, 4add584 |
-| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route; floorplan check 20 of 20 on the final database | route-11, 37cb3d4; signoff-9, 9ed3bcb |
-| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-9, 9ed3bcb |
-| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (18 iterations); 0 violations, 0 of 107,834 nets open; 749,203 um of wire | route-11, 37cb3d4; eco-6, 41c632a; signoff-9, 9ed3bcb |
-| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows), LVS passes; on the whole die no M8 or M9 gap under the rules S.1 to S.5 (route-11's grid had 898) | signoff-12, 4add584; grid-6 |
-| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 266.0 ps of 320 | signoff-9, 9ed3bcb |
+| Outline | 54% utilization, about 1:1.3 | core 178.8 x 232.7 um (1:1.30), 53.0% at global route and in the final database; floorplan check 20 of 20 on the final database | route-13, 00dff9a; signoff-12, 4add584 |
+| Edges and layers | pins by side; signals M1 to M7, power M8 and M9 | floorplan check 20 of 20; no net above M7 | signoff-12, 4add584 |
+| Congestion, routing | no overflow before routing; clean route | 0 overflow at global route; 0 router markers after the timing ECO's reroute (17 iterations); 0 violations, 0 of 107,867 signal nets open; 749,693 um of wire | route-13, 00dff9a; signoff-12, 4add584 |
+| DRC, LVS | no rule beyond a stock block's; clean LVS | DRC 0 markers outside the 16 rules that stock blocks break (92 of 456 windows), LVS passes; on the whole die no M8 or M9 gap under the rules S.1 to S.5 (`make check-grid-spacing`) | signoff-12, 4add584 |
+| Electrical | slew, capacitance and fanout within limits | no pin over its slew or capacitance limit in either mode at any corner; worst slew 283.2 ps of 320 (FF), worst capacitance 8.9 fF of 23.0 | signoff-12, 4add584 |
 | IR drop | 3% static per rail | 2.24% VDD (15.7 mV), 2.37% VSS (16.6 mV) with the SRAMs at the specification's 25 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
 | Power | (reported) | 73.5 mW at the workload, the SRAMs at 25.0 mW (estimate, typical SRAM views) | signoff-12, 4add584 |
-| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-9, 9ed3bcb |
+| Throughput | response at least 432 Gb/s and 70 a lane; request at least 560 | 567.3 Gb/s (70.9 a lane) and 576 Gb/s | signoff-12, 4add584 |
 | Verdict bound | one-beat verdict within 13 cycles | at most 11 cycles after the last beat at 8 lanes and 13 at 6 and 7, asserted in every bench run; BENCH PASS at 6, 7 and 8 lanes (432.0, 504.0, 567.3 Gb/s). A forced gap on a packet's last beat stays inside the bound at every lane count: `tb_issue_bound` sweeps the gap over every phase of the throttle at 6, 7 and 8 lanes (review row T4) | `make bench-lanes` at 9ed3bcb; `make unit-tests`, ac8d81c |
-| Size | about 50,000 cells planned; bar 100,000 | 89,439 cells at synthesis, 84,379 in the final netlist with buffers and ties aside, 105,719 with the tree, repair and taps | signoff-9, 9ed3bcb |
-| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-9, 9ed3bcb |
+| Size | about 50,000 cells planned; bar 100,000 | 89,439 cells at synthesis, 84,379 in the final netlist with buffers and ties aside, 105,752 with the tree, repair and taps | signoff-12, 4add584 |
+| Bench and gate level | twelve runs, self-checking, on RTL and netlists | 18 of 18 on RTL; 24 of 24 on the synthesised and final netlists | signoff-12, 4add584 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | signoff-12, 4add584 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% of control mutants killed | signoff-12, 4add584 |
-| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-9, 9ed3bcb |
+| Equivalence | final netlist against synthesis | 692 outputs and 19,834 registers proved equal | signoff-12, 4add584 |
 | Scan | 16 chains, shift simulation | 16 chains on 19,834 flops; SCAN PASS on the final netlist (1,639 cycles) | signoff-12 (make signoff), 4add584 |
 | Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 30 checks passed, with `--release`; `make signoff` 7 of 7 steps | signoff-12, 4add584 |
 
@@ -239,13 +215,13 @@ Other targets:
 | `make model-test` | the reference model's tests |
 
 A stage reruns when the content of its inputs changes. `build/` is best a
-link to a folder outside the checkout. Detailed routing runs on 12 threads
-and takes about 2 hours. Route-11's route peaked at 40.0 GB and the
-timing ECO's reroute at 41.3 GB (eco-6) and 40.8 GB (eco-7), with the ECO's own session beside it (4.4 GB on
-route-10), so it must run with nothing large beside it on a machine of
-48 GB (runs/drt-memory.rst, runs/route-10.rst, runs/route-11.rst, runs/eco-6.rst, runs/eco-7.rst).
-The ECO's hold, slew and port buffers, when there are any, add a second detailed route of
-the whole block.
+link to a folder outside the checkout. Detailed routing runs on 12
+threads. Route-13's route took 1 h 7 min and peaked at 39.6 GB, and the
+timing ECO's reroute took 1 h 7 min and peaked at 40.3 GB with the ECO's
+own session beside it, so it must run with nothing large beside it on a
+machine of 48 GB (runs/drt-memory.rst, runs/route-13.rst). The ECO's hold,
+slew and port buffers, when there are any, add this second detailed route
+of the whole block.
 
 ## Tools
 
