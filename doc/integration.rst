@@ -258,10 +258,9 @@ so the block leaves little M8 free for the chip. Via stacks join M9 to the
 rails, and the M8 lines to M9 and to the macros' pins.
 
 A line is notched around the other net's via stacks with 80 nm of
-clearance, because the stack pads and the notches have edges of 80 to
-120 nm, which the kit's rule M8.S.5 holds 80 nm apart. The M8 and M9
-spacing check (``make check-grid-spacing``) finds no gap under the rules
-S.1 to S.5 on the whole die.
+clearance (callanish-rv specification, section Power grid and routing), and
+the M8 and M9 spacing check (``make check-grid-spacing``) finds no gap under
+the rules S.1 to S.5 on the whole die.
 
 The drop analysis assumes flip-chip bumps over the block on a 50 um pitch,
 VDD and VSS alternating, each feeding the M9 straps under a 16 um pad

@@ -586,7 +586,7 @@ clock tree exists; hold is at the fast corner.
      - +2.1
      - 0
      - 0 router markers after the ECO's reroute; 0 grid gaps on the final GDS
-     - 16,183 (global route)
+     - 16,190 (16,183 at global route)
      - route-13.rst
    * - twelfth sign-off, route-13, release run
      - 4add584
@@ -596,5 +596,5 @@ clock tree exists; hold is at the fast corner.
      - +2.1
      - 0
      - 0 outside the stock rules (92 of 456 windows); 0 grid gaps (whole die)
-     - 16,183 (global route)
+     - 16,190
      - signoff-12.rst
