@@ -73,6 +73,10 @@ What stays open:
   12 threads and the same global route: four runs from one global route
   gave 749,058 to 749,066 um of wire (route-13: 749,060). So a rebuild can
   give a new layout, with its own timing ECO, views and sign-off.
+- runs/signoff.csv, against which sign-off's record item compares each
+  run, holds figures written on route-10 and route-11 after eco-6, since
+  route-13 had no `signoff run --record`. Signoff-12's record item passed
+  20 of 20 within 2%.
 - The SRAMs have typical views only, so every figure that passes through
   them, power and the drop included, is an estimate.
 
