@@ -181,8 +181,8 @@ target check, and the M8 and M9 spacing check on the floorplan with its
 self-test; it ends with a line of passes and failures. The sign-off
 function checks run in a branch of their own on 10 jobs (`TEST_FUNCTION_JOBS`),
 the other steps on 6 (`TEST_JOBS`). From a clean clone with an empty HOME on
-15 cores, `.ci/run` took 20 min 23 s at a3357ca with 13 of 13 steps
-passing; the function checks (20 min 21 s, most of it the top-level bench's
+15 cores, `.ci/run` took 24 min 19 s at a4f9096 with 13 of 13 steps
+passing; the function checks (24 min 17 s, most of it the top-level bench's
 runs) are the longest step.
 
 Other targets:
